@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by working concrete cases
+through it. Every finding below was shown with a failing case, and the plan
+and the specification were changed as stated. No requirement was eased.
+
+The bench runs are named by their plusargs, and the model test is
+``tests/model/test_model.py``. A status of planned means that the run or stage
+does not exist yet or has not been seen to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - One 64-tuple product and then no more input. The scan round never
+       fills, so the chunk's starting factor, its 64 results and its total
+       never come. At three or five lanes the 2,048-tuple stall test (32
+       chunks) loses its last two chunks, and a later product lands in a chunk
+       whose frames have already run.
+     - high
+     - The schedule runs whether or not data arrives. A chunk that starts with
+       no product open and no tuple queued is a null chunk, so every round
+       closes on time.
+     - ``+test=short_products`` (one short product, then idle),
+       ``+test=stall``, ``+test=throttle`` (idle gaps of random length).
+       The bench runs at four lanes only.
+     - planned
+   * - R2
+     - Backward step 63 writes z_64 to word 64, which the 6-bit address wraps
+       onto word 0, destroying (P_0, d_0) before step 0 reads it. A single
+       total register per lane is overwritten by the next product's total
+       before it is sent.
+     - medium
+     - No step writes a word 64. The scan unit forms each product total and
+       queues it for the egress (16 entries).
+     - ``+test=back_to_back`` (256-tuple products back to back), the SRAM
+       model's assertion on addresses above 63 in every run.
+     - planned
+   * - R3
+     - A zero d (β = 0, γ = p − 5, w = 5 on tuple 40) makes the chunk's D zero,
+       so all later results of the chunk are zero, including those that do
+       not involve that tuple.
+     - medium
+     - 1/0 is taken as 0. The forward pass replaces a zero-d tuple's (n, d) by
+       (0, 1), so no chunk total is zero.
+     - ``+test=zero_d`` (first, middle and last position of a chunk, and a
+       product that shares a round), ``+test=cases``, the model test.
+     - model passes, bench planned
+   * - R4
+     - At three lanes a tick of ceil(40/3) = 14 cycles gives 14 cycles per
+       tuple against the 13.3 that 40 cycles per lane allows.
+     - low
+     - The frame is 40 cycles at every lane count, with ticks of 13, 13 and
+       14 cycles at three lanes.
+     - ``+test=workload`` (``bench_cycles_per_tuple`` at four lanes), the
+       schedule arithmetic for two to five lanes in the specification, the
+       port and scan-unit unit tests at two to five lanes.
+     - unit tests pass, bench planned
+   * - R5
+     - Mid-product the input FIFO runs out of tuples while the source sends β,
+       γ and dropped beats for eight cycles and then drops TVALID. A stall
+       defined as FIFO empty and TVALID low is false in those cycles, the pop
+       slot finds no tuple and the chunk framing slips by one.
+     - medium
+     - An ingress stall is a product open and no tuple at the FIFO head,
+       whatever TVALID shows. Parameter and dropped beats are taken from the
+       head in order, outside the pop slots.
+     - ``+test=param_bursts``, ``+test=stall``, the ingress assertion that a
+       pop slot of an open product finds a tuple.
+     - planned
+   * - R6
+     - TLAST on tuple 99, then the stream ends. If a TLAST off a chunk
+       boundary is ignored, the product stays open, the ingress stall holds
+       the block for good, and earlier results never leave.
+     - medium
+     - TLAST always ends the product. The rest of the chunk is neutral
+       (n = d = 1), and neutral positions send no result.
+     - ``+test=short_products`` (1, 63, 65 and 100 tuples among normal
+       products), ``+test=cases``, the model test.
+     - model passes, bench planned
+   * - R7
+     - Turned by 90 degrees, the SRAM's 521 M4 pins lie 0.048 µm apart on a
+       horizontal layer. A via landing comes within 0.013 µm of the next pin
+       against 0.024 µm spacing, and the macro blocks M1 to M4, so its pins
+       cannot be reached.
+     - high
+     - The SRAMs stay unturned, two per column flush with the north and south
+       edges, with the west column MY and the east column R0 so the pins face
+       the lane's logic. Buses cross the columns on M6 and through the gap,
+       with totals and factors serialized.
+     - Floorplan check (orientation and pin side), global route (no
+       pin-access errors, no overflow at the columns).
+     - planned
+   * - R8
+     - The ungated port registers clock about one ICG delay (37 to 52 ps at
+       SS) ahead of the mean arrival, over the 35 ps bar. A separate trunk
+       leaves the gated branches unbalanced (84 ps of skew with 72 gates).
+     - medium
+     - The tree builder balances gated and ungated sinks together, with the
+       SRAM clock pins on the register tree.
+     - Clock-tree skew script at SS, TT and FF (skew and port-register
+       arrival), sign-off clocks check.
+     - planned
+   * - R9
+     - An SRAM clock toggling every cycle costs 1.345 pJ per edge, 3.8 mW per
+       macro, on top of the 2 mW estimate. A grid sized for 32 mW would see
+       about 93 mW on the SRAM straps.
+     - medium
+     - Each SRAM clock has its own clock gate, opened only for an access under
+       the global enable. The grid is sized for the Liberty power plus 2 mW
+       per SRAM.
+     - Sign-off power and ir on the first routed layout, with the SRAM power
+       read from the report.
+     - planned
+   * - R10
+     - A product is open and the input FIFO runs out of tuples, so the block
+       freezes. The source then sends β for the next product. If the
+       next-product register is frozen, the write is lost when the FIFO pops
+       the beat, or, if the pop waits, parameter beats fill the FIFO, TREADY
+       falls, no tuple can enter and the freeze never ends.
+     - high
+     - The logic that takes parameter and dropped beats, and the next β and γ
+       registers, keep running during a freeze.
+     - ``+test=params`` (β and γ written during freezes from either port),
+       ``+test=param_bursts``, ``+test=stall``.
+     - planned
+   * - R11
+     - β and γ are sent as their own packet with TLAST on γ, after tuple 64
+       of a 128-tuple product. Read literally, the product ends at 64 tuples.
+       A TLAST on a dropped beat either ends the product or is lost with the
+       beat.
+     - medium
+     - TLAST counts only on tuple beats and is ignored on all others. The last
+       tuple of a product must carry it.
+     - ``+test=cases`` (TLAST on β, γ and dropped beats), ``+test=params``,
+       the model test.
+     - model passes, bench planned

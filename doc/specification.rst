@@ -1,0 +1,698 @@
+Permutation grand-product unit
+==============================
+
+The permutation grand-product unit (PGU) takes a stream of tuples (w, id, σ)
+and returns, for every tuple, the running product of n/d over the product so
+far, where n = w + β·id + γ and d = w + β·σ + γ. Sixteen of these units sit on
+the prover chip, each in a 6:1 strip between the NTT array to the north and
+the hash array to the south. Tuples come in from trace memory on the west edge
+and results leave on the east edge for the commitment pipeline.
+
+The unit is built in ASAP7 for 1.41 GHz (709 ps) at the slow corner (SS,
+0.63 V, 100 C). It has about 90,000 placed standard cells and sixteen
+fakeram7_64x256 SRAMs at the default of four lanes, and it takes one tuple
+every 10 cycles sustained. You set the number of lanes with the parameter
+``LANES`` (2 to 5, default 4), and the throughput scales with it.
+
+The ports, beat formats and handshake rules are given in the interface
+specification.
+
+
+Function
+--------
+
+Field and extension
+~~~~~~~~~~~~~~~~~~~
+
+Base-field values are taken modulo p = 2^31 − 2^27 + 1 = 2013265921
+(0x78000001). β, γ, n, d and every result are elements of the extension
+F_p[x]/(x^4 − 11), written c0 + c1·x + c2·x^2 + c3·x^3. Because 11 is not a
+square modulo p, x^4 − 11 is irreducible and the extension is a field. A
+product folds the terms of degree 4 to 6 back with a factor of 11:
+
+    c_k = Σ_{i+j=k} a_i·b_j + 11·Σ_{i+j=k+4} a_i·b_j,  k = 0 to 3
+
+A product of two elements takes 16 base multiplications. The tuple words w,
+id and σ are base-field values, so β·id and β·σ take four each.
+
+Results
+~~~~~~~
+
+A product is the group of tuples from the first tuple after reset, or after
+the tuple that carried TLAST, up to and including the next tuple that carries
+TLAST. For tuple k of a product (k from 0), the unit sends the exclusive
+running product, and after the last tuple it sends the product total:
+
+=====================  ===============================================
+Beat                   Value
+=====================  ===============================================
+result of tuple 0      1
+result of tuple k      Π n_t/d_t over t = 0 to k − 1
+total (after tuple m)  Π n_t/d_t over t = 0 to m
+=====================  ===============================================
+
+The results are exact. The model and the hardware compute the same elements,
+and the testbench compares them bit for bit.
+
+Zero denominators
+~~~~~~~~~~~~~~~~~
+
+1/0 is taken as 0, so a tuple whose d is zero contributes the factor 0. Every
+result up to and including that tuple's own result is exact, and every later
+result of the product and its total are zero. The next product is not
+affected. A zero d is legal and is not reported.
+
+The lanes do this by replacing a zero-d tuple's (n, d) by (0, 1) in the
+forward pass, so no chunk total that reaches the batch inversion is ever zero.
+
+Port words
+~~~~~~~~~~
+
+Every 32-bit word of a tuple or of a β or γ beat is reduced modulo p on entry.
+A word of p or more is accepted, and since 2^32 < 3p at most two subtractions
+are needed (0xFFFFFFFF becomes 0x0FFFFFFD). Every word that the unit sends is
+canonical, below p, so bit 31 of each egress word is always 0.
+
+β and γ
+~~~~~~~
+
+A β or γ beat writes the next-product register. A product uses the values that
+the next-product registers hold when its first tuple is taken, which is the
+last value of each written before that tuple in stream order. A write between
+two tuples of a product takes effect at the next product. Both registers are 0
+after reset.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/pgu_model.py`` is the bit-exact reference model (Python 3.11, standard
+library only). It contains the field and extension arithmetic (multiply,
+inverse and power) and the unit's behaviour at the ports. It takes the ingress
+beats in order and returns the egress beats in order.
+
+The model works on the order of beats only. It does not model cycle timing,
+chunks, neutral positions, null chunks or stalls, because none of them changes
+what is seen at the ports. The testbench checks timing against this document.
+
+To get the expected egress beats for an ingress beat file, run:
+
+.. code-block:: sh
+
+   python3 model/pgu_model.py tests/cases/hand_telescope.in expected.out
+
+A beat file holds one beat per line as ``TUSER TLAST TDATA``, with TUSER and
+TLAST in decimal and TDATA as exactly 32 hex digits (bit 127 first). ``#``
+starts a comment. ``tests/cases/`` contains hand-worked cases (``hand_*``,
+arithmetic in their comments) and generated cases (``gen_*``, written by
+``model/make_cases.py``). Every case file writes β and γ before its first tuple
+and ends with a closed product, so the files can be replayed back to back
+without a reset between them. To check the model against the case files and
+against field identities, run ``python3 tests/model/test_model.py``. After a
+change to the generator, run ``python3 model/make_cases.py`` to rewrite the
+generated cases.
+
+
+Units
+-----
+
+The unit is one clocked pipeline under a single global enable, run on a fixed
+schedule. Only the two ports wait on data.
+
+=====================  ===================  =========================================================
+Unit                   Module               Contents
+=====================  ===================  =========================================================
+Ingress                ``pgu_ingress``      AXI4-Stream slave, input FIFO, next and active β and γ,
+                                            product tracking, pop slots, tuple bus
+Lane (``LANES``)       ``pgu_lane``         four chunk slots, two modular multipliers, forward and
+                                            backward sequencers
+Scan unit              ``pgu_carry``        batch inversion of chunk totals, carry chain, starting
+                                            factors, product total queue
+Egress                 ``pgu_egress``       result capture, output FIFO, total beat, AXI4-Stream master
+Enable and reset       ``pgu_control``      enable registers, reset pipeline
+Multiplier             ``pgu_modmul``       31-bit modular multiplier, one product per cycle
+SRAM wrapper           ``pgu_sram``         fakeram7_64x256 with its own clock gate
+Clock gate wrapper     ``pgu_clock_gate``   ICG cell with the test enable
+=====================  ===================  =========================================================
+
+The multiplier returns a·b (or 11·a·b when its scale input is set) modulo p,
+canonical. Its operands are sampled at one edge and the product is valid
+after the seventh edge counting that one (``MUL_LATENCY`` = 7). It reduces by
+folding with 2^31 ≡ 2^27 − 1 (mod p).
+
+
+Schedule
+--------
+
+Frames and ticks
+~~~~~~~~~~~~~~~~
+
+Every lane works in frames of 40 cycles and does one forward step and one
+backward step in each frame. A frame holds ``LANES`` ticks, and tick k of a
+frame starts at frame cycle floor(40·k/LANES). One tuple enters and at most one
+result leaves per tick.
+
+========  ====================  ================
+LANES     Tick lengths          Cycles per tuple
+========  ====================  ================
+2         20, 20                20
+3         13, 13, 14            13.3
+4         10, 10, 10, 10        10
+5         8, 8, 8, 8, 8         8
+========  ====================  ================
+
+The frame stays at 40 cycles for every value of ``LANES``, so a lane always
+does one step of each pass per 40 cycles, and the throughput is 40/LANES
+cycles per tuple.
+
+Ticks are counted from reset as T = 0, 1, 2 and so on, and they advance only
+in cycles in which the block runs. Tick T is position j = T mod 64 of chunk
+c = T div 64, and chunk c belongs to lane c mod ``LANES``, whatever product it
+carries. Every unit keeps its own copy of the frame and tick counters. The
+copies reset together and advance under the same enable.
+
+Chunks and neutral positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress has one pop slot per tick, at the first cycle of the tick, and
+sends one strobe on the tuple bus for every tick. A product always starts at
+position 0 of a chunk.
+
+==========  =======================================================================
+Chunk       When
+==========  =======================================================================
+data        at position 0 no product is open and a tuple is at the FIFO head, or
+            a product is open. The chunk is the first of a product in the first case.
+null        at position 0 no product is open and no tuple is at the FIFO head.
+            All 64 positions are neutral.
+==========  =======================================================================
+
+While a product is open, every pop slot takes a tuple, and the block freezes
+until one is there (see `Global enable and stalls`_). A tuple with TLAST
+closes the product, and the rest of that chunk is neutral. A neutral position
+has n = d = 1 and gives no egress beat. A product whose length is a multiple
+of 64 uses no neutral positions.
+
+The schedule runs whether or not data arrives. Null chunks let every scan
+round close on time, so the last product of a stream drains without further
+input.
+
+Forward pass
+~~~~~~~~~~~~
+
+Chunk c starts in frame floor(64·c/``LANES``), counted from reset, and the lane
+runs forward step i in frame floor(64·c/``LANES``) + 2 + i. The fill, at one
+position per tick, is always ahead of it. For a real tuple
+the lane forms n_i and d_i (four multiplications each), replaces (n_i, d_i) by
+(0, 1) if d_i is zero, and then forms
+
+    P_i = P_(i−1)·n_i,  Q_i = Q_(i−1)·d_i
+
+(16 multiplications each), with P_(−1) = Q_(−1) = 1. It writes (P_i, d_i) over
+the raw tuple in slot word i. A neutral position takes n = d = 1. In frame
+cycles 12 to 19 of the frame after step 63, the lane sends the chunk totals
+N = P_63 and D = Q_63 to the scan unit as eight 31-bit words (N c0 to c3, then
+D c0 to c3), with the chunk's first and last flags. A null chunk sends
+N = D = 1 with the first flag set.
+
+Each lane has one chunk in its forward pass at a time, since a lane receives a
+new chunk every 64 frames and a forward pass takes 64 frames.
+
+Scan unit
+~~~~~~~~~
+
+The scan unit works in rounds. Round r holds chunks r·LANES to
+r·LANES + LANES − 1, one per lane, null chunks included. When the round's last
+total has arrived, it inverts the round's D totals with one field inversion
+(Montgomery's batch inversion):
+
+#. Form the prefix products a_0 = D_0, a_k = a_(k−1)·D_k (``LANES`` − 1
+   products).
+#. Invert a_(LANES−1) once.
+#. Walk back, D_k^(−1) = a_(k−1)·inv and inv = inv·D_k, down to k = 1, and
+   take D_0^(−1) = inv (2·(``LANES`` − 1) products).
+
+Along the chunks in order it keeps the carry, which is 1 for the first chunk
+of a product and carry_(c−1)·N_(c−1)·D_(c−1)^(−1) otherwise. For chunk c it
+forms the starting factor S_c = carry_c·D_c^(−1) and the next carry as S_c·N_c.
+It sends S_c (c0 to c3) and then carry_c (c0 to c3) to the chunk's lane as
+eight words on eight consecutive run cycles. When chunk c is the last of its
+product, the next carry is the product total, and the scan unit puts it on the
+total queue (16 entries) for the egress.
+
+A round costs 5·``LANES`` − 3 extension products (17 at four lanes) and one
+inversion, which goes through the norm to the base field and takes a^(p−2)
+there. The scan unit has one multiplier of the lanes' design. It sends the
+factors of a round only after the round's last total word, and it must send
+all of them within 1,600 run cycles of that word (``FACTOR_DEADLINE``), which it
+asserts. A new round arrives every 2,560 cycles.
+
+========  =============================================
+LANES     Last total word to last factor word (cycles)
+========  =============================================
+2         755
+3         910
+4         1,065
+5         1,220
+========  =============================================
+
+Backward pass
+~~~~~~~~~~~~~
+
+From R_63 = S_c, for i = 63 down to 0, the lane reads word i and computes
+
+    R_(i−1) = R_i·d_i,  z_(i+1) = P_i·R_i  (for i < 63)
+
+(16 multiplications each) and writes z_(i+1) into word i+1, which step i+1 has
+already read. After step 0 has read word 0, it writes z_0 = carry_c there.
+Then z_j is the exclusive running product at position j, counted from the
+start of the product. No step ever addresses a word 64, which the 6-bit
+address would wrap onto word 0.
+
+The backward pass takes one step per frame, 64 frames in all, and each lane
+has at most one chunk in it at a time.
+
+Drain
+~~~~~
+
+A lane drains chunk c position j at global tick 64·c + ``DRAIN_OFFSET_TICKS`` + j,
+the same offset for every chunk, so results reach the egress in global
+order at one per tick. The lane marks each result as real or neutral, and
+marks the last real result of a product's last chunk. The egress pushes the
+real results into its FIFO and pushes the product total from the scan unit's
+queue in the run cycle after the marked result.
+
+Both buses run east with one register per lane region. Counting run cycles, the
+ingress register shows a tick's tuple one cycle after its pop slot, and lane k
+(0 at the west) sees it 2 + k cycles after the slot. A result that lane k
+sends reaches the egress capture register ``LANES`` − k + 1 cycles later. The
+chunk totals and the starting factors each pass one register at the centre.
+
+The offset must leave room for the longest wait, which is the first chunk of
+a round. Counted in frames from the start of its fill, that chunk needs 64 for
+its own forward pass, 64·(LANES − 1)/LANES until the round's last forward pass
+has ended, 40 (1,600 cycles) for the scan unit and 64 for its backward pass,
+which is 168 + 64·(LANES − 1)/LANES frames. A slot is refilled 4·LANES chunks
+later, 256 frames after its fill started, so the drain must end by then.
+
+The shortest offsets leave 24 frames (960 cycles) at every value of ``LANES``
+for the lane's own pipeline offsets. The lane takes
+
+    ``DRAIN_OFFSET_TICKS`` = ``LANES``·(floor(64·(``LANES`` − 1)/``LANES``) + 2 + 64 + 42 + 64)
+
+which allows 2 frames from a chunk's start to its first forward step and 42
+frames (40 for the scan unit and 2 for the total and factor transfers) between
+the round's last forward step and the first backward step. Every lane of a
+round starts its backward pass in the same frame, and lane 0 drains as soon as
+its pass ends.
+
+========  ==========================  ==========================  ==================
+LANES     Shortest drain offset       Longest drain offset        Chosen offset
+          (ticks)                     (256·LANES − 64 ticks)      (ticks)
+========  ==========================  ==========================  ==================
+2         400                         448                         408
+3         632                         704                         642
+4         864                         960                         880
+5         1,096                       1,216                       1,115
+========  ==========================  ==========================  ==================
+
+Slot life
+~~~~~~~~~
+
+A slot holds one chunk from its fill to its drain: fill and forward pass, wait
+for the starting factor, backward pass, drain. With the shortest offset that is
+232 frames (9,280 cycles) at every value of ``LANES``, and with the chosen
+offset about 236 frames (9,440 cycles), against a new chunk in the lane every
+64 frames. A lane therefore needs 3.7 slots and has four. Chunk c uses slot
+(c div ``LANES``) mod 4 of its lane, and the lane refuses to build if a slot
+would be refilled before its drain ends.
+
+The schedule at each accepted lane count is summarized below. The scan unit
+has 1,600 of the 2,560 cycles between rounds at every lane count.
+
+========  ================  ===================  =====================  ==============
+LANES     Cycles per tuple  Chunk fill (cycles)  Scan products a round  Slot life
+                                                                        (of 256 frames)
+========  ================  ===================  =====================  ==============
+2         20                1,280                7                      236 frames
+3         13.3              853                  12                     235 frames
+4         10                640                  17                     236 frames
+5         8                 512                  22                     236 frames
+========  ================  ===================  =====================  ==============
+
+Multiplier load
+~~~~~~~~~~~~~~~
+
+Each frame a lane does one forward step (40 products) and one backward step
+(32 products), 72 base products against the 80 issue slots of its two
+multipliers. Multiplier A forms n, P and z and multiplier B forms d, Q and R,
+36 products each, so neither chain waits for the other. Both multipliers
+issue in the same frame cycles:
+
+=============  ==============================  ==============================
+Frame cycles   Multiplier A                    Multiplier B
+=============  ==============================  ==============================
+4 to 7         β_k·id (for n)                  β_k·σ (for d)
+8 to 23        z_(i+1) = P_i·R_i               R_(i−1) = R_i·d_i
+24 to 39       P_i = P_(i−1)·n_i               Q_i = Q_(i−1)·d_i
+=============  ==============================  ==============================
+
+The lane delays every product to a fixed 8 cycles, so the frame holds for any
+multiplier latency from 4 to 8. Four issues make one coefficient, and a
+16-product step lands about 10 cycles after its last issue, which is before
+the same step's next issue one frame later.
+
+Memories
+--------
+
+Each lane has four fakeram7_64x256 SRAMs (64 words of 256 bits, single port),
+one per chunk slot. Word i of a slot holds position i of the chunk:
+
+================  ===============  ================================
+Phase             Bits [251:128]   Bits [123:0]
+================  ===============  ================================
+fill              0                w [30:0], id [62:32], σ [94:64]
+forward pass      d_i              P_i
+backward pass     d_i (stale)      z_i
+================  ===============  ================================
+
+An element is stored as four 31-bit coefficients, with c_k in bits
+[31k+30:31k] of its field. The other bits are written as 0. The SRAM's
+read data holds until the next read, so a freeze between a read and its
+capture loses nothing. The schedule gives every access a fixed cycle within
+its tick or frame. A lane makes at most one access per cycle over its four
+SRAMs, which share the address and write data.
+
+==================  ======================  ======================================
+Access              Cycle                   Word
+==================  ======================  ======================================
+fill write          first cycle of a tick   the tuple taken in the previous tick
+drain read          second cycle of a tick  position j of the draining chunk
+forward read        frame cycle 2           word i of step i
+backward read       frame cycle 3           word i of step i
+forward write       frame cycle 12          (P_i, d_i) of the previous frame's step
+backward write      frame cycle 35          z_(i+1) into word i+1 (i below 63)
+first word write    frame cycle 36          z_0 = carry_c into word 0 (step 0)
+==================  ======================  ======================================
+
+The SRAM is clocked at the end of the cycle given, and its read data is
+captured one cycle later. Ticks start at frame cycles 0, 8, 10, 13, 16, 20,
+24, 26, 30 and 32 for the accepted lane counts, so the tick accesses never
+fall on cycles 2, 3, 12, 35 or 36.
+The SRAM's Liberty view is typical only (218 ps clock to output, 50 ps setup
+and hold). Timing derates it by 10%, and every figure that rests on it is an
+estimate. The PDK ships no simulation model for this macro, so the project
+keeps its own, which asserts that no address is above 63 and that read data
+holds until the next read.
+
+Each SRAM has its own clock gate behind ``pgu_sram``, opened only for an
+access under the global enable. By its Liberty view the SRAM clock pin takes
+1.345 pJ on each rising and each falling edge, so an ungated SRAM clock would
+cost 3.8 mW per macro.
+
+
+Global enable and stalls
+------------------------
+
+If either port cannot advance, the whole block holds. The stall conditions
+are:
+
+==============  =================================================================
+Condition       Definition
+==============  =================================================================
+ingress stall   a product is open and no tuple is at the input FIFO head, whatever
+                ``ingress_tvalid`` shows
+egress stall    ``egress_tvalid`` is high and ``egress_tready`` is low
+==============  =================================================================
+
+The ingress stall ignores ``ingress_tvalid``, because β, γ and dropped beats can
+keep it high while no tuple comes. With no product open there is no ingress
+stall, and the schedule runs on with null chunks.
+
+If the FIFO head holds no tuple at a pop slot of an open product, it has held
+none since the cycle after the previous slot, because a tuple leaves the head
+only at a slot. The condition has then lasted at least 7 cycles, since a tick
+is at least 8 cycles, so the freeze is already in place and the slot does not
+run.
+
+A stall condition in cycle t takes effect as follows:
+
+=======  ====================================================================
+Edge     Effect
+=======  ====================================================================
+1        the condition is sampled into the stall flag at its own port
+2        the enable registers, one copy per region near the middle of the
+         strip, take the inverse of the OR of both flags
+3 on     while either flag is set, no pipeline register, clock gate or SRAM
+         changes state
+=======  ====================================================================
+
+The release takes the same two edges. Each enable copy drives its region's
+clock-gate enables and SRAM enables, so one cycle carries a flag across half
+the strip and the next carries the enable across half again.
+
+These keep running during a freeze:
+
+* the input and output FIFOs and the port handshakes,
+* the stall flags, the enable registers and the reset pipeline,
+* the logic that takes β, γ and dropped beats from the input FIFO head, and
+  the next-product β and γ registers.
+
+Parameter and dropped beats are taken from the FIFO head in stream order, at
+most one per cycle, whether or not the block is frozen. A tuple leaves the
+head only at a pop slot, which is frozen with the schedule. A β or γ beat that
+arrives during a freeze is therefore never lost and never holds up the tuple
+behind it.
+
+FIFO depths
+~~~~~~~~~~~
+
+=======  ======  ==============================================================
+FIFO     Depth   Reason
+=======  ======  ==============================================================
+input    2       ``ingress_tready`` is registered from the occupancy after each
+                 edge, and a beat can leave at the earliest in the cycle after
+                 it arrived. At one beat per cycle in and out, one entry is
+                 always held, so the second keeps ``ingress_tready`` high
+                 without a bubble. The FIFO keeps running in a freeze, so the
+                 freeze adds nothing.
+output   3       an egress stall is raised with the head held, and edges 1 and
+                 2 can still push. Results come at most one per tick (8 cycles
+                 or more), so the densest pushes are a result and its product
+                 total on two consecutive edges. After a release, pushes resume
+                 only after two cycles without a stall, in which the FIFO has
+                 sent two beats.
+=======  ======  ==============================================================
+
+The FIFOs assert that they never overflow or underflow, and the ingress
+asserts that a pop slot of an open product always finds a tuple.
+
+
+Reset
+-----
+
+The unit has a single clock and a single reset domain. ``rst_n`` is
+synchronous and active low. It is registered at the west edge, carried to the
+middle of the strip on the second edge, and given to every region from one
+register copy each on the third edge, so every region enters and leaves reset
+on the same edge.
+
+While a region is in reset, every clock gate in it is open, because a gated
+register would otherwise miss a synchronous reset. A reset does the following:
+
+* The input and output FIFOs are emptied. ``egress_tvalid`` and
+  ``ingress_tready`` fall at the edge at which the regions enter reset.
+* The next and active β and γ are set to 0, and no product is open.
+* The frame and tick counters, the chunk count and the lane sequencers return
+  to tick 0 of chunk 0.
+* The scan unit's round, carry and total queue are cleared.
+* The stall flags are cleared and the enable registers are set.
+
+The SRAMs, the multiplier pipelines and the data registers are not reset.
+Every SRAM word is written before it is read in a chunk's life, and no data
+register is used before a reset control register marks it valid.
+
+``rst_n`` must be held low for at least 8 rising edges of ``clk``. Every
+region then stays in reset for as many edges as ``rst_n`` was sampled low, and
+since its clock gates open for the first of them, every register with a reset
+is cleared on the first. The other edges flush the seven-stage multiplier
+pipelines and the bus registers between regions, which have no reset, while
+the control state is held, so that a reset from any start state leaves no
+stale value in flight. Every control register of a lane (schedule counters,
+slot pointers, chunk bookkeeping, SRAM access strobes and bus outputs) has its
+own reset.
+Counting the edge that first samples ``rst_n`` low as edge 1,
+``ingress_tready`` falls and the output FIFO is emptied at edge 3. Counting
+the edge that first samples it high as edge 1, the regions leave reset and
+``ingress_tready`` rises at edge 3, so the first beat can be taken at edge 4.
+The reset behaviour at the ports is given in the interface specification.
+
+
+Clocks and modes
+----------------
+
+``clk`` is the only clock, named ``core_clk`` in the constraints.
+
+=======  ========  ===========  =====================================================
+Mode     Period    ``scan_en``  Use
+=======  ========  ===========  =====================================================
+func     709 ps    0            normal operation, and scan capture
+shift    10 ns     1            scan shift
+=======  ========  ===========  =====================================================
+
+Every register is a scan flop (SDFH, which has QN only, so the chains invert).
+Eight chains run from ``scan_in`` on the west edge to ``scan_out`` on the east.
+They are stitched by location after the first global placement and balanced to
+within one flop. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+
+Clock gates are ICG cells behind ``pgu_clock_gate``, with the test enable on
+``scan_en``. Each region gates its pipeline registers with its enable copy
+(OR its reset), and each SRAM has its own gate.
+
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized at RTL freeze from 62% utilization, counted as standard-cell
+and macro area over the core area. The estimate before synthesis is:
+
+==================================  ===========================================  ============
+Item                                Basis                                        Area (µm²)
+==================================  ===========================================  ============
+scan flops                          about 14,000 at 0.36 µm²                     5,040
+other cells                         about 76,000 at 0.09 µm²                     6,840
+SRAMs                               16 × 33.25 × 46.8 µm                         24,898
+total                                                                            36,778
+==================================  ===========================================  ============
+
+At 62% this gives a core of 36,778/0.62 = 59,300 µm². At 6:1 the height is
+√(59,300/6) = 99.4 µm and the width 597 µm, so the outline is about
+598 × 100 µm with the long axis east to west. The SRAMs take 42% of the core,
+which leaves the standard cells a density of about 35% in the remaining rows.
+
+.. figure-pending:: Die size from the frozen netlist with scan, at RTL freeze.
+
+Regions
+~~~~~~~
+
+=================  ============  ======================================================
+Region             Width (µm)    Contents
+=================  ============  ======================================================
+ingress            about 20      port registers, input FIFO, β and γ
+lane 0             about 130     SRAM column (MY), logic column, SRAM column (R0)
+lane 1             about 130     same as lane 0
+centre             about 40      scan unit, enable registers, reset fan-out
+lane 2             about 130     same as lane 0
+lane 3             about 130     same as lane 0
+egress             about 20      output FIFO, port registers
+=================  ============  ======================================================
+
+A lane is two SRAM columns of 33.25 µm and a logic column of about 63 µm
+between them. Each SRAM column holds two SRAMs flush with the north and south
+core edges. Two SRAMs take 2 × 46.8 = 93.6 µm of the 100 µm height, which
+leaves a gap of about 6 µm between them. The gap is a routing channel with a
+placement blockage, because rows that short get no taps.
+
+The SRAMs stay unturned. Turned by 90 degrees, their M4 pins would lie side by
+side on a horizontal layer at 0.048 µm pitch, with no legal via landing. The
+west column of a lane is mirrored (MY) and the east column is not (R0), so all
+four SRAMs of a lane face their pins into the lane's logic column.
+
+Channels
+~~~~~~~~
+
+The SRAMs block M1 to M4 over their footprint, so east-west wires cross an SRAM
+column on M6 over the macros and on M2, M4 and M6 through the gap. The wires
+that cross a column are:
+
+=============================  ========
+Bus                            Wires
+=============================  ========
+tuple bus with β and γ         354
+result bus                     127
+chunk totals (32-bit serial)   34
+starting factors (serial)      35
+enables and resets             about 10
+total                          about 560
+=============================  ========
+
+M6 has a pitch of 0.064 µm, which gives about 1,550 tracks over the 100 µm
+height, and the gap adds about 160 tracks on M2 and 120 on M4. After the vias
+from the grid to the M5 straps, about 1,400 tracks are usable, so the buses
+take about 40% of them. If global route shows congestion at the columns, β and
+γ can be serialized like the totals, which takes about 240 wires off.
+
+Pins
+~~~~
+
+Pins are on the short edges only, because the long edges abut the neighbours.
+``clk``, ``rst_n``, the ingress port, ``scan_en`` and ``scan_in`` are on the
+west edge, with ``clk`` at its middle. The egress port and ``scan_out`` are on
+the east edge. Signals use M1 to M7.
+
+
+Clocking
+--------
+
+The clock enters at the middle of the west edge. The tree builder balances
+gated and ungated sinks together in one tree, with the SRAM clock pins on the
+register tree. A separate trunk for the ungated sinks would leave the port
+registers, which are mostly ungated, about one ICG delay (37 to 52 ps at SS)
+ahead of the gated registers.
+
+========================================  =======================
+Target                                    Limit
+========================================  =======================
+skew over all sinks                       60 ps
+port-register arrival against the mean    within 35 ps, every corner
+setup uncertainty                         21 ps
+hold uncertainty                          8 ps
+========================================  =======================
+
+The port-register arrival is measured after the tree at SS, TT and FF.
+
+
+Power grid
+----------
+
+M8 and M9 carry the grid, and straps on M5 reach the SRAMs' M4 supply pins.
+The standard-cell rails are on M1. Static IR drop must stay within 2% per
+rail (12.6 mV at 0.63 V).
+
+The grid is sized for 2 mW per active SRAM (32 mW for sixteen) plus the SRAM
+clock power by the Liberty view, plus the standard cells. With every SRAM
+clock gated, a lane makes about six SRAM accesses per frame (one fill, two
+forward, two backward and one drain on average), which at 2.69 pJ per clock
+pulse adds about 0.6 mW per lane. Ungated, the sixteen SRAM clocks would add
+61 mW.
+
+
+Timing
+------
+
+Every path between modules is register to register, or port to register
+through a little logic. The multiplier is pipelined to seven stages to keep each
+path to about 15 to 18 gate levels at 709 ps, less 21 ps uncertainty and a 5%
+derate.
+
+=======================  ============  ============
+Port                     Input delay   Output delay
+=======================  ============  ============
+ingress data and valid   285 ps
+``ingress_tready``                     320 ps
+``egress_tready``        355 ps
+egress data and valid                  320 ps
+=======================  ============  ============
+
+Each port is driven by a BUFx4_ASAP7_75t_L and loaded with 4 fF.
+
+The global enable and the broadcasts form the path group ``enable_broadcast``:
+the enable registers, the clock-gate enables, the SRAM enables, and the lanes'
+capture registers for the tuple bus, β, γ and the starting factors. Each of its
+two enable cycles carries a signal about 300 µm plus its fan-out. Its worst
+setup and hold slack is reported at the slow and fast corners.
+
+The SLVT share is at most 32% of cells. The multipliers close mostly in LVT,
+and SLVT is kept for repair.
