@@ -63,6 +63,17 @@ def field_checks():
 def case_checks(directory):
     inputs = sorted(glob.glob(os.path.join(directory, "*.in")))
     check(f"cases found in {directory}", len(inputs) > 0)
+
+    # Hold the testbench's case list to the files
+    index_path = os.path.join(directory, "index")
+    listed = []
+    if os.path.exists(index_path):
+        with open(index_path) as index:
+            listed = [line.split("#")[0].strip() for line in index]
+    listed = sorted(name for name in listed if name)
+    present = sorted(os.path.basename(path)[:-3] for path in inputs)
+    check(f"index lists every case in {directory}", listed == present,
+          f"listed {listed}, present {present}")
     for path in inputs:
         name = os.path.basename(path)
         expected_path = path[:-3] + ".out"
