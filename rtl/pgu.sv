@@ -48,9 +48,7 @@ module pgu #(
   } result_control_t;
 
   logic             reset_ahead;
-  logic             reset_ingress;
   logic             reset_centre;
-  logic             reset_egress;
   logic [LANES-1:0] reset_lane;
   logic             run_ingress;
   logic             run_centre;
@@ -97,7 +95,10 @@ module pgu #(
 
   logic             product_total_valid;
   logic [123:0]     product_total;
-  logic             product_total_pop;
+  logic             total_head_valid_q;
+  logic [123:0]     total_head_q;
+  logic             egress_total_pop;
+  logic             total_pop_q;
 
   logic             centre_clk;
 
@@ -114,14 +115,12 @@ module pgu #(
     .egress_stall      (egress_stall),
     .ingress_stall_flag(ingress_stall_flag),
     .egress_stall_flag (egress_stall_flag),
-    .reset_ahead       (reset_ahead),
-    .reset_ingress     (reset_ingress),
-    .reset_centre      (reset_centre),
-    .reset_egress      (reset_egress),
-    .reset_lane        (reset_lane),
     .run_ingress       (run_ingress),
-    .run_centre        (run_centre),
     .run_egress        (run_egress),
+    .reset_ahead       (reset_ahead),
+    .reset_centre      (reset_centre),
+    .reset_lane        (reset_lane),
+    .run_centre        (run_centre),
     .run_lane          (run_lane)
   );
 
@@ -129,29 +128,29 @@ module pgu #(
   pgu_ingress #(
     .LANES(LANES)
   ) u_ingress (
-    .clk           (clk),
-    .reset         (reset_ingress),
-    .reset_ahead   (reset_ahead),
-    .run           (run_ingress),
-    .scan_en       (scan_en),
-    .ingress_tdata (ingress_tdata),
-    .ingress_tuser (ingress_tuser),
-    .ingress_tlast (ingress_tlast),
-    .ingress_tvalid(ingress_tvalid),
-    .ingress_tready(ingress_tready),
-    .stall         (ingress_stall),
-    .stall_flag    (ingress_stall_flag),
-    .tuple_valid   (tuple_control[0].valid),
-    .tuple_lane    (tuple_control[0].lane),
-    .tuple_position(tuple_control[0].position),
-    .tuple_real    (tuple_control[0].is_real),
-    .tuple_first   (tuple_control[0].first),
-    .tuple_last    (tuple_control[0].last),
-    .tuple_w       (tuple_data[0].w),
-    .tuple_id      (tuple_data[0].id),
-    .tuple_sigma   (tuple_data[0].sigma),
-    .tuple_beta    (tuple_data[0].beta),
-    .tuple_gamma   (tuple_data[0].gamma)
+    .clk              (clk),
+    .reset_ahead      (reset_ahead),
+    .egress_stall_flag(egress_stall_flag),
+    .run              (run_ingress),
+    .scan_en          (scan_en),
+    .ingress_tdata    (ingress_tdata),
+    .ingress_tuser    (ingress_tuser),
+    .ingress_tlast    (ingress_tlast),
+    .ingress_tvalid   (ingress_tvalid),
+    .ingress_tready   (ingress_tready),
+    .stall            (ingress_stall),
+    .stall_flag       (ingress_stall_flag),
+    .tuple_valid      (tuple_control[0].valid),
+    .tuple_lane       (tuple_control[0].lane),
+    .tuple_position   (tuple_control[0].position),
+    .tuple_real       (tuple_control[0].is_real),
+    .tuple_first      (tuple_control[0].first),
+    .tuple_last       (tuple_control[0].last),
+    .tuple_w          (tuple_data[0].w),
+    .tuple_id         (tuple_data[0].id),
+    .tuple_sigma      (tuple_data[0].sigma),
+    .tuple_beta       (tuple_data[0].beta),
+    .tuple_gamma      (tuple_data[0].gamma)
   );
 
   assign result_control[0] = '0;
@@ -301,7 +300,7 @@ module pgu #(
     .factor_word        (factor_word),
     .product_total_valid(product_total_valid),
     .product_total      (product_total),
-    .product_total_pop  (product_total_pop)
+    .product_total_pop  (total_pop_q)
   );
 
   // Broadcast the starting factors, one register per lane
@@ -321,11 +320,27 @@ module pgu #(
     end
   end
 
+  // Register the total queue head and its pop at the centre
+  // The egress registers both again at its end, so each way crosses the strip between two registers.
+  always_ff @(posedge centre_clk) begin
+    if (reset_centre) begin
+      total_head_valid_q <= 1'b0;
+      total_pop_q <= 1'b0;
+    end else begin
+      total_head_valid_q <= product_total_valid;
+      total_pop_q <= egress_total_pop;
+    end
+  end
+
+  always_ff @(posedge centre_clk) begin
+    total_head_q <= product_total;
+  end
+
   // East port
   pgu_egress u_egress (
     .clk                (clk),
-    .reset              (reset_egress),
     .reset_ahead        (reset_ahead),
+    .ingress_stall_flag (ingress_stall_flag),
     .run                (run_egress),
     .scan_en            (scan_en),
     .result_valid       (result_control[LANES].valid),
@@ -333,9 +348,9 @@ module pgu #(
     .result_end         (result_control[LANES].product_end),
     .result_lane        (result_control[LANES].lane),
     .result_data        (result_data[LANES]),
-    .product_total_valid(product_total_valid),
-    .product_total      (product_total),
-    .product_total_pop  (product_total_pop),
+    .product_total_valid(total_head_valid_q),
+    .product_total      (total_head_q),
+    .product_total_pop  (egress_total_pop),
     .egress_tdata       (egress_tdata),
     .egress_tuser       (egress_tuser),
     .egress_tlast       (egress_tlast),

@@ -36,6 +36,9 @@ module pgu_carry
   localparam int ELEMENTS = 5 * LANES + 5;
   localparam int WORK_ELEMENTS = ELEMENTS - PREFIX_BASE;
   localparam int ELEMENT_BITS = $clog2(ELEMENTS);
+  localparam int WORK_BITS = $clog2(WORK_ELEMENTS);
+  localparam int FILE_SLOTS = 2 ** ELEMENT_BITS;
+  localparam int WORK_SLOTS = 2 ** WORK_BITS;
 
   localparam int INVERT_STEPS = 20;
   localparam int DRAIN_CYCLES = MUL_LATENCY + 2;
@@ -87,9 +90,9 @@ module pgu_carry
 
   logic gated_clk;
 
-  logic [30:0] element_file [ELEMENTS][4];
-  logic [30:0] work_file [WORK_ELEMENTS][4];
-  element_t    work_index;
+  logic [30:0]          element_file [FILE_SLOTS][4];
+  logic [30:0]          work_file [WORK_SLOTS][4];
+  logic [WORK_BITS-1:0] work_index;
 
   logic       receive_bank;
   logic [2:0] receive_chunk;
@@ -98,6 +101,8 @@ module pgu_carry
   logic       round_bank;
   logic       first_flag [2][LANES];
   logic       last_flag [2][LANES];
+  logic       chunk_first;
+  logic       chunk_last;
   logic       round_complete;
   logic       round_start;
   element_t   receive_element;
@@ -197,9 +202,9 @@ module pgu_carry
 
   always_comb begin
     if (receive_word[2])
-      receive_element = element_t'(receive_bank * BANK_ELEMENTS + LANES + receive_chunk);
+      receive_element = element_t'(int'(receive_bank) * BANK_ELEMENTS + LANES + int'(receive_chunk));
     else
-      receive_element = element_t'(receive_bank * BANK_ELEMENTS + receive_chunk);
+      receive_element = element_t'(int'(receive_bank) * BANK_ELEMENTS + int'(receive_chunk));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -229,8 +234,12 @@ module pgu_carry
         end
       end
     end else if (total_valid && receive_word == 3'd0) begin
-      first_flag[receive_bank][receive_chunk] <= total_first;
-      last_flag[receive_bank][receive_chunk] <= total_last;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (receive_chunk == 3'(lane)) begin
+          first_flag[receive_bank][lane] <= total_first;
+          last_flag[receive_bank][lane] <= total_last;
+        end
+      end
     end
   end
 
@@ -252,16 +261,16 @@ module pgu_carry
   // operation writes its result word by word and must never write an element that it reads.
   assign inverse_current = element_t'(inverse_select ? INVERSE_1 : INVERSE_0);
   assign inverse_other = element_t'(inverse_select ? INVERSE_0 : INVERSE_1);
-  assign chunk_numerator = element_t'(work_bank * BANK_ELEMENTS + chunk);
-  assign chunk_denominator = element_t'(work_bank * BANK_ELEMENTS + LANES + chunk);
+  assign chunk_numerator = element_t'(int'(work_bank) * BANK_ELEMENTS + int'(chunk));
+  assign chunk_denominator = element_t'(int'(work_bank) * BANK_ELEMENTS + LANES + int'(chunk));
   assign top_prefix = element_t'(PREFIX_BASE + LANES - 2);
 
   // The prefix of chunk 0 is its own denominator, so it is not stored
   always_comb begin
     if (chunk == 3'd1)
-      previous_prefix = element_t'(work_bank * BANK_ELEMENTS + LANES);
+      previous_prefix = element_t'(int'(work_bank) * BANK_ELEMENTS + LANES);
     else
-      previous_prefix = element_t'(PREFIX_BASE + chunk - 2);
+      previous_prefix = element_t'(PREFIX_BASE + int'(chunk) - 2);
   end
 
   // The inverse of chunk 0 is the last value of the running inverse
@@ -269,7 +278,18 @@ module pgu_carry
     if (chunk == 3'd0)
       chunk_inverse = inverse_current;
     else
-      chunk_inverse = element_t'(PREFIX_BASE + chunk - 1);
+      chunk_inverse = element_t'(PREFIX_BASE + int'(chunk) - 1);
+  end
+
+  // Look up the flags of the current chunk
+  // Chunk can count past LANES - 1, so each lane is selected by a compare and no read passes the arrays.
+  always_comb begin
+    chunk_first = 1'b0;
+    chunk_last = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      chunk_first |= chunk == 3'(lane) && first_flag[work_bank][lane];
+      chunk_last |= chunk == 3'(lane) && last_flag[work_bank][lane];
+    end
   end
 
   // Decode the current operation
@@ -290,7 +310,7 @@ module pgu_carry
         op = OP_EXTENSION;
         op_a_element = previous_prefix;
         op_b_element = chunk_denominator;
-        op_dest_element = element_t'(PREFIX_BASE + chunk - 1);
+        op_dest_element = element_t'(PREFIX_BASE + int'(chunk) - 1);
       end
 
       PHASE_INVERT: begin
@@ -331,7 +351,7 @@ module pgu_carry
         op_a_element = inverse_current;
         if (sub_step == 3'd0) begin
           op_b_element = previous_prefix;
-          op_dest_element = element_t'(PREFIX_BASE + chunk - 1);
+          op_dest_element = element_t'(PREFIX_BASE + int'(chunk) - 1);
         end else begin
           op_b_element = chunk_denominator;
           op_dest_element = inverse_other;
@@ -343,7 +363,7 @@ module pgu_carry
           3'd0: begin
             op = OP_SET_ONE;
             op_dest_element = element_t'(CARRY);
-            op_enabled = first_flag[work_bank][chunk];
+            op_enabled = chunk_first;
           end
           3'd1: begin
             op = OP_EXTENSION;
@@ -362,7 +382,7 @@ module pgu_carry
           end
           default: begin
             op = OP_PUSH;
-            op_enabled = last_flag[work_bank][chunk];
+            op_enabled = chunk_last;
             op_final = chunk == 3'(LANES - 1);
           end
         endcase
@@ -698,7 +718,7 @@ module pgu_carry
   end
 
   // Read operands and multiply. Port A sees only the working elements and the two D_0 totals, to keep its mux small.
-  assign work_index = term_a_element - element_t'(PREFIX_BASE);
+  assign work_index = WORK_BITS'(term_a_element - element_t'(PREFIX_BASE));
 
   always_comb begin
     if (term_a_element == element_t'(LANES))
@@ -814,6 +834,20 @@ module pgu_carry
       );
 
       assign element_file[element][coef] = word_value;
+    end
+  end
+
+  // Pad both files with zero words up to the reach of their indexes
+  // Reads past the last element used to give X in synthesis and the equivalence check.
+  for (genvar element = ELEMENTS; element < FILE_SLOTS; element++) begin : spare_element
+    for (genvar coef = 0; coef < 4; coef++) begin : word
+      assign element_file[element][coef] = '0;
+    end
+  end
+
+  for (genvar element = WORK_ELEMENTS; element < WORK_SLOTS; element++) begin : spare_work
+    for (genvar coef = 0; coef < 4; coef++) begin : word
+      assign work_file[element][coef] = '0;
     end
   end
 

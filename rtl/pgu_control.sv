@@ -9,14 +9,12 @@ module pgu_control #(
   input  logic             egress_stall,
   input  logic             ingress_stall_flag,
   input  logic             egress_stall_flag,
+  input  logic             run_ingress,
+  input  logic             run_egress,
   output logic             reset_ahead,
-  output logic             reset_ingress,
   output logic             reset_centre,
-  output logic             reset_egress,
   output logic [LANES-1:0] reset_lane,
-  output logic             run_ingress,
   output logic             run_centre,
-  output logic             run_egress,
   output logic [LANES-1:0] run_lane
 );
 
@@ -36,10 +34,9 @@ module pgu_control #(
   end
 
   // Fan out one copy per region
+  // The port regions register their own copies from reset_ahead at their ends of the strip.
   always_ff @(posedge clk) begin
-    reset_ingress <= reset_ahead;
     reset_centre <= reset_ahead;
-    reset_egress <= reset_ahead;
     reset_lane <= {LANES{reset_ahead}};
   end
 
@@ -48,20 +45,17 @@ module pgu_control #(
 
   always_ff @(posedge clk) begin
     if (reset_centre) begin
-      run_ingress <= 1'b1;
       run_centre <= 1'b1;
-      run_egress <= 1'b1;
       run_lane <= '1;
     end else begin
-      run_ingress <= run_next;
       run_centre <= run_next;
-      run_egress <= run_next;
       run_lane <= {LANES{run_next}};
     end
   end
 
   // Check the three-edge freeze and release
-  // The first two edges are skipped, because $past has no history there.
+  // The port copies come back from the ports only for these checks. The first two edges are skipped,
+  // because $past has no history there.
   assign run_all = {run_ingress, run_centre, run_egress, run_lane};
 
   freeze_by_third_edge: assert property (

@@ -2,9 +2,9 @@
 
 module pgu_egress (
   input  logic         clk,
-  input  logic         reset,
   input  logic         reset_ahead,
-  input  logic         run,
+  input  logic         ingress_stall_flag,
+  output logic         run,
   input  logic         scan_en,
 
   input  logic         result_valid,
@@ -31,6 +31,7 @@ module pgu_egress (
   // still push a result and then its total, so three entries are needed.
   localparam int DEPTH = 3;
 
+  logic         reset;
   logic         gated_clk;
   logic         capture_valid;
   logic         capture_end;
@@ -38,6 +39,7 @@ module pgu_egress (
   logic         capture_push;
   logic [123:0] capture_data;
   logic         total_pending;
+  logic [1:0]   pop_in_flight;
   logic         total_ready;
   logic [123:0] total_data;
   logic         push;
@@ -45,6 +47,21 @@ module pgu_egress (
   logic         pop;
   logic         head_valid;
   logic [124:0] head_data;
+
+  // Register the region's reset and enable copies at the east end
+  // This copy takes both stall flags itself, so the ingress flag crosses the whole strip in one cycle and the
+  // freeze still starts at the third edge.
+  always_ff @(posedge clk) begin
+    reset <= reset_ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run <= 1'b1;
+    end else begin
+      run <= !(ingress_stall_flag || stall_flag);
+    end
+  end
 
   // Gate the pipeline registers with the enable
   pgu_clock_gate u_clock_gate (
@@ -92,12 +109,15 @@ module pgu_egress (
   end
 
   // Keep a copy of the total queue head
-  // Valid drops for one cycle after a pop, because the copy still shows the old head then.
+  // A pop reaches the queue through a register at the centre, and the new head comes back through
+  // another, so the copy still shows the old head for three run cycles after a pop.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      pop_in_flight <= '0;
       total_ready <= 1'b0;
     end else begin
-      total_ready <= product_total_valid && !total_pending;
+      pop_in_flight <= {pop_in_flight[0], total_pending};
+      total_ready <= product_total_valid && !total_pending && pop_in_flight == 2'b00;
     end
   end
 
@@ -106,8 +126,8 @@ module pgu_egress (
   end
 
   // Pop the total queue
-  // The strobe comes from a register because the scan unit sits half the strip away, and it holds through a
-  // freeze like every other pipeline strobe.
+  // The strobe leaves from a register and is registered again at the centre, because the scan unit sits half
+  // the strip away. It holds through a freeze like every other pipeline strobe.
   assign product_total_pop = total_pending;
 
   // Queue results and totals
@@ -158,6 +178,6 @@ module pgu_egress (
   no_overtaking: assert property (@(posedge clk) disable iff (reset) (result_valid && result_real) |-> !(capture_valid && capture_hold != 3'd0))
     else $error("pgu_egress: result arrived while the previous one was still held");
   total_present: assert property (@(posedge clk) disable iff (reset) (run && total_pending) |-> total_ready)
-    else $error("pgu_egress: product total not queued when its last result left");
+    else $error("pgu_egress: product total not queued two run cycles before its last result left");
 
 endmodule

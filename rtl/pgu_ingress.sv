@@ -4,9 +4,9 @@ module pgu_ingress #(
   parameter int LANES = 4
 ) (
   input  logic         clk,
-  input  logic         reset,
   input  logic         reset_ahead,
-  input  logic         run,
+  input  logic         egress_stall_flag,
+  output logic         run,
   input  logic         scan_en,
 
   input  logic [127:0] ingress_tdata,
@@ -72,6 +72,7 @@ module pgu_ingress #(
     endcase
   endfunction
 
+  logic         reset;
   logic         gated_clk;
   logic         push;
   logic         pop;
@@ -99,6 +100,21 @@ module pgu_ingress #(
 
   logic [123:0] next_beta;
   logic [123:0] next_gamma;
+
+  // Register the region's reset and enable copies at the west end
+  // This copy takes both stall flags itself, so the egress flag crosses the whole strip in one cycle and the
+  // freeze still starts at the third edge.
+  always_ff @(posedge clk) begin
+    reset <= reset_ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run <= 1'b1;
+    end else begin
+      run <= !(stall_flag || egress_stall_flag);
+    end
+  end
 
   // Gate the framing registers with the enable
   pgu_clock_gate u_clock_gate (

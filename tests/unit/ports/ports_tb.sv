@@ -55,9 +55,7 @@ module ports_tb;
   logic         egress_tready = 1'b0;
 
   logic             reset_ahead;
-  logic             reset_ingress;
   logic             reset_centre;
-  logic             reset_egress;
   logic [LANES-1:0] reset_lane;
   logic             run_ingress;
   logic             run_centre;
@@ -87,7 +85,10 @@ module ports_tb;
   logic [123:0] result_data = '0;
   logic         product_total_valid = 1'b0;
   logic [123:0] product_total = '0;
-  logic         product_total_pop;
+  logic         total_head_valid_q = 1'b0;
+  logic [123:0] total_head_q = '0;
+  logic         egress_total_pop;
+  logic         total_pop_q = 1'b0;
 
   // Clock at 709 ps
   always begin
@@ -104,25 +105,23 @@ module ports_tb;
     .egress_stall      (egress_stall),
     .ingress_stall_flag(ingress_stall_flag),
     .egress_stall_flag (egress_stall_flag),
-    .reset_ahead       (reset_ahead),
-    .reset_ingress     (reset_ingress),
-    .reset_centre      (reset_centre),
-    .reset_egress      (reset_egress),
-    .reset_lane        (reset_lane),
     .run_ingress       (run_ingress),
-    .run_centre        (run_centre),
     .run_egress        (run_egress),
+    .reset_ahead       (reset_ahead),
+    .reset_centre      (reset_centre),
+    .reset_lane        (reset_lane),
+    .run_centre        (run_centre),
     .run_lane          (run_lane)
   );
 
   pgu_ingress #(
     .LANES(LANES)
   ) u_ingress (
-    .clk           (clk),
-    .reset         (reset_ingress),
-    .reset_ahead   (reset_ahead),
-    .run           (run_ingress),
-    .scan_en       (scan_en),
+    .clk              (clk),
+    .reset_ahead      (reset_ahead),
+    .egress_stall_flag(egress_stall_flag),
+    .run              (run_ingress),
+    .scan_en          (scan_en),
     .ingress_tdata (ingress_tdata),
     .ingress_tuser (ingress_tuser),
     .ingress_tlast (ingress_tlast),
@@ -145,8 +144,8 @@ module ports_tb;
 
   pgu_egress u_egress (
     .clk                (clk),
-    .reset              (reset_egress),
     .reset_ahead        (reset_ahead),
+    .ingress_stall_flag (ingress_stall_flag),
     .run                (run_egress),
     .scan_en            (scan_en),
     .result_valid       (result_valid),
@@ -154,9 +153,9 @@ module ports_tb;
     .result_end         (result_end),
     .result_lane        (result_lane),
     .result_data        (result_data),
-    .product_total_valid(product_total_valid),
-    .product_total      (product_total),
-    .product_total_pop  (product_total_pop),
+    .product_total_valid(total_head_valid_q),
+    .product_total      (total_head_q),
+    .product_total_pop  (egress_total_pop),
     .egress_tdata       (egress_tdata),
     .egress_tuser       (egress_tuser),
     .egress_tlast       (egress_tlast),
@@ -391,10 +390,10 @@ module ports_tb;
   // Check reset behaviour at the ports
   always @(posedge clk) begin
     cycle++;
-    if (reset_ingress && ingress_tready) begin
+    if (u_ingress.reset && ingress_tready) begin
       fail("ingress_tready high during reset");
     end
-    if (reset_egress && egress_tvalid) begin
+    if (u_egress.reset && egress_tvalid) begin
       fail("egress_tvalid high during reset");
     end
     if (!reset_centre && !reset_ahead && $isunknown({ingress_tready, egress_tvalid, egress_tuser, egress_tlast,
@@ -434,6 +433,8 @@ module ports_tb;
       result_real <= 1'b0;
       result_end <= 1'b0;
       product_total_valid <= 1'b0;
+      total_head_valid_q <= 1'b0;
+      total_pop_q <= 1'b0;
     end else if (run_centre) begin
       run_count++;
 
@@ -495,7 +496,12 @@ module ports_tb;
         tick_count++;
       end
 
-      if (product_total_pop) begin
+      // Register the head and the pop at the centre, as the top does
+      total_head_valid_q <= product_total_valid;
+      total_head_q <= product_total;
+      total_pop_q <= egress_total_pop;
+
+      if (total_pop_q) begin
         if (total_queue.size() == 0) begin
           fail("total popped from an empty queue");
         end else begin
@@ -554,9 +560,9 @@ module ports_tb;
     apply_reset(8);
     send_tuple(1'b1);
     repeat (3) @(negedge clk);
-    if (reset_ingress || !ingress_tready || !ingress_tvalid) begin
+    if (u_ingress.reset || !ingress_tready || !ingress_tvalid) begin
       fail($sformatf("beat not offered and ready in the first cycle after reset: reset %b ready %b valid %b",
-                     reset_ingress, ingress_tready, ingress_tvalid));
+                     u_ingress.reset, ingress_tready, ingress_tvalid));
     end
     @(negedge clk);
     if (tuples_sent != 1) begin
