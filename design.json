@@ -62,8 +62,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pgu_func.sdc",
-      "constraints/pgu_shift.sdc"
+      "constraints/pgu_func.sdc"
     ]
   },
   "goal": {

@@ -4,10 +4,14 @@ include = "signoff/pgu.limits.toml"
 design = "design.json"
 patience = 3
 
+# Layout folder; a run on a saved copy takes -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pgu.v"
-def = "build/flow/final/pgu.def"
-gds = "build/flow/final/pgu.gds"
+synth = "$flow/synth.v"
+def = "$flow/detail_route.def"
+gds = "$flow/pgu.gds"
 
 # Functional mode
 [[mode]]
@@ -35,3 +39,9 @@ reason = "scan flops and chains are added by the layout flow; functional mode ho
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Canonical words leave bit 31 of each egress word at 0
+[[allow]]
+what = "constant_output"
+names = ["egress_tdata[31]", "egress_tdata[63]", "egress_tdata[95]", "egress_tdata[127]"]
+reason = "every egress word is a canonical field element below p < 2^31, so its top bit is always 0"
