@@ -122,13 +122,16 @@ schedule. Only the two ports wait on data.
 Unit                   Module               Contents
 =====================  ===================  =========================================================
 Ingress                ``pgu_ingress``      AXI4-Stream slave, input FIFO, next and active β and γ,
-                                            product tracking, pop slots, tuple bus
+                                            product tracking, pop slots, tuple bus, its own
+                                            enable and reset copies
 Lane (``LANES``)       ``pgu_lane``         four chunk slots, two modular multipliers, forward and
                                             backward sequencers
 Scan unit              ``pgu_carry``        batch inversion of chunk totals, carry chain, starting
                                             factors, product total queue
-Egress                 ``pgu_egress``       result capture, output FIFO, total beat, AXI4-Stream master
-Enable and reset       ``pgu_control``      enable registers, reset pipeline
+Egress                 ``pgu_egress``       result capture, output FIFO, total beat, AXI4-Stream
+                                            master, its own enable and reset copies
+Enable and reset       ``pgu_control``      enable registers of the lanes and the centre, reset
+                                            pipeline
 Multiplier             ``pgu_modmul``       31-bit modular multiplier, one product per cycle
 SRAM wrapper           ``pgu_sram``         fakeram7_64x256 with its own clock gate
 Clock gate wrapper     ``pgu_clock_gate``   ICG cell with the test enable
@@ -286,6 +289,11 @@ ingress register shows a tick's tuple one cycle after its pop slot, and lane k
 (0 at the west) sees it 2 + k cycles after the slot. A result that lane k
 sends reaches the egress capture register ``LANES`` − k + 1 cycles later. The
 chunk totals and the starting factors each pass one register at the centre.
+The head of the product total queue and its pop strobe each pass one register
+at the centre and one at the egress, so a total must be queued at least two
+run cycles before the egress pushes its product's last result. The scan unit
+queues every total more than 3,000 run cycles earlier at four lanes, and an
+assertion in the egress holds the rule.
 
 The offset must leave room for the longest wait, which is the first chunk of
 a round. Counted in frames from the start of its fill, that chunk needs 64 for
@@ -440,15 +448,18 @@ A stall condition in cycle t takes effect as follows:
 Edge     Effect
 =======  ====================================================================
 1        the condition is sampled into the stall flag at its own port
-2        the enable registers, one copy per region near the middle of the
-         strip, take the inverse of the OR of both flags
+2        the enable registers take the inverse of the OR of both flags. The
+         lane and centre copies sit near the middle of the strip, and each
+         port's copy sits at its own port
 3 on     while either flag is set, no pipeline register, clock gate or SRAM
          changes state
 =======  ====================================================================
 
-The release takes the same two edges. Each enable copy drives its region's
-clock-gate enables and SRAM enables, so one cycle carries a flag across half
-the strip and the next carries the enable across half again.
+The release takes the same two edges. Each enable copy drives only its own
+region's clock-gate enables and SRAM enables. For the lane and centre copies
+one cycle carries a flag across half the strip and the next carries the enable
+across half again. A port's copy takes the other port's flag across the whole
+strip (about 600 µm) in one cycle and drives only its own region.
 
 These keep running during a freeze:
 
@@ -580,13 +591,13 @@ Regions
 =================  ============  ======================================================
 Region             Width (µm)    Contents
 =================  ============  ======================================================
-ingress            about 20      port registers, input FIFO, β and γ
+ingress            about 20      port registers, input FIFO, β and γ, enable and reset copies
 lane 0             about 130     SRAM column (MY), logic column, SRAM column (R0)
 lane 1             about 130     same as lane 0
 centre             about 40      scan unit, enable registers, reset fan-out
 lane 2             about 130     same as lane 0
 lane 3             about 130     same as lane 0
-egress             about 20      output FIFO, port registers
+egress             about 20      output FIFO, port registers, enable and reset copies
 =================  ============  ======================================================
 
 A lane is two SRAM columns of 33.25 µm and a logic column of about 63 µm
@@ -691,7 +702,8 @@ Each port is driven by a BUFx4_ASAP7_75t_L and loaded with 4 fF.
 The global enable and the broadcasts form the path group ``enable_broadcast``:
 the enable registers, the clock-gate enables, the SRAM enables, and the lanes'
 capture registers for the tuple bus, β, γ and the starting factors. Each of its
-two enable cycles carries a signal about 300 µm plus its fan-out. Its worst
+two enable cycles carries a signal about 300 µm plus its fan-out, except the
+flag into a port's copy, which crosses about 600 µm into one register. Its worst
 setup and hold slack is reported at the slow and fast corners.
 
 The SLVT share is at most 32% of cells. The multipliers close mostly in LVT,
