@@ -1,0 +1,21 @@
+# Tool commands
+
+# Synthesis, layout, simulation and equivalence
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Run the synthesis script, and a layout stage script that exits when done
+synth_run = $(SYNTH) tools/synth.tcl
+pnr_run = $(PNR) -exit $(1)
+
+# Versions for the record
+tool_versions = $(SYNTH) --version; $(PNR) -version
+
+# Steps of the layout tool's own, which the flow's stages call by name
+export FLOW_HOOKS := tools/hooks
+
+# Simulator runs of a file list, RTL and netlist
+sim_run = $(SIM) sim -f $(1) --top $(2)
+sim_netlist_run = $(SIM) sim -nospecify -f $(1) --top $(2)
