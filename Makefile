@@ -1,0 +1,154 @@
+# Grand-product unit build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/checks.mk
+
+LANES ?= 4
+THREADS ?= 8
+FLOW_DIR ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/pgu_func.sdc
+export FLOW_DIR PLATFORM_DIR THREADS LANES RTL_FILES
+export SDC_FILE := $(FUNC_SDC)
+
+# Stage keys
+# Each stage is keyed on the content of its inputs and on the key of the stage before it,
+# so a stage reruns when and only when something that it reads has changed.
+key = $(firstword $(shell (echo $(1) $(LANES); cat $(2)) | sha256sum))
+SETUP_FILES := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+SYNTH_KEY := $(call key,,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/pdn.tcl)
+SCAN_SWAP_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
+GLOBAL_PLACE_KEY := $(call key,$(SCAN_SWAP_KEY),flow/global_place.tcl flow/scan_stitch.tcl)
+DETAIL_PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/detail_place.tcl flow/report_place.tcl)
+CTS_KEY := $(call key,$(DETAIL_PLACE_KEY),flow/cts.tcl flow/report_clock.tcl)
+GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY),flow/global_route.tcl flow/report_congestion.tcl)
+DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl tools/hooks/detail_route.tcl)
+
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+stamp = $(STAMPS)/$(1)-$($(2))
+
+# Run one layout stage and keep its stamp
+define run_stage
+@mkdir -p $(STAMPS) $(LOGS)
+@echo "stage $(1): started"
+@rm -f $(STAMPS)/$(1)-*
+@start=$$SECONDS; $(call pnr_run,flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 \
+  || { tail -20 $(LOGS)/$(1).log; echo "stage $(1): failed, see $(LOGS)/$(1).log"; exit 1; }; \
+  echo "stage $(1): done in $$((SECONDS - start)) s"
+@touch $@
+endef
+
+.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route route gds image check_floorplan test_check_floorplan early clean_flow
+
+synth: $(call stamp,synth,SYNTH_KEY)
+floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)
+scan_swap: $(call stamp,scan_swap,SCAN_SWAP_KEY)
+global_place: $(call stamp,global_place,GLOBAL_PLACE_KEY)
+detail_place: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+place: detail_place
+cts: $(call stamp,cts,CTS_KEY)
+global_route: $(call stamp,global_route,GLOBAL_ROUTE_KEY)
+detail_route: $(call stamp,detail_route,DETAIL_ROUTE_KEY)
+route: detail_route
+
+$(call stamp,synth,SYNTH_KEY):
+	@mkdir -p $(STAMPS) $(LOGS)
+	@echo "stage synth: started, LANES = $(LANES)"
+	@rm -f $(STAMPS)/synth-*
+	@start=$$SECONDS; $(synth_run) > $(LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/synth.log; echo "stage synth: failed, see $(LOGS)/synth.log"; exit 1; }; \
+	  echo "stage synth: done in $$((SECONDS - start)) s"; cat $(FLOW_DIR)/synth_counts.txt
+	@touch $@
+
+$(call stamp,floorplan,FLOORPLAN_KEY): $(call stamp,synth,SYNTH_KEY)
+	$(call run_stage,floorplan)
+
+$(call stamp,scan_swap,SCAN_SWAP_KEY): $(call stamp,floorplan,FLOORPLAN_KEY)
+	$(call run_stage,scan_swap)
+
+$(call stamp,global_place,GLOBAL_PLACE_KEY): $(call stamp,scan_swap,SCAN_SWAP_KEY)
+	$(call run_stage,global_place)
+
+$(call stamp,detail_place,DETAIL_PLACE_KEY): $(call stamp,global_place,GLOBAL_PLACE_KEY)
+	$(call run_stage,detail_place)
+	@grep "detail place:" $(LOGS)/detail_place.log
+
+$(call stamp,cts,CTS_KEY): $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	$(call run_stage,cts)
+	@grep "cts:" $(LOGS)/cts.log
+
+$(call stamp,global_route,GLOBAL_ROUTE_KEY): $(call stamp,cts,CTS_KEY)
+	$(call run_stage,global_route)
+	@grep "global route:" $(LOGS)/global_route.log
+
+$(call stamp,detail_route,DETAIL_ROUTE_KEY): $(call stamp,global_route,GLOBAL_ROUTE_KEY)
+	$(call run_stage,detail_route)
+	@grep "detail route:" $(LOGS)/detail_route.log
+
+# Merge the cells' drawings into the routed layout
+gds: $(FLOW_DIR)/pgu.gds
+
+$(FLOW_DIR)/pgu.gds: $(call stamp,detail_route,DETAIL_ROUTE_KEY) flow/gds_merge.py
+	@echo "stage gds: started"
+	klayout -zz -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
+	@grep "gds merge:" $(LOGS)/gds.log
+
+# Layout pictures, placed and routed
+image: runs/layout_placed.png runs/layout_routed.png
+
+runs/layout_placed.png: $(call stamp,detail_place,DETAIL_PLACE_KEY) flow/image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/detail_place.def IMAGE_WIRES=false IMAGE_DENSITY=true IMAGE_FILE=$@ \
+	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_placed.log 2>&1
+
+runs/layout_routed.png: $(call stamp,detail_route,DETAIL_ROUTE_KEY) flow/image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/detail_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
+	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
+
+# Floorplan and scan check on the placed design, and its test on a turned SRAM
+check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	CHECK_DEF=$(FLOW_DIR)/detail_place.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check_floorplan"
+
+test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	tests/floorplan/bad_orientation.sh $(FLOW_DIR)/detail_place.def
+
+# Constraints and taps of the placed design, by sign-off's early run
+early: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	signoff run signoff/pgu.toml --early $(FLOW_DIR)/detail_place.def
+
+clean_flow:
+	rm -rf $(STAMPS) $(LOGS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.gds $(FLOW_DIR)/reports
+
+# Continuous integration
+SIGNOFF_THREADS ?= 8
+
+.PHONY: test test_model test_units test_function test_flow
+
+test: test_model test_units test_function test_flow
+
+# Model against the hand-worked and generated cases
+test_model:
+	python3 tests/model/test_model.py
+
+# Unit tests of the multiplier, scan unit, lane and ports
+test_units:
+	tests/unit/arith/run.sh
+	tests/unit/lane/run.sh
+	tests/unit/ports/run.sh
+
+# Sign-off's function checks on the RTL and testbench
+test_function:
+	signoff run signoff/pgu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+
+# Layout flow at full size and the checks on its results
+test_flow: detail_route gds check_floorplan test_check_floorplan early equiv vt_share path_group_report
+	python3 scripts/flow_gate.py $(FLOW_DIR)/reports signoff/pending
+	tests/flow_gate/negative_slack.sh

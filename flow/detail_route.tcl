@@ -1,0 +1,35 @@
+# Detailed routing
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage global_route
+set_dont_use $dont_use_cells
+set_layers
+
+# Route, and leave the violations for the record
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+detailed_route -output_drc $report_dir/detail_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+run_hook detail_route
+
+# Fill the rows and reconnect the supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Report slack on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1 > $report_dir/detail_route_wns.rpt
+report_worst_slack -min -digits 1 > $report_dir/detail_route_whs.rpt
+report_tns -digits 1 > $report_dir/detail_route_tns.rpt
+report_design_area > $report_dir/detail_route_area.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/detail_route_paths.rpt
+report_checks -path_delay min_max -path_group enable_broadcast -digits 1 > $report_dir/detail_route_enable_broadcast.rpt
+foreach name {wns whs tns area} {
+  puts "detail route: [string trim [read [open $report_dir/detail_route_$name.rpt]]]"
+}
+set violations [llength [regexp -all -inline {violation type} [read [open $report_dir/detail_route_drc.rpt]]]]
+puts "detail route: $violations router violations"
+
+save_stage detail_route
+write_verilog $flow_dir/detail_route.v

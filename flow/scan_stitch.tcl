@@ -1,0 +1,67 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Collect the scan flops by place
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set total [llength $flops]
+if {$total < $scan_chains} {
+  error "scan stitch: $total scan flops for $scan_chains chains"
+}
+
+# Cut the strip into bands of equal count, south to north
+# Each band becomes one chain that runs west to east, so chain lengths differ by one flop at most.
+set flops [lsort -integer -index 2 $flops]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set band [lsort -integer -index 1 [lrange $flops $first $last]]
+
+  # Feed the first flop from its scan_in port
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $in_net
+  }
+  set previous $in_net
+
+  # Link each flop to the one west of it
+  foreach flop $band {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # Drive scan_out through a buffer in place of its tie cell
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$scan_out getNet]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign [[lindex $band end 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend lengths [llength $band]
+}
+global_connect
+puts "scan stitch: $total flops in chains of [join $lengths {, }]"

@@ -1,0 +1,55 @@
+# Flow settings
+
+# Outline
+# Rows and sites give a 6:1 core of 648 x 108 um, 61% utilization of the frozen netlist with scan.
+# A row count that is a multiple of 8 puts both SRAM rows of a column on the M4 track grid.
+set core_rows 400
+set core_sites 12000
+set core_margin_x 1.08
+set core_margin_y 2.16
+
+# Floorplan regions, west to east
+set port_region_width 19.08
+set centre_region_width 40.0
+set sram_name_pattern {region\[(\d+)\].*\[(\d+)\]}
+set sram_halo 2.0
+set tap_distance 25
+
+# Pins
+set west_pins {clk rst_n ingress_tdata* ingress_tuser* ingress_tlast ingress_tvalid ingress_tready scan_en scan_in*}
+set east_pins {egress_tdata* egress_tuser egress_tlast egress_tvalid egress_tready scan_out*}
+set pin_layers {M4 M6}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set grid_layers {M8 M9}
+
+# Scan
+set scan_chains 8
+
+# Placement and repair
+# DFFHQx4 has no scan twin. Scan flops and clock gates stay free here, so that repair can size them.
+set place_density 0.62
+set setup_margin 0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* DFFASRHQN* DFF*_R DFF*_SL}
+
+# Clock tree and the repairs behind it
+# Sign-off's extraction read up to 20 ps of slack and 0.2 ns of slew worse than the flow's on routed wires,
+# so repair keeps a margin on both.
+set routed_setup_margin 20
+set slew_margin 20
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_max_skew 25
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+set route_time_limit 5400
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}

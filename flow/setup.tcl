@@ -1,0 +1,59 @@
+# Libraries and design
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+# Read the views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+
+# Setup is judged at SS and hold at FF
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_*.lib]
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x256.lib
+}
+
+# Load the previous stage
+proc load_stage {stage} {
+  read_db $::flow_dir/$stage.odb
+  read_sdc constraints/pgu_func.sdc
+}
+
+# Save a stage for the next one and for sign-off
+proc save_stage {stage} {
+  write_db $::flow_dir/$stage.odb
+  write_def $::flow_dir/$stage.def
+  puts "saved $stage"
+}
+
+# Wire values and layers
+proc set_layers {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Run the tool's own steps for a stage, where the tool gives them
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+# Repair slew and load with scan_en free
+# The timer gives a net under case analysis no slew, while sign-off holds the scan_en tree to the slew limit.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
