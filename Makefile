@@ -10,6 +10,7 @@ include tools/checks.mk
 LANES ?= 4
 THREADS ?= 8
 FLOW_DIR ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/pgu_func.sdc
@@ -29,6 +30,7 @@ DETAIL_PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/detail_place.tcl flow/re
 CTS_KEY := $(call key,$(DETAIL_PLACE_KEY),flow/cts.tcl flow/report_clock.tcl)
 GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY),flow/global_route.tcl flow/report_congestion.tcl)
 DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl tools/hooks/detail_route.tcl)
+ECO_ROUTE_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/eco_route.tcl)
 
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
@@ -45,7 +47,7 @@ define run_stage
 @touch $@
 endef
 
-.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route route gds image check_floorplan test_check_floorplan early clean_flow
+.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image check_floorplan test_check_floorplan early clean_flow
 
 synth: $(call stamp,synth,SYNTH_KEY)
 floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)
@@ -56,7 +58,8 @@ place: detail_place
 cts: $(call stamp,cts,CTS_KEY)
 global_route: $(call stamp,global_route,GLOBAL_ROUTE_KEY)
 detail_route: $(call stamp,detail_route,DETAIL_ROUTE_KEY)
-route: detail_route
+route: eco_route
+eco_route: $(call stamp,eco_route,ECO_ROUTE_KEY)
 
 $(call stamp,synth,SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -92,10 +95,15 @@ $(call stamp,detail_route,DETAIL_ROUTE_KEY): $(call stamp,global_route,GLOBAL_RO
 	$(call run_stage,detail_route)
 	@grep "detail route:" $(LOGS)/detail_route.log
 
+# Reroute the nets that the router left markers on
+$(call stamp,eco_route,ECO_ROUTE_KEY): $(call stamp,detail_route,DETAIL_ROUTE_KEY)
+	$(call run_stage,eco_route)
+	@grep "eco route:" $(LOGS)/eco_route.log
+
 # Merge the cells' drawings into the routed layout
 gds: $(FLOW_DIR)/pgu.gds
 
-$(FLOW_DIR)/pgu.gds: $(call stamp,detail_route,DETAIL_ROUTE_KEY) flow/gds_merge.py
+$(FLOW_DIR)/pgu.gds: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/gds_merge.py
 	@echo "stage gds: started"
 	klayout -zz -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 	@grep "gds merge:" $(LOGS)/gds.log
@@ -108,9 +116,9 @@ runs/layout_placed.png: $(call stamp,detail_place,DETAIL_PLACE_KEY) flow/image.t
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/detail_place.def IMAGE_WIRES=false IMAGE_DENSITY=true IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_placed.log 2>&1
 
-runs/layout_routed.png: $(call stamp,detail_route,DETAIL_ROUTE_KEY) flow/image.tcl
+runs/layout_routed.png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/detail_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 
 # Floorplan and scan check on the placed design, and its test on a turned SRAM
@@ -149,6 +157,6 @@ test_function:
 	signoff run signoff/pgu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 # Layout flow at full size and the checks on its results
-test_flow: detail_route gds check_floorplan test_check_floorplan early equiv vt_share path_group_report
-	python3 scripts/flow_gate.py $(FLOW_DIR)/reports signoff/pending
+test_flow: eco_route gds check_floorplan test_check_floorplan early equiv vt_share path_group_report
+	python3 scripts/flow_gate.py $(FLOW_DIR)/reports signoff/pending eco_route
 	tests/flow_gate/negative_slack.sh

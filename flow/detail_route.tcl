@@ -12,8 +12,17 @@ file mkdir $report_dir
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 run_hook detail_route
 
-# Fill the rows and reconnect the supplies
+# Fill the rows
 filler_placement $filler_cells
+
+# Reconnect the supplies
+# Placement marks every port net do-not-touch, the supplies too, and global_connect then skips them.
+# A loaded stage also does not carry the connection rules, so they are declared again.
+foreach supply {VDD VSS} {
+  [[ord::get_db_block] findNet $supply] setDoNotTouch 0
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

@@ -21,8 +21,8 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
-layout.read(os.path.join(flow_dir, "detail_route.def"), options)
-print(f"gds merge: read {flow_dir}/detail_route.def")
+layout.read(os.path.join(flow_dir, "eco_route.def"), options)
+print(f"gds merge: read {flow_dir}/eco_route.def")
 
 # Empty the cell views, then take the cells' drawn layout from the kit
 top = layout.cell(top_name)

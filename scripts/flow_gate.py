@@ -34,13 +34,14 @@ def listed(keys, check):
 
 reports = sys.argv[1] if len(sys.argv) > 1 else "build/flow/reports"
 pending = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
+stage = sys.argv[3] if len(sys.argv) > 3 else "detail_route"
 keys = pending_keys(pending)
 failures = 0
 
 # Read the routed figures
-setup = read_figure(f"{reports}/detail_route_wns.rpt", r"worst slack max (-?[0-9.]+)")
-hold = read_figure(f"{reports}/detail_route_whs.rpt", r"worst slack min (-?[0-9.]+)")
-drc_path = f"{reports}/detail_route_drc.rpt"
+setup = read_figure(f"{reports}/{stage}_wns.rpt", r"worst slack max (-?[0-9.]+)")
+hold = read_figure(f"{reports}/{stage}_whs.rpt", r"worst slack min (-?[0-9.]+)")
+drc_path = f"{reports}/{stage}_drc.rpt"
 if not os.path.exists(drc_path):
     print(f"flow gate: FAIL, no report {drc_path}")
     sys.exit(1)

@@ -10,7 +10,7 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth.v"
-def = "$flow/detail_route.def"
+def = "$flow/eco_route.def"
 gds = "$flow/pgu.gds"
 
 # Functional mode
