@@ -1,6 +1,6 @@
 # Project checks on the last layout
 
-CHECK_STAGE ?= detail_route
+CHECK_STAGE ?= eco_route
 CHECK_THREADS ?= 4
 CHECK_DIR := build/checks
 CHECK_DEF = $(FLOW_DIR)/$(CHECK_STAGE).def
