@@ -32,7 +32,7 @@ does not exist yet or has not been seen to pass.
      - ``+test=short_products`` (one short product, then idle),
        ``+test=stall``, ``+test=throttle`` (idle gaps of random length).
        The bench runs at four lanes only.
-     - planned
+     - passes on the RTL
    * - R2
      - Backward step 63 writes z_64 to word 64, which the 6-bit address wraps
        onto word 0, destroying (P_0, d_0) before step 0 reads it. A single
@@ -43,7 +43,7 @@ does not exist yet or has not been seen to pass.
        queues it for the egress (16 entries).
      - ``+test=back_to_back`` (256-tuple products back to back), the SRAM
        model's assertion on addresses above 63 in every run.
-     - planned
+     - passes on the RTL
    * - R3
      - A zero d (β = 0, γ = p − 5, w = 5 on tuple 40) makes the chunk's D zero,
        so all later results of the chunk are zero, including those that do
@@ -53,7 +53,7 @@ does not exist yet or has not been seen to pass.
        (0, 1), so no chunk total is zero.
      - ``+test=zero_d`` (first, middle and last position of a chunk, and a
        product that shares a round), ``+test=cases``, the model test.
-     - model passes, bench planned
+     - passes on the RTL and in the model test
    * - R4
      - At three lanes a tick of ceil(40/3) = 14 cycles gives 14 cycles per
        tuple against the 13.3 that 40 cycles per lane allows.
@@ -63,7 +63,7 @@ does not exist yet or has not been seen to pass.
      - ``+test=workload`` (``bench_cycles_per_tuple`` at four lanes), the
        schedule arithmetic for two to five lanes in the specification, the
        port and scan-unit unit tests at two to five lanes.
-     - unit tests pass, bench planned
+     - passes: 10.000 cycles per tuple at four lanes
    * - R5
      - Mid-product the input FIFO runs out of tuples while the source sends β,
        γ and dropped beats for eight cycles and then drops TVALID. A stall
@@ -75,7 +75,7 @@ does not exist yet or has not been seen to pass.
        head in order, outside the pop slots.
      - ``+test=param_bursts``, ``+test=stall``, the ingress assertion that a
        pop slot of an open product finds a tuple.
-     - planned
+     - passes on the RTL
    * - R6
      - TLAST on tuple 99, then the stream ends. If a TLAST off a chunk
        boundary is ignored, the product stays open, the ingress stall holds
@@ -85,7 +85,7 @@ does not exist yet or has not been seen to pass.
        (n = d = 1), and neutral positions send no result.
      - ``+test=short_products`` (1, 63, 65 and 100 tuples among normal
        products), ``+test=cases``, the model test.
-     - model passes, bench planned
+     - passes on the RTL and in the model test
    * - R7
      - Turned by 90 degrees, the SRAM's 521 M4 pins lie 0.048 µm apart on a
        horizontal layer. A via landing comes within 0.013 µm of the next pin
@@ -98,7 +98,7 @@ does not exist yet or has not been seen to pass.
        with totals and factors serialized.
      - Floorplan check (orientation and pin side), global route (no
        pin-access errors, no overflow at the columns).
-     - planned
+     - floorplan check passes and the router leaves no pin-access error; open: 405 overflowed global-route cells remain at the column pin edges, which detailed routing absorbs
    * - R8
      - The ungated port registers clock about one ICG delay (37 to 52 ps at
        SS) ahead of the mean arrival, over the 35 ps bar. A separate trunk
@@ -131,7 +131,7 @@ does not exist yet or has not been seen to pass.
        registers, keep running during a freeze.
      - ``+test=params`` (β and γ written during freezes from either port),
        ``+test=param_bursts``, ``+test=stall``.
-     - planned
+     - passes on the RTL
    * - R11
      - β and γ are sent as their own packet with TLAST on γ, after tuple 64
        of a 128-tuple product. Read literally, the product ends at 64 tuples.
@@ -142,4 +142,4 @@ does not exist yet or has not been seen to pass.
        tuple of a product must carry it.
      - ``+test=cases`` (TLAST on β, γ and dropped beats), ``+test=params``,
        the model test.
-     - model passes, bench planned
+     - passes on the RTL and in the model test

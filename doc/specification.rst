@@ -583,7 +583,15 @@ At 62% this gives a core of 36,778/0.62 = 59,300 µm². At 6:1 the height is
 598 × 100 µm with the long axis east to west. The SRAMs take 42% of the core,
 which leaves the standard cells a density of about 35% in the remaining rows.
 
-.. figure-pending:: Die size from the frozen netlist with scan, at RTL freeze.
+At RTL freeze the netlist with scan flops holds 17,829 µm² of standard cells
+(taps included) beside the 24,898 µm² of SRAM, 42,727 µm² in all. At 62% that
+asks for 68,915 µm² of core, which at 6:1 is 643 × 107.2 µm. The height is
+then rounded to 400 rows of 0.27 µm, because a row count that is a multiple of
+8 puts both SRAMs of a column on the M4 track grid, and the width to six times
+the height. The core is 648 × 108 µm (69,984 µm², 61.1%), and with margins of
+1.08 µm east and west and 2.16 µm north and south the die is
+650.16 × 112.32 µm. The gap between the two SRAMs of a column grows to
+14.4 µm.
 
 Regions
 ~~~~~~~
@@ -591,20 +599,21 @@ Regions
 =================  ============  ======================================================
 Region             Width (µm)    Contents
 =================  ============  ======================================================
-ingress            about 20      port registers, input FIFO, β and γ, enable and reset copies
-lane 0             about 130     SRAM column (MY), logic column, SRAM column (R0)
-lane 1             about 130     same as lane 0
-centre             about 40      scan unit, enable registers, reset fan-out
-lane 2             about 130     same as lane 0
-lane 3             about 130     same as lane 0
-egress             about 20      output FIFO, port registers, enable and reset copies
+ingress            19.1          port registers, input FIFO, β and γ, enable and reset copies
+lane 0             142.5         SRAM column (MY), logic column, SRAM column (R0)
+lane 1             142.5         same as lane 0
+centre             40            scan unit, enable registers, reset fan-out
+lane 2             142.5         same as lane 0
+lane 3             142.5         same as lane 0
+egress             19.1          output FIFO, port registers, enable and reset copies
 =================  ============  ======================================================
 
-A lane is two SRAM columns of 33.25 µm and a logic column of about 63 µm
-between them. Each SRAM column holds two SRAMs flush with the north and south
-core edges. Two SRAMs take 2 × 46.8 = 93.6 µm of the 100 µm height, which
-leaves a gap of about 6 µm between them. The gap is a routing channel with a
-placement blockage, because rows that short get no taps.
+The widths are those of the 648 µm core at RTL freeze. A lane is two SRAM
+columns of 33.25 µm and a logic column of about 76 µm between them. Each SRAM
+column holds two SRAMs flush with the north and south core edges. Two SRAMs
+take 2 × 46.8 = 93.6 µm of the 108 µm height, which leaves a gap of 14.4 µm
+between them. The gap is a routing channel with a placement blockage, because
+rows beside a macro get no taps there.
 
 The SRAMs stay unturned. Turned by 90 degrees, their M4 pins would lie side by
 side on a horizontal layer at 0.048 µm pitch, with no legal via landing. The

@@ -68,8 +68,8 @@ else
 
   # Bind a probe of every clock-gate enable and SRAM enable into the netlist
   awk '
-    $1 ~ /^ICGx/ && $3 == "(" { gates[++g] = $2 }
-    $1 == "fakeram7_64x256" && $3 == "(" { rams[++r] = $2 }
+    $1 ~ /^ICGx/ && $3 ~ /^\(/ { gates[++g] = $2 }
+    $1 == "fakeram7_64x256" && $3 ~ /^\(/ { rams[++r] = $2 }
     END {
       if (g == 0) { print "no clock gates found" > "/dev/stderr"; exit 1 }
       print "// Freeze probe"
