@@ -160,3 +160,34 @@ test_function:
 test_flow: eco_route gds check_floorplan test_check_floorplan early equiv vt_share path_group_report
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports signoff/pending eco_route
 	tests/flow_gate/negative_slack.sh
+
+# Full sign-off from a clean build: the layout, the command's every check and the project's own checks
+.PHONY: signoff own_checks
+signoff: route gds own_checks
+	signoff run signoff/pgu.toml -j $(SIGNOFF_THREADS)
+
+own_checks: route
+	tests/reset/run.sh $(FLOW_DIR)/eco_route.v
+	tests/stall/run.sh
+	tests/stall/run.sh $(FLOW_DIR)/eco_route.v
+	$(MAKE) checks test_checks
+
+# Hand-off views, one corner a session
+VIEW_DIR ?= build/views
+VIEW_CORNERS := SS TT FF
+export VIEW_DIR
+
+.PHONY: views
+views: route gds
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views $$corner: started"; start=$$SECONDS; \
+	  VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; echo "views $$corner: failed, see $(LOGS)/views_$$corner.log"; exit 1; }; \
+	  echo "views $$corner: done in $$((SECONDS - start)) s"; \
+	done
+	cp $(FLOW_DIR)/pgu.gds $(FUNC_SDC) constraints/pgu_shift.sdc $(VIEW_DIR)
+	@for file in pgu.gds pgu.lef pgu.v $(foreach corner,$(VIEW_CORNERS),pgu_$(corner).lib pgu_$(corner).spef); do \
+	  test -s $(VIEW_DIR)/$$file || { echo "views: $(VIEW_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(VIEW_DIR)

@@ -15,7 +15,7 @@ Hand-off views
 View                 File                          Notes
 ===================  ============================  ====================================================
 Layout               ``pgu.gds``                   cells merged, SRAMs as their abstract
-Abstract             ``pgu.lef``                   pins on the west and east edges, obstructions M1 to M7
+Abstract             ``pgu.lef``                   signal pins on the west and east edges, VDD and VSS on M9, obstructions on every layer
 Timing               ``pgu_SS.lib``, ``_TT``,      one corner a session, written from the functional
                      ``_FF.lib``                   constraints without the port driving cell
 Netlist              ``pgu.v``                     routed netlist with scan chains
@@ -24,6 +24,12 @@ Constraints          ``pgu_func.sdc``,             one file per mode
                      ``pgu_shift.sdc``
 Model                ``model/pgu_model.py``        bit-exact at the ports, no cycle timing
 ===================  ============================  ====================================================
+
+Every arc of the timing views includes the block's own clock insertion
+delay (about 500 ps at SS), so setup times at the inputs are negative and
+clock-to-output times are long. The kit has one set of extraction rules, so
+the three parasitics files differ only in rounding and the corners differ in
+their cells alone.
 
 The SRAM's Liberty view is typical only and is derated by 10% in every corner,
 so every timing figure that involves the SRAMs is an estimate.
