@@ -1,0 +1,68 @@
+Layout runs
+===========
+
+Each row is one run of the flow at full size (LANES = 4, sixteen SRAMs) on
+8 threads. Slack is the flow's own figure at SS with 5% derates and 21 ps of
+setup uncertainty (hold at the fast corner). Overflow is the count of
+overflowed global-route cells, and area is the standard-cell and SRAM area
+with the utilization of the core. The record of each run that decided
+something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (µm²)
+     - Record
+   * - trial-1
+     - scan unit as a stand-in
+     - detail place
+     - −2.2
+     - −2.2
+     - not run
+     - not run
+     - not run
+     - 41,600, 70%
+     - none
+   * - trial-2
+     - trial netlist
+     - detail route
+     - +7.0
+     - 0
+     - +6.3
+     - 357 at SRAM columns, 156 elsewhere
+     - 0
+     - 45,902, 77%
+     - none
+   * - trial-3
+     - trial netlist
+     - GDS, sign-off layout checks
+     - +3.7
+     - 0
+     - +5.8
+     - 414 at SRAM columns, 85 elsewhere
+     - 0
+     - 45,424, 77%
+     - :doc:`trial-3`
+   * - freeze-1
+     - frozen (commit 7eca74c)
+     - GDS, full sign-off
+     - +26.4
+     - 0
+     - +5.6
+     - 405 at SRAM columns, 136 elsewhere
+     - 3
+     - 45,466, 65%
+     - :doc:`freeze-1`
+
+Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
+placement with ideal clocks, all inside the multipliers, repaired after the
+clock tree to +8.0 ps. Cells: 108,047 synthesized, 117,985 placed, 136,099
+after routing (fill, taps and decaps left out).

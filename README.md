@@ -1,0 +1,78 @@
+# Zamosc-PGU: permutation grand-product unit
+
+The permutation grand-product unit (PGU) is one block of a STARK prover chip. It
+takes a stream of tuples (w, id, σ) and returns, for each tuple, the running
+product of n/d with n = w + β·id + γ and d = w + β·σ + γ, in the extension
+field F_p[x]/(x^4 − 11) over p = 2^31 − 2^27 + 1. Four chunk lanes take 64-tuple
+chunks in turn, each with two modular multipliers and four fakeram7_64x256 slot
+memories, and a scan unit batch-inverts the chunk totals and runs the carry
+chain across chunks. The block is built flat in ASAP7 for 1.41 GHz (709 ps) at
+the slow corner (SS, 0.63 V, 100 C), in a 6:1 strip with the ingress on the west
+edge and the egress on the east.
+
+![Routed layout](runs/layout_routed.png)
+
+The picture shows the routed layout of run `freeze-1`: sixteen SRAMs in eight columns, two
+per column, flush with the north and south edges, with each lane's logic
+between its two columns and the scan unit in the centre.
+
+## Status
+
+The design is not signed off. The figures below come from run `freeze-1` of
+[runs/runs.rst](runs/runs.rst), on the RTL frozen at commit 7eca74c and the
+flow of commit 7f891f7, and from sign-off's run on that layout. Every open item
+is listed with its figure and cause in `signoff/pending`: the static drop
+(2.36% on VDD, 3.06% on VSS) is over its 2% limit, the grid's via stacks break
+two rules of the DRC deck, scan_out is unknown after reset in the routed
+netlist, and the placed cells exceed the plan.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 10.0 cycles per tuple | 10.000 | bench `+test=workload` |
+| Setup slack, func, SS | ≥ 0 | +54.5 ps | sign-off, freeze-1 |
+| Hold slack, func and shift, FF | ≥ 0 | +7.1 ps, +6.0 ps | sign-off, freeze-1 |
+| Clock skew | 60 ps | 31.5 ps SS, 45.9 ps FF | clock report, freeze-1 (estimated wires) |
+| Port registers from the mean | 35 ps | within 12.6 ps at SS, 19.6 ps at FF | clock report, freeze-1 |
+| SLVT share of cells | ≤ 32% | 18.9% | `vt_share`, freeze-1 |
+| Static IR drop per rail | ≤ 2% | 2.36% VDD, 3.06% VSS | sign-off, freeze-1 (estimate) |
+| Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-1 |
+| Placed cells | about 90,000 | 117,985 | flow, freeze-1 |
+| Router violations | 0 | 0 after the ECO route stage (3 before) | flow, freeze-1 |
+| Power at TT, workload | none | 117.7 mW (estimate) | sign-off, trial-3 |
+
+The SRAM's timing view is typical only and its power is an estimate, so every
+figure that involves the SRAMs is an estimate.
+
+## Using it
+
+The test command, which CI runs, is:
+
+    make test
+
+It runs the model test, the unit tests, the sign-off function checks (lock,
+design, testbench, coverage and mutants), the layout flow at full size through
+detailed routing with the project's own checks, the early sign-off run on the
+placed design and the equivalence check of the routed netlist. `make signoff`
+rebuilds every result from a clean checkout to GDS and runs the whole sign-off.
+`make views` builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
+SDC).
+
+The project needs these tools on the path:
+
+- `signoff`, the sign-off command, which judges every result;
+- the synthesis, layout, simulation and equivalence tools named in
+  [tools/README.rst](tools/README.rst), which also gives their versions and
+  which of them runs each step;
+- Verilator, OpenROAD, KLayout and Python 3.11 or later, with the ASAP7
+  platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): function, schedule,
+  memories, stalls, reset, floorplan and clocking.
+- [doc/interface.rst](doc/interface.rst): ports and what is seen at them.
+- [doc/integration.rst](doc/integration.rst): how the block goes into the
+  chip.
+- [doc/design_review.rst](doc/design_review.rst): the review's findings and
+  the runs that cover them.
+- [runs/runs.rst](runs/runs.rst): the table of layout runs and their records.
