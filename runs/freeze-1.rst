@@ -52,6 +52,11 @@ placement,      pass
 macros, lvs
 power           pass, 117.7 mW at TT on the workload (estimate: typical-only SRAM
                 view and 2 mW a SRAM)
+clocks, sdc,    pass
+constrained,
+exceptions
+routing         fail on the 3 router markers of the detailed-route database; the
+                same check on the ECO database passes 6 of 6 items
 grid            fail: 288,554 supply pins of fill cells on no net
 ir              fail: VDD 2.36%, VSS 3.06% against 2%
 ==============  ====================================================================
@@ -72,8 +77,9 @@ Placement marks every port net do-not-touch so that later repair leaves the
 port buffers alone, and that includes VDD and VSS. global_connect then skips
 both supplies, so the fill cells that routing adds stay unconnected. The
 routing stage now releases the supplies and declares the connection rules
-again before global_connect. The DEF of the rerun ties every cell to VDD and
-VSS again, but sign-off's grid check has not run on it yet.
+again before global_connect. Sign-off's grid check on the rerun's ECO
+database (``--only grid,routing -D flow=build/release2``) passes 7 of 7
+items.
 
 The drop grew from the trial's 2.68% and 2.75% because the die is taller and
 the worst points moved to the north edge, furthest from the M9 pins. The grid
@@ -81,12 +87,12 @@ is not changed in this run, so the miss stays in the pending list.
 
 The router's 3 end-of-line markers on M4 beside lane 1's west SRAM column are
 cleared by the ECO route stage, which rereads the affected nets from the
-router's report and reroutes them. Sign-off's routing and drc checks have not
-yet been run on the ECO database.
+router's report and reroutes them. Sign-off's routing check on the ECO
+database passes; its drc check has not been run on it.
 
 Not run or not finished
 -----------------------
 
-The clocks, drc, gate simulation, mutants, goals and record checks of this
-run had not finished when this record was written; the pending list holds the
+The drc, gate simulation, mutants, goals and record checks of this run had
+not finished when this record was written; the pending list holds the
 trial's drc figures until they do. runs/signoff.csv has not been recorded.
