@@ -48,6 +48,8 @@ structure,      pass
 crossings
 bench,          pass; coverage 100% of lines and branches
 coverage
+gatesim         pass, 24 of 24: every bench run on the synthesized and the final
+                netlist, from three random starts and from all ones
 placement,      pass
 macros, lvs
 power           pass, 117.7 mW at TT on the workload (estimate: typical-only SRAM
@@ -93,6 +95,6 @@ database passes; its drc check has not been run on it.
 Not run or not finished
 -----------------------
 
-The drc, gate simulation, mutants, goals and record checks of this run had
+The drc, mutants, goals and record checks of this run had
 not finished when this record was written; the pending list holds the
 trial's drc figures until they do. runs/signoff.csv has not been recorded.
