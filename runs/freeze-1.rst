@@ -61,6 +61,8 @@ routing         fail on the 3 router markers of the detailed-route database; the
                 same check on the ECO database passes 6 of 6 items
 grid            fail: 288,554 supply pins of fill cells on no net
 ir              fail: VDD 2.36%, VSS 3.06% against 2%
+drc             fail: M6.W.2 (274 markers) and V7.M7.EN.1 (92) at the grid's via
+                stacks, in the windows that the deck samples
 ==============  ====================================================================
 
 The report's lines::
@@ -95,6 +97,5 @@ database passes; its drc check has not been run on it.
 Not run or not finished
 -----------------------
 
-The drc, mutants, goals and record checks of this run had
-not finished when this record was written; the pending list holds the
-trial's drc figures until they do. runs/signoff.csv has not been recorded.
+The mutants, goals, faults and record checks of this run had not finished
+when this record was written. runs/signoff.csv has not been recorded.
