@@ -38,7 +38,7 @@ Sign-off
 ==============  ====================================================================
 Check           Result
 ==============  ====================================================================
-slack           pass in both modes at SS, TT and FF: func setup +54.5 ps (SS),
+slack           pass in both modes at SS, TT and FF: worst setup +23.8 ps,
                 hold +7.1 ps (FF); shift hold +6.0 ps (FF)
 electrical      pass
 corners,        pass
@@ -52,7 +52,7 @@ gatesim         pass, 24 of 24: every bench run on the synthesized and the final
                 netlist, from three random starts and from all ones
 placement,      pass
 macros, lvs
-power           pass, 117.7 mW at TT on the workload (estimate: typical-only SRAM
+power           pass, 119.6 mW at TT on the workload (estimate: typical-only SRAM
                 view and 2 mW a SRAM)
 clocks, sdc,    pass
 constrained,
@@ -97,5 +97,7 @@ database passes; its drc check has not been run on it.
 Not run or not finished
 -----------------------
 
-The mutants, goals, faults and record checks of this run had not finished
-when this record was written. runs/signoff.csv has not been recorded.
+The run ended with SIGNOFF FAIL: 24 checks passed (mutants, gatesim and
+goals among them), grid and record failed, and routing, ir and drc were open
+on the pending list. runs/signoff.csv has no row yet, because recording needs
+another whole run.

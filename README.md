@@ -29,7 +29,7 @@ netlist, and the placed cells exceed the plan.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 10.0 cycles per tuple | 10.000 | bench `+test=workload` |
-| Setup slack, func, SS | ≥ 0 | +54.5 ps | sign-off, freeze-1 |
+| Setup slack, worst of both modes and corners | ≥ 0 | +23.8 ps | sign-off, freeze-1 |
 | Hold slack, func and shift, FF | ≥ 0 | +7.1 ps, +6.0 ps | sign-off, freeze-1 |
 | Clock skew | 60 ps | 31.5 ps SS, 45.9 ps FF | clock report, freeze-1 (estimated wires) |
 | Port registers from the mean | 35 ps | within 12.6 ps at SS, 19.6 ps at FF | clock report, freeze-1 |
@@ -38,7 +38,7 @@ netlist, and the placed cells exceed the plan.
 | Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-1 |
 | Placed cells | about 90,000 | 117,985 | flow, freeze-1 |
 | Router violations | 0 | 0 after the ECO route stage (3 before) | flow, freeze-1 |
-| Power at TT, workload | none | 117.7 mW (estimate) | sign-off, trial-3 |
+| Power at TT, workload | none | 119.6 mW (estimate) | sign-off, freeze-1 |
 
 The SRAM's timing view is typical only and its power is an estimate, so every
 figure that involves the SRAMs is an estimate.
