@@ -6,19 +6,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, M5 straps and the M8 and M9 mesh
-# Nothing of the grid lies on M6 or M7, which the buses need across the SRAM columns.
+# Rails and M5 straps
+# No strap lies on M6 or M7, which the buses need across the SRAM columns.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 8.0
+
+# Keep the M8 straps narrow and close
+# A stack from M5 to M8 leaves an M6 pad as tall as the M8 strap. M6 may be at most 0.64 um tall and not
+# a multiple of 64 nm, so the straps are 0.544 um wide, one every 5.4 um, with one near each long edge.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+
+# Feed M8 from M9 every 10.8 um
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.6
+
+# Connect the layers
+# The default arrays break the V6 spacing rule in the M5 to M8 stack, and the wire rules between M8 and M9.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-
-# Space the cuts of the stacks
-# The default arrays break the V6 spacing rule in the M5 to M8 stack, and the wire rules between M8 and M9.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
