@@ -18,7 +18,8 @@ if {$total < $scan_chains} {
 # Cut the strip into bands of equal count, south to north
 # Each band becomes one chain that runs west to east, so chain lengths differ by one flop at most.
 set flops [lsort -integer -index 2 $flops]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
@@ -45,7 +46,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # Drive scan_out through a buffer in place of its tie cell
+  # Drive scan_out through an AND with scan_en in place of its tie cell
+  # The last flop of a band holds data without a reset, so scan_out is gated to 0 outside shift, as the RTL ties it.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
@@ -55,12 +57,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
   lassign [[lindex $band end 0] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   lappend lengths [llength $band]
 }
 global_connect

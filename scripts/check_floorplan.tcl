@@ -207,7 +207,7 @@ proc next_in_chain {net depth} {
   if {$depth < 8} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+      if {[$iterm isInputSignal] && ([is_repeater $inst] || [is_scan_out_gate $inst $iterm])} {
         set found [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
         if {[llength $found]} {
           return $found
@@ -216,6 +216,19 @@ proc next_in_chain {net depth} {
     }
   }
   return {}
+}
+
+# Pass the AND that holds scan_out at 0 outside shift, when its other input is scan_en
+proc is_scan_out_gate {inst iterm} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+      return [driven_by_scan_enable [$other getNet]]
+    }
+  }
+  return 0
 }
 
 proc driven_by_scan_enable {net} {
