@@ -7,6 +7,7 @@ set_dont_use $dont_use_cells
 set_layers
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment $column_layer $column_layer_adjustment
 
 # Route and keep the congestion map
 set report_dir $flow_dir/reports

@@ -46,6 +46,9 @@ set hold_margin 5
 
 # Routing
 set routing_adjustment 0.25
+# M6 is the only horizontal layer over the SRAM columns, where no pin needs room, so it keeps a smaller reserve.
+set column_layer M6
+set column_layer_adjustment 0.1
 set route_time_limit 5400
 set filler_cells {}
 foreach vt {L R SL} {
