@@ -67,6 +67,16 @@ if {$spef ne ""} {
     read_spef -corner $corner $spef
   }
   set parasitics "extracted ($spef)"
+} elseif {[llength [lsearch -all -not -exact [lmap net [[ord::get_db_block] getNets] {$net getWire}] NULL]] > 0} {
+  # Extract a routed layout, since estimates from placement miss the routed clock tree's hold by tens of ps
+  set spef [file join [expr {[info exists ::env(CHECK_LOG_DIR)] ? $::env(CHECK_LOG_DIR) : "build/checks"}] path_group_report.spef]
+  file mkdir [file dirname $spef]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted from the routed wires"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement

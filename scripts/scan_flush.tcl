@@ -23,6 +23,21 @@ proc driver_of {net} {
   return NULL
 }
 
+# Follow a net back through buffers to the scan_en port
+proc from_scan_enable {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Trace each chain back from scan_out
 # Every SDFH stores its data inverted on QN, and inverters that repair put on a chain net count as well.
 set lengths {}
@@ -60,7 +75,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match AND2* $master] && [from_scan_enable [[$inst findITerm B] getNet]]} {
+      # Pass the gate that holds scan_out at 0 outside shift
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]
     } else {
