@@ -8,10 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps
 # No strap lies on M6 or M7, which the buses need across the SRAM columns.
+# The M5 pairs stand 2.7 um apart: beside an SRAM halo the rails alone fed a clock buffer from 4 um away.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # Keep the M8 straps narrow and close
 # A stack from M5 to M8 leaves an M6 pad as tall as the M8 strap. M6 may be at most 0.64 um tall and not
