@@ -19,6 +19,7 @@ if {$total < $scan_chains} {
 # Each band becomes one chain that runs west to east, so chain lengths differ by one flop at most.
 set flops [lsort -integer -index 2 $flops]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -46,8 +47,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # Drive scan_out through an AND with scan_en in place of its tie cell
+  # Drive scan_out through an AND with scan_en and a buffer, in place of its tie cell
   # The last flop of a band holds data without a reset, so scan_out is gated to 0 outside shift, as the RTL ties it.
+  # The buffer keeps the gate off the port.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
@@ -60,10 +62,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   lassign [[lindex $band end 0] getLocation] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   lappend lengths [llength $band]
 }
 global_connect
