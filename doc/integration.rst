@@ -44,8 +44,9 @@ the NTT array to the north and the hash array to the south abut them.
 ``clk`` is at the middle of the west edge.
 
 Signals use M1 to M7. M8 and M9 carry the power grid, and the block's supply
-pins are its M9 straps. The chip grid must connect to every M9 strap of VDD
-and VSS. The static drop inside the block is counted against the block's own
+pins are its M9 straps: 30 of VDD and 30 of VSS, 1.6 µm wide and alternating
+every 10.8 µm across the full height. The chip grid must connect to every M9
+strap of VDD and VSS. The static drop inside the block is counted against the block's own
 share of the chip's IR budget, since the drops of the levels add.
 
 Clock and reset

@@ -678,8 +678,26 @@ Power grid
 ----------
 
 M8 and M9 carry the grid, and straps on M5 reach the SRAMs' M4 supply pins.
-The standard-cell rails are on M1. Static IR drop must stay within 2% per
-rail (12.6 mV at 0.63 V).
+The standard-cell rails are on M1 and M2. Static IR drop must stay within 2%
+per rail (12.6 mV at 0.63 V).
+
+=====  ===========  ======================  ===============================
+Layer  Width (µm)   Pitch of one net (µm)   Direction
+=====  ===========  ======================  ===============================
+M1/M2  0.018        every row               horizontal
+M5     0.12         2.7                     vertical, VDD and VSS in pairs
+M8     0.544        10.8                    horizontal, VDD and VSS alternate
+M9     1.6          21.6                    vertical, VDD and VSS alternate
+=====  ===========  ======================  ===============================
+
+The M8 straps are narrow because a via stack from M5 to M8 leaves an M6 pad
+as tall as the M8 strap, and an M6 shape may be at most 0.64 µm tall and not
+a multiple of 64 nm. They are placed close instead, with one near each long
+edge, so no cell is more than about 5.4 µm of M5 strap from the M8 strap of
+its net. The block's supply pins are its M9 straps. The largest drop is on
+the rails of the rows beside the SRAM halos, where the M5 straps stop. With
+M5 pairs 5.4 µm apart, a clock buffer there was fed over 4 µm of rail, and sign-off read 2.16% of
+drop on run freeze-2, so the pairs stand 2.7 µm apart.
 
 The grid is sized for 2 mW per active SRAM (32 mW for sixteen) plus the SRAM
 clock power by the Liberty view, plus the standard cells. With every SRAM
