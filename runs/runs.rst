@@ -61,8 +61,46 @@ something is linked in the last column.
      - 3
      - 45,466, 65%
      - :doc:`freeze-1`
+   * - freeze-2
+     - frozen (commit 7eca74c)
+     - GDS, full sign-off
+     - +20.7
+     - 0
+     - +7.5
+     - 22 at SRAM columns, 16 elsewhere
+     - 3, 0 after ECO route
+     - 45,301, 65%
+     - :doc:`freeze-4`
+   * - freeze-3
+     - frozen (commit 7eca74c)
+     - GDS
+     - +23.5
+     - 0
+     - +7.3
+     - 33 at SRAM columns, 28 elsewhere
+     - 3, 0 after ECO route
+     - 45,199, 65%
+     - :doc:`freeze-4`
+   * - freeze-4
+     - frozen (commit 7eca74c)
+     - GDS, full sign-off
+     - +20.7
+     - 0
+     - +7.3
+     - 17 at SRAM columns, 29 elsewhere
+     - 3, 0 after ECO route
+     - 45,244, 65%
+     - :doc:`freeze-4`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
 clock tree to +8.0 ps. Cells: 108,047 synthesized, 117,985 placed, 136,099
 after routing (fill, taps and decaps left out).
+
+Placement figures of the later runs, at detailed placement with ideal clocks
+and after the clock tree: freeze-2 (flow of commit d1c0759) −33.4 ps and
++6.2 ps, freeze-3 −26.2 ps and +17.1 ps, freeze-4 (flow of commit 79f4272)
+−232.7 ps (TNS −3,568 ps) and +3.1 ps. The placed slack moves by up to 200 ps
+between runs whose placement inputs differ only in the grid or in two cells
+per chain, and the repairs after the tree close it every time. Cells of
+freeze-4: 108,047 synthesized, 117,540 placed.

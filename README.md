@@ -12,33 +12,37 @@ edge and the egress on the east.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture shows the routed layout of run `freeze-1`: sixteen SRAMs in eight columns, two
+The picture shows the routed layout of run `freeze-4`: sixteen SRAMs in eight columns, two
 per column, flush with the north and south edges, with each lane's logic
 between its two columns and the scan unit in the centre.
 
 ## Status
 
-The design is not signed off. The figures below come from run `freeze-1` of
-[runs/runs.rst](runs/runs.rst), on the RTL frozen at commit 7eca74c and the
-flow of commit 7f891f7, and from sign-off's run on that layout. Every open item
-is listed with its figure and cause in `signoff/pending`: the static drop
-(2.36% on VDD, 3.06% on VSS) is over its 2% limit, the grid's via stacks break
-two rules of the DRC deck, scan_out is unknown after reset in the routed
-netlist, and the placed cells exceed the plan.
+The whole sign-off passes: `signoff run signoff/pgu.toml` ended with SIGNOFF
+PASS on run `freeze-4` of [runs/runs.rst](runs/runs.rst), with the RTL frozen
+at commit 7eca74c and the flow of commit 79f4272, and its figures are recorded
+in `runs/signoff.csv`. The die is 650.16 × 112.32 µm (core 648 × 108 µm).
+Items that sign-off does not judge and that remain open are listed in
+`signoff/pending`: 17 overflowed global-route cells at the SRAM columns, the
+placed slack before repair, the cell count above the plan, and a stall probe
+of the netlist that starts only from egress stalls.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 10.0 cycles per tuple | 10.000 | bench `+test=workload` |
-| Setup slack, worst of both modes and corners | ≥ 0 | +23.8 ps | sign-off, freeze-1 |
-| Hold slack, func and shift, FF | ≥ 0 | +7.1 ps, +6.0 ps | sign-off, freeze-1 |
-| Clock skew | 60 ps | 31.5 ps SS, 45.9 ps FF | clock report, freeze-1 (estimated wires) |
-| Port registers from the mean | 35 ps | within 12.6 ps at SS, 19.6 ps at FF | clock report, freeze-1 |
-| SLVT share of cells | ≤ 32% | 18.9% | `vt_share`, freeze-1 |
-| Static IR drop per rail | ≤ 2% | 2.36% VDD, 3.06% VSS | sign-off, freeze-1 (estimate) |
-| Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-1 |
-| Placed cells | about 90,000 | 117,985 | flow, freeze-1 |
-| Router violations | 0 | 0 after the ECO route stage (3 before) | flow, freeze-1 |
-| Power at TT, workload | none | 119.6 mW (estimate) | sign-off, freeze-1 |
+| Setup slack, worst of both modes and corners | ≥ 0 | +23.7 ps (func, SS) | sign-off, freeze-4 |
+| Hold slack, func and shift | ≥ 0 | +7.2 ps (FF) | sign-off, freeze-4 |
+| Clock skew | 60 ps | 45.5 ps SS, 45.6 ps FF | clock report, freeze-4 (estimated wires) |
+| Port registers from the mean | 35 ps | within 15.3 ps SS, 13.9 ps FF | sign-off clocks, freeze-4 |
+| SLVT share of cells | ≤ 32% | 18.1% | `vt_share`, freeze-4 |
+| Static IR drop per rail | ≤ 2% | 1.06% VDD, 0.84% VSS | sign-off, freeze-4 (estimate) |
+| Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-4 |
+| Placed cells | about 90,000 | 117,540 | flow, freeze-4 |
+| Router violations | 0 | 0 after the ECO route stage (3 before) | flow, freeze-4 |
+| DRC markers | 0 | 0 in the 159 windows drawn | sign-off, freeze-4 |
+| Power at TT, workload | none | 118.0 mW, SRAMs 36.2 mW (estimate) | sign-off, freeze-4 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off, freeze-4 |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 90% | sign-off, freeze-4 |
 
 The SRAM's timing view is typical only and its power is an estimate, so every
 figure that involves the SRAMs is an estimate.
