@@ -32,6 +32,41 @@ report() {
   fi
 }
 
+# Hold the probe's counts to the stalls that the bench made
+check_probe() {
+  local log=$1
+  local ingress ingress_open egress egress_open runs runs_closed flags flags_wrong stalls freezes
+  grep -E "^freeze probe: [0-9]+ " "$log" | sed 's/^/stall test:   /' || true
+  read -r ingress ingress_open <<< "$(sed -nE 's/^freeze probe: ([0-9]+) ingress-stall cycles checked, ([0-9]+) .*/\1 \2/p' "$log")"
+  read -r egress egress_open <<< "$(sed -nE 's/^freeze probe: ([0-9]+) egress-stall cycles checked, ([0-9]+) .*/\1 \2/p' "$log")"
+  read -r runs runs_closed <<< "$(sed -nE 's/^freeze probe: ([0-9]+) run cycles checked, ([0-9]+) .*/\1 \2/p' "$log")"
+  read -r flags flags_wrong <<< "$(sed -nE 's/^freeze probe: ([0-9]+) ingress stall flags checked, ([0-9]+) .*/\1 \2/p' "$log")"
+  read -r stalls freezes <<< "$(sed -nE 's/.* ([0-9]+) egress stalls of 3 cycles or more, ([0-9]+) ingress freezes.*/\1 \2/p' "$log" | tail -n 1)"
+  if [ -z "$ingress_open" ] || [ -z "$egress_open" ] || [ -z "$runs_closed" ] || [ -z "$flags_wrong" ]; then
+    echo "stall test:   no complete report from the probe"
+    failed=1
+  elif [ -z "$freezes" ]; then
+    echo "stall test:   no stall counts from the bench"
+    failed=1
+  else
+    if [ "$stalls" -gt 0 ] && [ "$egress" -eq 0 ]; then
+      echo "stall test:   the bench made $stalls egress stalls, but the probe checked no egress-stall cycle"
+      failed=1
+    fi
+    if [ "$freezes" -gt 0 ] && [ "$ingress" -eq 0 ]; then
+      echo "stall test:   the bench made $freezes ingress freezes, but the probe checked no ingress-stall cycle"
+      failed=1
+    fi
+    if [ "$runs" -eq 0 ] || [ "$flags" -eq 0 ]; then
+      echo "stall test:   the probe checked no run cycle"
+      failed=1
+    fi
+    if [ $((ingress_open + egress_open + runs_closed + flags_wrong)) -ne 0 ] || grep -q "unknown stall condition" "$log"; then
+      failed=1
+    fi
+  fi
+}
+
 if [ -z "$netlist" ]; then
   # Build the bench on the RTL as sign-off does
   echo "stall test: building the bench on the RTL"
@@ -67,30 +102,80 @@ else
   done
 
   # Bind a probe of every clock-gate enable and SRAM enable into the netlist
+  # The ingress stall condition is rebuilt from the product-open flop and the input FIFO head (valid bit and
+  # the TUSER field, entry bits 129:128), not from the design's stall flag, so that a broken flag is caught.
   awk '
-    $1 ~ /^ICGx/ && $3 ~ /^\(/ { gates[++g] = $2 }
+    BEGIN {
+      wanted["u_ingress.product_open"] = "product_open"
+      wanted["u_ingress.u_fifo.valid[0]"] = "head_valid"
+      wanted["u_ingress.u_fifo.entry[129]"] = "head_user[1]"
+      wanted["u_ingress.u_fifo.entry[128]"] = "head_user[0]"
+      wanted["u_ingress.stall_flag"] = "ingress_stall_flag"
+    }
+
+    # Collect the gates, the SRAMs and the ingress state flops
+    $3 ~ /^\(/ {
+      current = ""
+      for (name in wanted)
+        if (index($2, "\\" name "$") == 1) {
+          found[name]++
+          instance[name] = $2
+          current = name
+        }
+    }
+    $1 ~ /^ICGx/ && $3 ~ /^\(/ {
+      gates[++g] = $2
+      if ($2 ~ /^\\(u_centre_clock_gate|(u_ingress\.|u_egress\.|u_carry\.|region\[[0-9]+\]\.(u_lane\.)?)u_clock_gate)\.u_cell$/)
+        regions[++n] = $2
+    }
     $1 == "fakeram7_64x256" && $3 ~ /^\(/ { rams[++r] = $2 }
+
+    # Find whether each state flop drives Q or QN
+    current != "" && /\.QN\(/ { output[current] = "QN" }
+    current != "" && /\.Q\(/ { output[current] = "Q" }
+    /;/ { current = "" }
+
     END {
-      if (g == 0) { print "no clock gates found" > "/dev/stderr"; exit 1 }
+      if (g == 0) { print "stall test: no clock gates found" > "/dev/stderr"; exit 1 }
+      if (r == 0 || r % 4 != 0) { print "stall test: found " r " SRAMs, not four a lane" > "/dev/stderr"; exit 1 }
+      if (n != 4 + 2 * r / 4) { print "stall test: found " n " region gates, expected " 4 + 2 * r / 4 > "/dev/stderr"; exit 1 }
+      for (name in wanted) {
+        if (found[name] != 1) { print "stall test: found " found[name] + 0 " flops named " name > "/dev/stderr"; exit 1 }
+        if (output[name] == "") { print "stall test: no Q or QN on " instance[name] > "/dev/stderr"; exit 1 }
+        pin[wanted[name]] = (output[name] == "QN" ? "~" : "") instance[name] " ." output[name]
+      }
+
       print "// Freeze probe"
       print ""
       for (i = 1; i <= g; i++) print "// clock gate " i ": " gates[i]
       for (i = 1; i <= r; i++) print "// SRAM " i ": " rams[i]
+      for (i = 1; i <= n; i++) print "// region gate " i ": " regions[i]
       print ""
-      print "bind pgu pgu_freeze_probe #(.GATES(" g "), .RAMS(" r ")) freeze_probe ("
+      print "bind pgu pgu_freeze_probe #(.GATES(" g "), .RAMS(" r "), .REGIONS(" n ")) freeze_probe ("
       print "  .clk (clk),"
       print "  .rst_n (rst_n),"
       print "  .egress_tvalid (egress_tvalid),"
       print "  .egress_tready (egress_tready),"
+      print "  .product_open (" pin["product_open"] "),"
+      print "  .head_valid (" pin["head_valid"] "),"
+      print "  .head_user ({" pin["head_user[1]"] ", " pin["head_user[0]"] "}),"
+      print "  .ingress_stall_flag (" pin["ingress_stall_flag"] "),"
       printf "  .enables ({"
       for (i = 1; i <= g; i++) printf "%s%s .ENA", (i > 1 ? ", " : ""), gates[i]
       print "}),"
       printf "  .ram_enables ({"
       for (i = 1; i <= r; i++) printf "%s%s .ce_in", (i > 1 ? ", " : ""), rams[i]
+      print "}),"
+      printf "  .region_enables ({"
+      for (i = 1; i <= n; i++) printf "%s%s .ENA", (i > 1 ? ", " : ""), regions[i]
       print "})"
       print ");"
-    }' "$netlist" > freeze_bind.sv
-  echo "stall test: probing $(grep -o '\.ENA' freeze_bind.sv | wc -l) clock gates and $(grep -o '\.ce_in' freeze_bind.sv | wc -l) SRAMs"
+    }' "$netlist" > freeze_bind.sv || {
+    echo "stall test: FAIL (the probe cannot be bound to $netlist)"
+    exit 1
+  }
+  echo "stall test: probing $(grep -c '^// clock gate' freeze_bind.sv) clock gates, $(grep -c '^// SRAM' freeze_bind.sv) SRAMs and $(grep -c '^// region gate' freeze_bind.sv) region gates"
+  grep -E '^  \.(product_open|head_valid|head_user|ingress_stall_flag) ' freeze_bind.sv | sed -E 's/^  \.([a-z_]+) \((.*)\),$/stall test: \1 from \2/'
 
   { echo "$netlist"; printf '%s\n' "${models[@]}" "${bench[@]}" "$root/tests/stall/pgu_freeze_probe.sv" "$work/freeze_bind.sv"; } >> design.f
 
@@ -106,11 +191,11 @@ else
     status=0
     $command +test=stall ${profiles[$index]} +period_ns=0.709 > netlist_$index.log 2>&1 || status=$?
     report "netlist ${profiles[$index]}" netlist_$index.log $status
-    grep -E "freeze probe: [0-9]+ frozen" netlist_$index.log || true
+    check_probe netlist_$index.log
 
-    # Name the gates that stayed open
-    grep -oE "freeze probe: (clock gate|SRAM) [0-9]+" netlist_$index.log | sort -u | sed 's/freeze probe: //' |
-      while read -r kind number; do grep -F "// $kind $number:" freeze_bind.sv; done || true
+    # Name the gates that stayed open or closed
+    grep -oE "freeze probe: (clock gate|SRAM|region gate) [0-9]+" netlist_$index.log | sort -u | sed 's/freeze probe: //' |
+      while read -r gate; do grep -F "// $gate:" freeze_bind.sv; done || true
   done
 fi
 

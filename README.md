@@ -24,8 +24,7 @@ at commit 7eca74c and the flow of commit 79f4272, and its figures are recorded
 in `runs/signoff.csv`. The die is 650.16 × 112.32 µm (core 648 × 108 µm).
 Items that sign-off does not judge and that remain open are listed in
 `signoff/pending`: 17 overflowed global-route cells at the SRAM columns, the
-placed slack before repair, the cell count above the plan, and a stall probe
-of the netlist that starts only from egress stalls.
+placed slack before repair and the cell count above the plan.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
