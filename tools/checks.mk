@@ -35,8 +35,10 @@ path_group_report: $(CHECK_STAGE)
 	  [ $$status -eq 0 ] || { echo "path_group_report: FAIL, openroad ended with $$status"; exit 1; }
 
 # Skew, insertion delay and port registers at SS, TT and FF
-clock_report: $(CHECK_STAGE)
-	CHECK_SPEF=$(check_spef) CHECK_LOG_DIR=$(CHECK_DIR)/clock_report scripts/clock_report.sh $(CHECK_DEF)
+# The corners read the wires that the path-group report extracted, where the flow wrote no SPEF.
+clock_report: path_group_report
+	spef=$(check_spef); CHECK_SPEF=$${spef:-$(CHECK_DIR)/path_group_report.spef} CHECK_LOG_DIR=$(CHECK_DIR)/clock_report \
+	  scripts/clock_report.sh $(CHECK_DEF)
 
 # Scan shift through every chain
 scan_flush: $(CHECK_STAGE)
