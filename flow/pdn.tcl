@@ -34,3 +34,94 @@ define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Clear the stacks beside the SRAM pins and in the column gaps
+# Each M5 to M8 stack cuts eight M6 tracks with its pad. Beside an SRAM's pins, M2 and M4 are taken by the pins,
+# and over the SRAMs M6 is the only free horizontal layer, so the wires at the pin edges and at the mouths of the
+# gaps need every M6 track there. The straps in these bands are fed along M5 and through the SRAMs' M4 supply
+# rails from the stacks over the rest of each SRAM.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set inside [expr {round($sram_stack_clearance * $dbu)}]
+set outside [expr {round($sram_halo * $dbu)}]
+set into_sram [expr {round($sram_gap_clearance * $dbu)}]
+set bands {}
+set columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin [[$inst findITerm clk] getBBox]
+  if {[$pin xMin] < ([$box xMin] + [$box xMax]) / 2} {
+    lappend bands [list [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]
+  } else {
+    lappend bands [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]
+  }
+  dict lappend columns [$box xMin] $box
+}
+dict for {x boxes} $columns {
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]
+  set ux [[lindex $boxes 0] xMax]
+  lappend bands [list [expr {$x - $outside}] [expr {$ly - $into_sram}] [expr {$ux + $outside}] [expr {$uy + $into_sram}]]
+}
+set cleared 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getBlockVia] }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer eq "M5"} { set layer none }
+      }
+      if {$layer ni {M5 M6 M7}} continue
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach band $bands {
+        lassign $band lx ly ux uy
+        if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+          odb::dbSBox_destroy $shape
+          incr cleared
+          break
+        }
+      }
+    }
+  }
+}
+
+# Remove the M5 straps left without a via
+# In a halo there are no rails and no SRAM pins, so a strap there was held only by the stacks just cleared.
+set removed 0
+foreach net_name {VDD VSS} {
+  set vias {}
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        lappend vias $shape
+      } elseif {[[$shape getTechLayer] getName] eq "M5"} {
+        lappend straps $shape
+      }
+    }
+  }
+  foreach strap $straps {
+    set held 0
+    foreach via $vias {
+      if {[$via xMax] >= [$strap xMin] && [$via xMin] <= [$strap xMax] && [$via yMax] >= [$strap yMin] && [$via yMin] <= [$strap yMax]} {
+        set held 1
+        break
+      }
+    }
+    if {!$held} {
+      odb::dbSBox_destroy $strap
+      incr removed
+    }
+  }
+}
+puts "floorplan: $cleared grid shapes cleared beside the SRAM pins and in the column gaps, $removed loose straps removed"
+
+# Check that every grid shape is connected
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -15,6 +15,10 @@ set sram_name_pattern {region\[(\d+)\].*\[(\d+)\]}
 set sram_halo 2.0
 set tap_distance 25
 
+# Grid stacks left out inside each SRAM's pin edge and beyond each column gap
+set sram_stack_clearance 3.5
+set sram_gap_clearance 3.0
+
 # Pins
 set west_pins {clk rst_n ingress_tdata* ingress_tuser* ingress_tlast ingress_tvalid ingress_tready scan_en scan_in*}
 set east_pins {egress_tdata* egress_tuser egress_tlast egress_tvalid egress_tready scan_out*}
