@@ -99,9 +99,9 @@ does not exist yet or has not been seen to pass.
      - Floorplan check (orientation and pin side), global route (no
        pin-access errors, no overflow at the columns).
      - floorplan check passes and the router leaves no pin-access error
-       on freeze-4; open: 17 overflowed global-route cells at the columns
-       (405 on freeze-1), each one track over with free tracks left, which
-       detailed routing absorbs
+       and no marker on freeze-5; open: 6 overflowed global-route cells at
+       the columns (17 on freeze-4, 405 on freeze-1), each one track over
+       with free tracks left, which detailed routing absorbs
    * - R8
      - The ungated port registers clock about one ICG delay (37 to 52 ps at
        SS) ahead of the mean arrival, over the 35 ps bar. A separate trunk
@@ -111,9 +111,9 @@ does not exist yet or has not been seen to pass.
        SRAM clock pins on the register tree.
      - Clock-tree skew script at SS, TT and FF (skew and port-register
        arrival), sign-off clocks check.
-     - passes on freeze-4: sign-off reads the port registers within
-       15.3 ps of the mean at SS (35 ps allowed); the clock report reads
-       45.6 ps of skew at most
+     - passes on freeze-5: sign-off reads the port registers within
+       9.6 ps of the mean at every corner (35 ps allowed); the clock report
+       reads 46.3 ps of skew at most on extracted wires
    * - R9
      - An SRAM clock toggling every cycle costs 1.345 pJ per edge, 3.8 mW per
        macro, on top of the 2 mW estimate. A grid sized for 32 mW would see
@@ -124,8 +124,8 @@ does not exist yet or has not been seen to pass.
        per SRAM.
      - Sign-off power and ir on the first routed layout, with the SRAM power
        read from the report.
-     - passes on freeze-4: 118.0 mW at TT, of which the SRAMs 36.2 mW;
-       static drop 1.06% on VDD and 0.84% on VSS
+     - passes on freeze-5: 119.2 mW at TT, of which the SRAMs 36.2 mW;
+       static drop 0.92% on VDD and 0.85% on VSS
    * - R10
      - A product is open and the input FIFO runs out of tuples, so the block
        freezes. The source then sends β for the next product. If the

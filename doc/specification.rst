@@ -699,6 +699,22 @@ the rails of the rows beside the SRAM halos, where the M5 straps stop. With
 M5 pairs 5.4 µm apart, a clock buffer there was fed over 4 µm of rail, and sign-off read 2.16% of
 drop on run freeze-2, so the pairs stand 2.7 µm apart.
 
+Each via stack from M5 to M8 takes about eight M6 tracks with its pad. At an
+SRAM's pin edge the pins take M2 and M4, and over the SRAMs M6 is the only
+free horizontal layer, so the grid leaves its stacks out in two kinds of band:
+
+* from 3.5 µm inside each SRAM's pin edge to the end of its halo, over the
+  full height of the SRAM,
+* over each column gap with its halos, and 3 µm into the SRAMs above and
+  below it.
+
+The M5 straps in these bands stay. Over an SRAM they are fed along M5 and
+through the SRAM's own M4 supply rails from the stacks over the rest of the
+macro. The straps inside a halo have no rails or pins to serve and would be
+left without a via, so they are removed, and the floorplan stage checks that
+every supply shape is connected. The bands took the overflowed global-route
+cells at the columns from 17 to 6 on run freeze-5 (see the run record).
+
 The grid is sized for 2 mW per active SRAM (32 mW for sixteen) plus the SRAM
 clock power by the Liberty view, plus the standard cells. With every SRAM
 clock gated, a lane makes about six SRAM accesses per frame (one fill, two

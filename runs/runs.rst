@@ -91,6 +91,126 @@ something is linked in the last column.
      - 3, 0 after ECO route
      - 45,244, 65%
      - :doc:`freeze-4`
+   * - floor-1
+     - frozen (commit 7eca74c)
+     - global route
+     - +20.0
+     - 0
+     - +6.1
+     - 34 at SRAM columns, 26 elsewhere
+     - not run
+     - 45,367, 65%
+     - :doc:`freeze-5`
+   * - floor-2
+     - frozen (commit 7eca74c)
+     - global route
+     - +22.6
+     - 0
+     - +5.6
+     - 26 at SRAM columns, 13 elsewhere
+     - not run
+     - 45,055, 64%
+     - :doc:`freeze-5`
+   * - floor-3
+     - frozen (commit 7eca74c)
+     - global route
+     - +27.0
+     - 0
+     - +5.7
+     - 52 at SRAM columns, 19 elsewhere
+     - not run
+     - 46,328, 66%
+     - :doc:`freeze-5`
+   * - floor-4
+     - frozen (commit 7eca74c)
+     - global route
+     - +22.3
+     - 0
+     - +6.1
+     - 5 at SRAM columns, 12 elsewhere
+     - not run
+     - 45,394, 65%
+     - :doc:`freeze-5`
+   * - floor-5
+     - frozen (commit 7eca74c)
+     - global route
+     - +27.0
+     - 0
+     - +5.4
+     - 4 at SRAM columns, 8 elsewhere
+     - not run
+     - 45,192, 65%
+     - :doc:`freeze-5`
+   * - floor-6
+     - frozen (commit 7eca74c)
+     - GDS
+     - +27.6
+     - 0
+     - +7.5
+     - 2 at SRAM columns, 13 elsewhere
+     - 0
+     - 45,257, 65%
+     - :doc:`freeze-5`
+   * - floor-7
+     - frozen (commit 7eca74c)
+     - global route
+     - −15.1
+     - −680
+     - +6.7
+     - 4 at SRAM columns, 4 elsewhere
+     - not run
+     - 45,689, 65%
+     - :doc:`freeze-5`
+   * - floor-8
+     - frozen (commit 7eca74c)
+     - global route
+     - +22.4
+     - 0
+     - +7.2
+     - 11 at SRAM columns, 10 elsewhere
+     - not run
+     - 44,711, 64%
+     - :doc:`freeze-5`
+   * - floor-9
+     - frozen (commit 7eca74c)
+     - global route
+     - +15.3
+     - 0
+     - +5.1
+     - 49 at SRAM columns, 22 elsewhere
+     - not run
+     - 45,598, 65%
+     - :doc:`freeze-5`
+   * - floor-10
+     - frozen (commit 7eca74c)
+     - global route
+     - +26.1
+     - 0
+     - +4.7
+     - 3 at SRAM columns, 21 elsewhere
+     - not run
+     - 45,130, 64%
+     - :doc:`freeze-5`
+   * - floor-11
+     - frozen (commit 7eca74c)
+     - global route
+     - −71.6
+     - −27,534
+     - +6.2
+     - 5 at SRAM columns, 4 elsewhere
+     - not run
+     - 45,439, 65%
+     - :doc:`freeze-5`
+   * - freeze-5
+     - frozen (commit 7eca74c)
+     - GDS, full sign-off
+     - +34.0
+     - 0
+     - +7.5
+     - 6 at SRAM columns, 3 elsewhere
+     - 0, 0 after ECO route
+     - 45,425, 65%
+     - :doc:`freeze-5`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -104,3 +224,10 @@ and after the clock tree: freeze-2 (flow of commit d1c0759) −33.4 ps and
 between runs whose placement inputs differ only in the grid or in two cells
 per chain, and the repairs after the tree close it every time. Cells of
 freeze-4: 108,047 synthesized, 117,540 placed.
+
+The floor runs tried the pins, the centre and the grid against the overflow
+at the SRAM columns, each from the frozen netlist, and the figures of those
+that stopped at global route are that stage's. Freeze-5 (flow of commit
+86d8192) placed at −23.9 ps (TNS −109 ps) with ideal clocks and reached
++8.7 ps after the tree. Cells of freeze-5: 108,047 synthesized, 117,677
+placed.

@@ -12,36 +12,37 @@ edge and the egress on the east.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture shows the routed layout of run `freeze-4`: sixteen SRAMs in eight columns, two
+The picture shows the routed layout of run `freeze-5`: sixteen SRAMs in eight columns, two
 per column, flush with the north and south edges, with each lane's logic
 between its two columns and the scan unit in the centre.
 
 ## Status
 
 The whole sign-off passes: `signoff run signoff/pgu.toml` ended with SIGNOFF
-PASS on run `freeze-4` of [runs/runs.rst](runs/runs.rst), with the RTL frozen
-at commit 7eca74c and the flow of commit 79f4272, and its figures are recorded
+PASS on run `freeze-5` of [runs/runs.rst](runs/runs.rst), with the RTL frozen
+at commit 7eca74c and the flow of commit 86d8192, and its figures are recorded
 in `runs/signoff.csv`. The die is 650.16 × 112.32 µm (core 648 × 108 µm).
 Items that sign-off does not judge and that remain open are listed in
-`signoff/pending`: 17 overflowed global-route cells at the SRAM columns, the
-placed slack before repair and the cell count above the plan.
+`signoff/pending`: 6 overflowed global-route cells at the SRAM columns, which
+the design review asks to be none, and the cell count above the plan.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 10.0 cycles per tuple | 10.000 | bench `+test=workload` |
-| Setup slack, worst of both modes and corners | ≥ 0 | +23.7 ps (func, SS) | sign-off, freeze-4 |
-| Hold slack, func and shift | ≥ 0 | +7.2 ps (FF) | sign-off, freeze-4 |
-| Clock skew | 60 ps | 45.5 ps SS, 45.6 ps FF | clock report, freeze-4 (estimated wires) |
-| Port registers from the mean | 35 ps | within 15.3 ps SS, 13.9 ps FF | sign-off clocks, freeze-4 |
-| SLVT share of cells | ≤ 32% | 18.1% | `vt_share`, freeze-4 |
-| Static IR drop per rail | ≤ 2% | 1.06% VDD, 0.84% VSS | sign-off, freeze-4 (estimate) |
-| Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-4 |
-| Placed cells | about 90,000 | 117,540 | flow, freeze-4 |
-| Router violations | 0 | 0 after the ECO route stage (3 before) | flow, freeze-4 |
-| DRC markers | 0 | 0 in the 159 windows drawn | sign-off, freeze-4 |
-| Power at TT, workload | none | 118.0 mW, SRAMs 36.2 mW (estimate) | sign-off, freeze-4 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off, freeze-4 |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90% | sign-off, freeze-4 |
+| Setup slack, worst of both modes and corners | ≥ 0 | +29.7 ps (func, SS) | sign-off, freeze-5 |
+| Hold slack, func and shift | ≥ 0 | +4.6 ps (FF) | sign-off, freeze-5 |
+| Clock skew | 60 ps | 46.3 ps SS, 37.3 ps FF | clock report, freeze-5 (extracted wires) |
+| Port registers from the mean | 35 ps | within 6.9 ps SS, 9.6 ps FF | sign-off clocks, freeze-5 |
+| SLVT share of cells | ≤ 32% | 20.1% | `vt_share`, freeze-5 |
+| Static IR drop per rail | ≤ 2% | 0.92% VDD, 0.85% VSS | sign-off, freeze-5 (estimate) |
+| Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-5 |
+| Placed cells | about 90,000 | 117,677 | flow, freeze-5 |
+| Overflow at the SRAM columns | none (design review) | 6 cells, 3 elsewhere | flow, freeze-5 |
+| Router violations | 0 | 0 | flow, freeze-5 |
+| DRC markers | 0 | 0 in each of 3 draws of 159 windows | sign-off, freeze-5 |
+| Power at TT, workload | none | 119.2 mW, SRAMs 36.2 mW (estimate) | sign-off, freeze-5 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off, freeze-5 |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 90% | sign-off, freeze-5 |
 
 The SRAM's timing view is typical only and its power is an estimate, so every
 figure that involves the SRAMs is an estimate.
