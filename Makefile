@@ -121,11 +121,12 @@ runs/layout_routed.png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 
-# Floorplan and scan check on the placed design, and its tests on a turned SRAM and a loose scan_out gate
+# Floorplan and scan check on the placed design, and its tests on a 5.79:1 die, a turned SRAM and a loose scan_out gate
 check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check_floorplan"
 
 test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	tests/floorplan/bad_aspect.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_orientation.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_scan_gate.sh $(FLOW_DIR)/detail_place.def
 

@@ -585,13 +585,24 @@ which leaves the standard cells a density of about 35% in the remaining rows.
 
 At RTL freeze the netlist with scan flops holds 17,829 µm² of standard cells
 (taps included) beside the 24,898 µm² of SRAM, 42,727 µm² in all. At 62% that
-asks for 68,915 µm² of core, which at 6:1 is 643 × 107.2 µm. The height is
-then rounded to 400 rows of 0.27 µm, because a row count that is a multiple of
-8 puts both SRAMs of a column on the M4 track grid, and the width to six times
-the height. The core is 648 × 108 µm (69,984 µm², 61.1%), and with margins of
-1.08 µm east and west and 2.16 µm north and south the die is
-650.16 × 112.32 µm. The gap between the two SRAMs of a column grows to
-14.4 µm.
+asks for 68,915 µm² of core. The outline is the die, so the die is made 6:1
+and the core is what the margins leave inside it. With margins of 1.08 µm east
+and west and 2.16 µm north and south, a die of height H has a core of
+(6H − 2.16) × (H − 4.32), which reaches 68,915 µm² at H = 109.5 µm, or 389.7
+rows of 0.27 µm. The row count is rounded up to 392, because a multiple of 8
+rows puts both SRAMs of a column on the M4 track grid. That makes the die
+110.16 µm high and 660.96 µm wide, and the core 12,200 sites of 0.054 µm by
+392 rows:
+
+===========  ========================  ===========
+Outline      Size (µm)                 Area (µm²)
+===========  ========================  ===========
+die          660.96 × 110.16 (6:1)     72,811
+core         658.80 × 105.84           69,727
+===========  ========================  ===========
+
+The frozen netlist then fills 61.3% of the core. The gap between the two SRAMs
+of a column is 105.84 − 2 × 46.8 = 12.24 µm.
 
 Regions
 ~~~~~~~
@@ -600,18 +611,18 @@ Regions
 Region             Width (µm)    Contents
 =================  ============  ======================================================
 ingress            19.1          port registers, input FIFO, β and γ, enable and reset copies
-lane 0             142.5         SRAM column (MY), logic column, SRAM column (R0)
-lane 1             142.5         same as lane 0
+lane 0             145.2         SRAM column (MY), logic column, SRAM column (R0)
+lane 1             145.2         same as lane 0
 centre             40            scan unit, enable registers, reset fan-out
-lane 2             142.5         same as lane 0
-lane 3             142.5         same as lane 0
+lane 2             145.2         same as lane 0
+lane 3             145.2         same as lane 0
 egress             19.1          output FIFO, port registers, enable and reset copies
 =================  ============  ======================================================
 
-The widths are those of the 648 µm core at RTL freeze. A lane is two SRAM
-columns of 33.25 µm and a logic column of about 76 µm between them. Each SRAM
+The widths are those of the 658.8 µm core. A lane is two SRAM
+columns of 33.25 µm and a logic column of about 78.7 µm between them. Each SRAM
 column holds two SRAMs flush with the north and south core edges. Two SRAMs
-take 2 × 46.8 = 93.6 µm of the 108 µm height, which leaves a gap of 14.4 µm
+take 2 × 46.8 = 93.6 µm of the 105.84 µm height, which leaves a gap of 12.24 µm
 between them. The gap is a routing channel with a placement blockage, because
 rows beside a macro get no taps there.
 

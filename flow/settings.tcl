@@ -1,10 +1,10 @@
 # Flow settings
 
 # Outline
-# Rows and sites give a 6:1 core of 648 x 108 um, 61% utilization of the frozen netlist with scan.
+# Rows, sites and margins give a 6:1 die of 660.96 x 110.16 um, 61% utilization of the frozen netlist with scan.
 # A row count that is a multiple of 8 puts both SRAM rows of a column on the M4 track grid.
-set core_rows 400
-set core_sites 12000
+set core_rows 392
+set core_sites 12200
 set core_margin_x 1.08
 set core_margin_y 2.16
 

@@ -32,6 +32,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: reading $layout"
 
+# Check the outline
+# The die is 6:1 with its long axis east-west, to within one row of height or one site of width.
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set aspect_tolerance [expr {6 * 0.27}]
+set aspect_error [expr {$die_width - 6 * $die_height}]
+report aspect [expr {abs($aspect_error) <= $aspect_tolerance}] [format "die %.2f x %.2f um is %.3f:1, %.2f um from 6:1 in width (at most %.2f)" \
+  $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $aspect_tolerance]
+
 # Sum cell and macro area over the core
 # The outline is sized for 62% at RTL freeze, and taps, repair and the tree add up to ten points.
 set max_utilization 72
