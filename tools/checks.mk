@@ -7,9 +7,6 @@ CHECK_DEF = $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_TIMEOUT := timeout 3600
 export CHECK_THREADS
 
-# Shift in four states with the kit's cell models, as the netlist runs from X
-SCAN_SIM := $(SIM) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
-
 # Read the SPEF of the checked stage where the flow writes one
 check_spef = $$(f=$(FLOW_DIR)/$(CHECK_STAGE).spef; [ -f $$f ] && echo $$f)
 

@@ -19,3 +19,6 @@ export FLOW_HOOKS := tools/hooks
 # Simulator runs of a file list, RTL and netlist
 sim_run = $(SIM) sim -f $(1) --top $(2)
 sim_netlist_run = $(SIM) sim -nospecify -f $(1) --top $(2)
+
+# Shift in four states with the kit's cell models, as the netlist runs from X
+SCAN_SIM = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
