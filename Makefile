@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
-include tools/checks.mk
+include scripts/checks.mk
 
 LANES ?= 4
 THREADS ?= 8

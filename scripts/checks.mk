@@ -1,0 +1,50 @@
+# Project checks on the last layout
+
+CHECK_STAGE ?= eco_route
+CHECK_THREADS ?= 4
+CHECK_DIR := build/checks
+CHECK_DEF = $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_TIMEOUT := timeout 3600
+export CHECK_THREADS
+
+# Read the SPEF of the checked stage where the flow writes one
+check_spef = $$(f=$(FLOW_DIR)/$(CHECK_STAGE).spef; [ -f $$f ] && echo $$f)
+
+.PHONY: checks equiv vt_share path_group_report clock_report scan_flush test_checks
+
+checks: equiv vt_share path_group_report clock_report scan_flush
+
+# Equivalence of the last netlist to the RTL, scan_en held at 0
+equiv: $(CHECK_STAGE)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(CHECK_DEF) $(CHECK_DIR)/equiv
+
+# SLVT share of the placed cells
+vt_share: $(CHECK_STAGE)
+	tclsh scripts/vt_share.tcl $(CHECK_DEF)
+
+# Worst slack of the enable and broadcast group at SS and FF
+path_group_report: $(CHECK_STAGE)
+	@mkdir -p $(CHECK_DIR)
+	@echo "path_group_report: openroad scripts/path_group_report.tcl on $(CHECK_DEF)"
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(check_spef) $(CHECK_TIMEOUT) \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/path_group_report.tcl > $(CHECK_DIR)/path_group_report.log 2>&1; \
+	  status=$$?; grep "^path_group_report:" $(CHECK_DIR)/path_group_report.log; \
+	  [ $$status -eq 0 ] || { echo "path_group_report: FAIL, openroad ended with $$status"; exit 1; }
+
+# Skew, insertion delay and port registers at SS, TT and FF
+# The corners read the wires that the path-group report extracted, where the flow wrote no SPEF.
+clock_report: path_group_report
+	spef=$(check_spef); CHECK_SPEF=$${spef:-$(CHECK_DIR)/path_group_report.spef} CHECK_LOG_DIR=$(CHECK_DIR)/clock_report \
+	  scripts/clock_report.sh $(CHECK_DEF)
+
+# Scan shift through every chain
+scan_flush: $(CHECK_STAGE)
+	SCAN_SIM="$(SCAN_SIM)" SCAN_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $(CHECK_DEF)
+
+# Each check on a bad copy of the layout or SDC
+test_checks: $(CHECK_STAGE)
+	tests/faults/vt_share.sh $(CHECK_DEF)
+	tests/faults/path_group.sh $(CHECK_DEF)
+	tests/faults/clock_report.sh $(CHECK_DEF)
+	SCAN_SIM="$(SCAN_SIM)" tests/faults/scan_flush.sh $(CHECK_DEF)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tests/faults/equiv_gate.sh $(CHECK_DEF)
