@@ -149,3 +149,75 @@ does not exist yet or has not been seen to pass.
      - ``+test=cases`` (TLAST on β, γ and dropped beats), ``+test=params``,
        the model test.
      - passes on the RTL and in the model test
+
+Serial β and γ
+--------------
+
+Run freeze-5 left 6 overflowed global-route cells at the SRAM columns, over
+the double column between lanes 2 and 3, where every bus to the east half
+crosses. β and γ then crossed as 248 wires beside every tuple. They now
+travel once per chunk in three word groups on the tuple bus's own words (see
+the specification, Tuple bus). The change was reviewed from the requirements
+and the changed part of the specification alone, by working the cases in the
+table through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R12
+     - Reset while an ingress stall holds the block, with group 1 of a chunk
+       taken by its lane and group 2 held on the bus. If reset cannot act on
+       frozen registers, the open product, the bus and the lane's groups
+       survive the reset, the next stream's first tuple joins the old
+       product and the lane takes the old groups 2 and 3.
+     - high
+     - Reset already acts on a frozen block: a region in reset opens its clock
+       gates, and the reset clears the stall flags and sets the enable
+       registers (specification, Reset). The Reset section now also names the
+       bus control fields, the group field among them, and the active β and
+       γ.
+     - ``+test=reset`` (resets at random points of throttled traffic, not
+       aimed at the group cycles), the four-state reset check.
+     - passes on the RTL; no run aims a reset at the group cycles of a
+       frozen chunk
+   * - R13
+     - The first chunk after reset is null, and its groups carry the active β
+       and γ, which are unknown if only the next-product registers are reset.
+     - low
+     - The active β and γ are reset to 0 with the next-product registers.
+     - The four-state reset check, the ports unit test (groups of a null
+       chunk before any product carry 0).
+     - passes on the RTL
+   * - R14
+     - The channel table gave the buses about 40% of the usable tracks over
+       a column, and named the serialization of β and γ as the remedy
+       although the change makes it. With 108 tuple-bus wires the buses take
+       about 443 wires, 32%.
+     - low
+     - The channel table and its text give 32% and name the product total
+       queue head as the next remedy.
+     - Global route at the columns.
+     - see R16
+   * - R15
+     - No fault was found for freezes from either port starting or ending in
+       each group cycle, β and γ beats back to back or between tuples of one
+       product, a product opening right after a γ beat, null chunks,
+       one-chunk products back to back on neighbouring lanes, and 2 to 5
+       lanes (the groups end at least four cycles before the next strobe,
+       and a lane's copy is used two frames after it arrives and rewritten
+       64 frames later).
+     - none
+     - None needed. The specification now states that a parameter beat is
+       in its register at the edge that ends the cycle in which it is taken.
+     - ``+test=params``, ``+test=param_bursts``, ``+test=stall``,
+       ``+test=throttle``; the lane unit test (groups for another lane,
+       freezes in each group cycle) and the ports unit test (groups
+       reassembled for every chunk) at 2 to 5 lanes.
+     - passes on the RTL

@@ -79,8 +79,11 @@ canonical, below p, so bit 31 of each egress word is always 0.
 A β or γ beat writes the next-product register. A product uses the values that
 the next-product registers hold when its first tuple is taken, which is the
 last value of each written before that tuple in stream order. A write between
-two tuples of a product takes effect at the next product. Both registers are 0
-after reset.
+two tuples of a product takes effect at the next product. A beat taken from
+the input FIFO head in one cycle is in its register at the edge that ends
+that cycle, so a tuple right behind it already sees it. The next-product
+registers and the active registers, which the ingress loads from them when a
+product opens, are 0 after reset.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -198,6 +201,54 @@ of 64 uses no neutral positions.
 The schedule runs whether or not data arrives. Null chunks let every scan
 round close on time, so the last product of a stream drains without further
 input.
+
+Tuple bus
+~~~~~~~~~
+
+The tuple bus carries every tick's position to the lanes, and every chunk's β
+and γ on the same wires. It has three 31-bit word fields and these control
+fields:
+
+==============  ====  ===========================================================
+Field           Bits  Meaning
+==============  ====  ===========================================================
+valid           1     the words are a tick's position (the strobe)
+lane            3     the lane of the chunk
+position        6     the position in the chunk
+real            1     the position holds a tuple, not a neutral position
+first           1     the chunk is the first of a product
+last            1     the tuple carries TLAST
+group           2     the words are β and γ word group 1, 2 or 3, or none (0)
+==============  ====  ===========================================================
+
+In the run cycle after each pop slot, the ingress register shows the strobe
+with the tuple's w, id and σ, which no lane reads at a neutral position. After the
+strobe of position 0 of every chunk, data or null, the ingress sends that
+chunk's β and γ in the next three run cycles as three word groups:
+
+=====  ============  ============  ============
+Group  First word    Second word   Third word
+=====  ============  ============  ============
+1      β c0          β c1          β c2
+2      β c3          γ c0          γ c1
+3      γ c2          γ c3          0
+=====  ============  ============  ============
+
+The lane and position fields keep the strobe's values through the three
+groups, so the lane that owns the chunk takes them. The values sent are the
+active β and γ. The ingress loads them from the next-product registers at the
+pop slot that opens a product, so the first chunk of a product carries its
+own values and every later chunk of it carries the same. A null chunk carries
+the last product's values, which no lane uses. The groups end four or more run
+cycles before the next strobe, because a tick is at least 8 cycles at every
+value of ``LANES``.
+
+A lane assembles the three groups into its next-chunk β and γ and copies them
+into the multipliers' operand registers at the chunk's first forward step, two
+frames after the strobe of position 0. The lane's next chunk comes 64 frames
+later, so the copy is never overwritten before it is used. The bus registers
+and the lanes' capture registers run under the global enable, so a freeze holds
+a group on the bus and in the lane, and no group is lost or taken twice.
 
 Forward pass
 ~~~~~~~~~~~~
@@ -515,6 +566,9 @@ register would otherwise miss a synchronous reset. A reset does the following:
 * The next and active β and γ are set to 0, and no product is open.
 * The frame and tick counters, the chunk count and the lane sequencers return
   to tick 0 of chunk 0.
+* The control fields of the tuple and result buses are cleared, the tuple
+  bus's valid and group among them, so no lane takes a tuple or a word group
+  from before the reset.
 * The scan unit's round, carry and total queue are cleared.
 * The stall flags are cleared and the enable registers are set.
 
@@ -638,22 +692,25 @@ The SRAMs block M1 to M4 over their footprint, so east-west wires cross an SRAM
 column on M6 over the macros and on M2, M4 and M6 through the gap. The wires
 that cross a column are:
 
-=============================  ========
-Bus                            Wires
-=============================  ========
-tuple bus with β and γ         354
-result bus                     127
-chunk totals (32-bit serial)   34
-starting factors (serial)      35
-enables and resets             about 10
-total                          about 560
-=============================  ========
+=============================================  ========
+Bus                                            Wires
+=============================================  ========
+tuple bus, β and γ in three word groups        108
+result bus                                     130
+product total queue head and its pop strobe    126
+chunk totals (32-bit serial)                   34
+starting factors (serial)                      35
+enables and resets                             about 10
+total                                          about 440
+=============================================  ========
 
 M6 has a pitch of 0.064 µm, which gives about 1,550 tracks over the 100 µm
 height, and the gap adds about 160 tracks on M2 and 120 on M4. After the vias
 from the grid to the M5 straps, about 1,400 tracks are usable, so the buses
-take about 40% of them. If global route shows congestion at the columns, β and
-γ can be serialized like the totals, which takes about 240 wires off.
+take about 32% of them. Until run freeze-5, β and γ crossed as 248 wires
+beside every tuple, and global route overflowed at the columns, so they now
+travel in three word groups on the tuple words. If a column still overflows,
+the product total queue head (126 wires) can be serialized the same way.
 
 Pins
 ~~~~
