@@ -30,14 +30,13 @@ module pgu #(
     logic       is_real;
     logic       first;
     logic       last;
+    logic [1:0] group;
   } tuple_control_t;
 
   typedef struct packed {
     logic [30:0]  w;
     logic [30:0]  id;
     logic [30:0]  sigma;
-    logic [123:0] beta;
-    logic [123:0] gamma;
   } tuple_data_t;
 
   typedef struct packed {
@@ -146,11 +145,10 @@ module pgu #(
     .tuple_real       (tuple_control[0].is_real),
     .tuple_first      (tuple_control[0].first),
     .tuple_last       (tuple_control[0].last),
+    .tuple_group      (tuple_control[0].group),
     .tuple_w          (tuple_data[0].w),
     .tuple_id         (tuple_data[0].id),
-    .tuple_sigma      (tuple_data[0].sigma),
-    .tuple_beta       (tuple_data[0].beta),
-    .tuple_gamma      (tuple_data[0].gamma)
+    .tuple_sigma      (tuple_data[0].sigma)
   );
 
   assign result_control[0] = '0;
@@ -225,11 +223,10 @@ module pgu #(
       .tuple_real    (tuple_control[k+1].is_real),
       .tuple_first   (tuple_control[k+1].first),
       .tuple_last    (tuple_control[k+1].last),
+      .tuple_group   (tuple_control[k+1].group),
       .tuple_w       (tuple_data[k+1].w),
       .tuple_id      (tuple_data[k+1].id),
       .tuple_sigma   (tuple_data[k+1].sigma),
-      .tuple_beta    (tuple_data[k+1].beta),
-      .tuple_gamma   (tuple_data[k+1].gamma),
       .factor_valid  (lane_factor_valid[k]),
       .factor_lane   (lane_factor_lane[k]),
       .factor_word   (lane_factor_word[k]),

@@ -24,11 +24,10 @@ module pgu_ingress #(
   output logic         tuple_real,
   output logic         tuple_first,
   output logic         tuple_last,
+  output logic [1:0]   tuple_group,
   output logic [30:0]  tuple_w,
   output logic [30:0]  tuple_id,
-  output logic [30:0]  tuple_sigma,
-  output logic [123:0] tuple_beta,
-  output logic [123:0] tuple_gamma
+  output logic [30:0]  tuple_sigma
 );
 
   import pgu_pkg::P;
@@ -100,6 +99,9 @@ module pgu_ingress #(
 
   logic [123:0] next_beta;
   logic [123:0] next_gamma;
+  logic [123:0] active_beta;
+  logic [123:0] active_gamma;
+  logic [1:0]   group_next;
 
   // Register the region's reset and enable copies at the west end
   // This copy takes both stall flags itself, so the egress flag crosses the whole strip in one cycle and the
@@ -233,11 +235,26 @@ module pgu_ingress #(
   // Switch to the next parameters at the first tuple of a product
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      tuple_beta <= '0;
-      tuple_gamma <= '0;
+      active_beta <= '0;
+      active_gamma <= '0;
     end else if (slot && opening) begin
-      tuple_beta <= next_beta;
-      tuple_gamma <= next_gamma;
+      active_beta <= next_beta;
+      active_gamma <= next_gamma;
+    end
+  end
+
+  // Follow the strobe of position 0 with the chunk's beta and gamma in three word groups
+  always_comb begin
+    if (slot) begin
+      group_next = 2'd0;
+    end else if (tuple_valid && tuple_position == 6'd0) begin
+      group_next = 2'd1;
+    end else if (tuple_group == 2'd1) begin
+      group_next = 2'd2;
+    end else if (tuple_group == 2'd2) begin
+      group_next = 2'd3;
+    end else begin
+      group_next = 2'd0;
     end
   end
 
@@ -250,8 +267,10 @@ module pgu_ingress #(
       tuple_real <= 1'b0;
       tuple_first <= 1'b0;
       tuple_last <= 1'b0;
+      tuple_group <= '0;
     end else begin
       tuple_valid <= slot;
+      tuple_group <= group_next;
       if (slot) begin
         tuple_lane <= chunk_lane;
         tuple_position <= position;
@@ -267,6 +286,18 @@ module pgu_ingress #(
       tuple_w <= head_element[30:0];
       tuple_id <= head_element[61:31];
       tuple_sigma <= head_element[92:62];
+    end else if (group_next == 2'd1) begin
+      tuple_w <= active_beta[30:0];
+      tuple_id <= active_beta[61:31];
+      tuple_sigma <= active_beta[92:62];
+    end else if (group_next == 2'd2) begin
+      tuple_w <= active_beta[123:93];
+      tuple_id <= active_gamma[30:0];
+      tuple_sigma <= active_gamma[61:31];
+    end else if (group_next == 2'd3) begin
+      tuple_w <= active_gamma[92:62];
+      tuple_id <= active_gamma[123:93];
+      tuple_sigma <= '0;
     end
   end
 

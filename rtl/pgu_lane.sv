@@ -17,11 +17,10 @@ module pgu_lane
   input  logic         tuple_real,
   input  logic         tuple_first,
   input  logic         tuple_last,
+  input  logic [1:0]   tuple_group,
   input  logic [30:0]  tuple_w,
   input  logic [30:0]  tuple_id,
   input  logic [30:0]  tuple_sigma,
-  input  logic [123:0] tuple_beta,
-  input  logic [123:0] tuple_gamma,
 
   input  logic         factor_valid,
   input  logic [2:0]   factor_lane,
@@ -231,6 +230,7 @@ module pgu_lane
 
   // Tuple bus capture
   logic         tuple_mine;
+  logic         group_mine;
   logic         captured;
   logic [5:0]   capture_position;
   logic         capture_real;
@@ -246,6 +246,7 @@ module pgu_lane
   logic         fill_request;
 
   assign tuple_mine = tuple_valid && tuple_lane == 3'(LANE_INDEX);
+  assign group_mine = tuple_group != 2'd0 && tuple_lane == 3'(LANE_INDEX);
 
   always_ff @(posedge gated_clk) begin
     if (tuple_mine) begin
@@ -259,10 +260,25 @@ module pgu_lane
     end
   end
 
+  // Assemble the chunk's beta and gamma from the three word groups after its position 0
   always_ff @(posedge gated_clk) begin
-    if (tuple_mine && tuple_position == 6'd0) begin
-      beta_next <= tuple_beta;
-      gamma_next <= tuple_gamma;
+    if (group_mine) begin
+      case (tuple_group)
+        2'd1: begin
+          beta_next[30:0] <= tuple_w;
+          beta_next[61:31] <= tuple_id;
+          beta_next[92:62] <= tuple_sigma;
+        end
+        2'd2: begin
+          beta_next[123:93] <= tuple_w;
+          gamma_next[30:0] <= tuple_id;
+          gamma_next[61:31] <= tuple_sigma;
+        end
+        default: begin
+          gamma_next[92:62] <= tuple_w;
+          gamma_next[123:93] <= tuple_id;
+        end
+      endcase
     end
   end
 
@@ -832,7 +848,7 @@ module pgu_lane
       if (captured) begin
         expected_position <= capture_position + 6'd1;
       end
-      if (tuple_mine && tuple_position == 6'd0) begin
+      if (group_mine && tuple_group == 2'd3) begin
         parameters_fresh <= 1'b1;
       end else if (frame_cycle == 6'(PARAMETER_LOAD) && forward_active && forward_first) begin
         parameters_fresh <= 1'b0;

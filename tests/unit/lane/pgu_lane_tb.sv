@@ -207,10 +207,17 @@ module pgu_lane_tb #(
     add_product(24, POSITIONS, '0, gamma);
     tuple_w_plan[24][40] = 31'd5;
 
-    // Null chunks are first of nothing, carry the last parameters and count zero
+    // Null chunks are first of nothing, carry the last product's parameters and count zero
+    beta = '0;
+    gamma = '0;
     for (int c = 0; c < CHUNKS; c++) begin
       if (chunk_count[c] == 0) begin
         chunk_first[c] = 1'b1;
+        chunk_beta[c] = beta;
+        chunk_gamma[c] = gamma;
+      end else begin
+        beta = chunk_beta[c];
+        gamma = chunk_gamma[c];
       end
     end
   endtask
@@ -267,11 +274,10 @@ module pgu_lane_tb #(
   logic         tuple_real;
   logic         tuple_first;
   logic         tuple_last;
+  logic [1:0]   tuple_group;
   logic [30:0]  tuple_w;
   logic [30:0]  tuple_id;
   logic [30:0]  tuple_sigma;
-  logic [123:0] tuple_beta;
-  logic [123:0] tuple_gamma;
   logic         factor_valid;
   logic [2:0]   factor_lane;
   logic [30:0]  factor_word;
@@ -298,11 +304,10 @@ module pgu_lane_tb #(
     .tuple_real    (tuple_real),
     .tuple_first   (tuple_first),
     .tuple_last    (tuple_last),
+    .tuple_group   (tuple_group),
     .tuple_w       (tuple_w),
     .tuple_id      (tuple_id),
     .tuple_sigma   (tuple_sigma),
-    .tuple_beta    (tuple_beta),
-    .tuple_gamma   (tuple_gamma),
     .factor_valid  (factor_valid),
     .factor_lane   (factor_lane),
     .factor_word   (factor_word),
@@ -324,11 +329,10 @@ module pgu_lane_tb #(
     logic         real_tuple;
     logic         first;
     logic         last;
+    logic [1:0]   group;
     logic [30:0]  w;
     logic [30:0]  id;
     logic [30:0]  sigma;
-    logic [123:0] beta;
-    logic [123:0] gamma;
   } tuple_beat_t;
 
   typedef struct packed {
@@ -347,11 +351,10 @@ module pgu_lane_tb #(
   assign tuple_real = tuple_bus[bus_latency - 1].real_tuple;
   assign tuple_first = tuple_bus[bus_latency - 1].first;
   assign tuple_last = tuple_bus[bus_latency - 1].last;
+  assign tuple_group = tuple_bus[bus_latency - 1].group;
   assign tuple_w = tuple_bus[bus_latency - 1].w;
   assign tuple_id = tuple_bus[bus_latency - 1].id;
   assign tuple_sigma = tuple_bus[bus_latency - 1].sigma;
-  assign tuple_beta = tuple_bus[bus_latency - 1].beta;
-  assign tuple_gamma = tuple_bus[bus_latency - 1].gamma;
   assign factor_valid = factor_bus[bus_latency - 1].valid;
   assign factor_lane = factor_bus[bus_latency - 1].lane;
   assign factor_word = factor_bus[bus_latency - 1].word;
@@ -370,6 +373,14 @@ module pgu_lane_tb #(
   int tick;
   int running_cycles;
   int errors;
+
+  // Word groups due after a strobe
+  int          group_index;
+  tuple_beat_t group_beat;
+  element_t    group_beta;
+  element_t    group_gamma;
+  int          decoy_mode;
+  int          decoy_groups;
 
   // Scan unit state
   element_t lane_n [CHUNKS];
@@ -483,6 +494,7 @@ module pgu_lane_tb #(
       frame_cycle <= 0;
       tick <= 0;
       running_cycles <= 0;
+      group_index = 0;
       for (int stage = 0; stage <= LAST_BUS_STAGE; stage++) begin
         tuple_bus[stage] <= '0;
         factor_bus[stage] <= '0;
@@ -505,14 +517,8 @@ module pgu_lane_tb #(
         tuple_next.w = random_word();
         tuple_next.id = random_word();
         tuple_next.sigma = random_word();
-        tuple_next.beta = random_element();
-        tuple_next.gamma = random_element();
         if (chunk < CHUNKS) begin
           tuple_next.first = position == 0 && chunk_first[chunk];
-          if (position == 0) begin
-            tuple_next.beta = chunk_count[chunk] > 0 ? chunk_beta[chunk] : chunk_beta[0];
-            tuple_next.gamma = chunk_count[chunk] > 0 ? chunk_gamma[chunk] : chunk_gamma[0];
-          end
           if (position < chunk_count[chunk]) begin
             tuple_next.real_tuple = 1'b1;
             tuple_next.last = chunk_last[chunk] && position == chunk_count[chunk] - 1;
@@ -523,6 +529,48 @@ module pgu_lane_tb #(
         end else begin
           tuple_next.first = position == 0;
         end
+
+        // Follow position 0 with the chunk's beta and gamma, other positions with decoys if asked
+        group_beat = tuple_next;
+        group_beat.valid = 1'b0;
+        group_index = 0;
+        if (position == 0) begin
+          group_index = 1;
+          group_beta = chunk_beta[chunk < CHUNKS ? chunk : CHUNKS - 1];
+          group_gamma = chunk_gamma[chunk < CHUNKS ? chunk : CHUNKS - 1];
+        end else if (decoy_mode != 0) begin
+          group_index = 1;
+          group_beta = random_element();
+          group_gamma = random_element();
+          if (decoy_mode == 1) begin
+            group_beat.lane = 3'((LANE_INDEX + 1 + $urandom_range(LANES - 2, 0)) % LANES);
+          end else begin
+            group_beat.lane = 3'(LANE_INDEX);
+          end
+          decoy_groups++;
+        end
+      end else if (group_index != 0) begin
+        // Send one word group, lane and position held from the strobe
+        tuple_next = group_beat;
+        tuple_next.group = 2'(group_index);
+        case (group_index)
+          1: begin
+            tuple_next.w = group_beta[0];
+            tuple_next.id = group_beta[1];
+            tuple_next.sigma = group_beta[2];
+          end
+          2: begin
+            tuple_next.w = group_beta[3];
+            tuple_next.id = group_gamma[0];
+            tuple_next.sigma = group_gamma[1];
+          end
+          default: begin
+            tuple_next.w = group_gamma[2];
+            tuple_next.id = group_gamma[3];
+            tuple_next.sigma = '0;
+          end
+        endcase
+        group_index = group_index == 3 ? 0 : group_index + 1;
       end
       tuple_bus[0] <= tuple_next;
 
@@ -615,6 +663,7 @@ module pgu_lane_tb #(
   // Freeze the lane at random for a few cycles
   int freeze_mode;
   int freeze_left;
+  int group_freezes;
 
   always @(posedge clk) begin
     if (rst || freeze_mode == 0) begin
@@ -622,6 +671,13 @@ module pgu_lane_tb #(
     end else if (freeze_left > 0) begin
       freeze_left <= freeze_left - 1;
       run <= freeze_left == 1;
+    end else if (freeze_mode == 2 && run && tuple_lane == 3'(LANE_INDEX)
+                 && ((tuple_valid && tuple_position == 6'd0) || tuple_group == 2'd1 || tuple_group == 2'd2)
+                 && $urandom_range(1, 0) == 1) begin
+      // Stop with the next word group on the lane's inputs
+      freeze_left <= $urandom_range(12, 1);
+      run <= 1'b0;
+      group_freezes++;
     end else if ($urandom_range(99, 0) < 2) begin
       freeze_left <= $urandom_range(12, 1);
       run <= 1'b0;
@@ -645,13 +701,16 @@ module pgu_lane_tb #(
     if (!$value$plusargs("factor_delay=%d", factor_delay_mode)) begin
       factor_delay_mode = 0;
     end
+    if (!$value$plusargs("decoy_groups=%d", decoy_mode)) begin
+      decoy_mode = 0;
+    end
     void'($urandom(seed));
     if (bus_latency < 1 || bus_latency > LAST_BUS_STAGE + 1) begin
       $display("lane_tb: FAIL bus latency %0d out of range", bus_latency);
       $fatal(1);
     end
-    $display("lane_tb: seed %0d, bus latency %0d, freezes %0d, factor delay mode %0d, drain offset %0d ticks",
-             seed, bus_latency, freeze_mode, factor_delay_mode, DRAIN_OFFSET_TICKS);
+    $display("lane_tb: seed %0d, bus latency %0d, freezes %0d, factor delay mode %0d, decoy groups %0d, drain offset %0d ticks",
+             seed, bus_latency, freeze_mode, factor_delay_mode, decoy_mode, DRAIN_OFFSET_TICKS);
 
     errors = 0;
     results_seen = 0;
@@ -662,6 +721,9 @@ module pgu_lane_tb #(
     factor_sending = -1;
     factor_word_index = 0;
     freeze_left = 0;
+    group_index = 0;
+    decoy_groups = 0;
+    group_freezes = 0;
     for (int c = 0; c < CHUNKS; c++) begin
       drained[c] = '0;
     end
@@ -703,6 +765,16 @@ module pgu_lane_tb #(
       $display("lane_tb: ERROR %0d of %0d results seen before the watchdog", results_seen, expected_results);
       errors++;
     end
+    // Require the group cases to have done what they were asked
+    if (freeze_mode == 2 && group_freezes == 0) begin
+      $display("lane_tb: ERROR no freeze fell inside the word groups");
+      errors++;
+    end
+    if (decoy_mode != 0 && decoy_groups == 0) begin
+      $display("lane_tb: ERROR no decoy word groups sent");
+      errors++;
+    end
+    $display("lane_tb: %0d freezes inside the word groups, %0d decoy group sets", group_freezes, decoy_groups);
     $display("lane_tb: %0d results (%0d real) in %0d chunks, %0d errors", results_seen, results_real_seen, chunks_drained, errors);
     if (errors == 0) begin
       $display("lane_tb: PASS");

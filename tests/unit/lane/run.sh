@@ -64,6 +64,13 @@ run_case base.late_factor pass +seed=3 +factor_delay=1 +bus_latency=1
 run_case base.early_factor pass +seed=4 +factor_delay=2 +bus_latency=5 +freeze=1
 run_case base.slow_bus pass +seed=5 +bus_latency=8 +freeze=1
 
+# Word groups for other lanes are ignored, a freeze inside the groups loses none
+run_case base.decoy_groups pass +seed=11 +decoy_groups=1 +freeze=1
+run_case base.group_freeze pass +seed=12 +freeze=2 +bus_latency=3
+
+# The same decoys under the lane's own index must corrupt its results
+run_case base.own_decoys fail +seed=13 +decoy_groups=2
+
 # A factor after the deadline must trip the lane's assertion
 run_case base.missed_deadline fail +seed=6 +factor_delay=3
 
@@ -76,6 +83,7 @@ else
     if build_bench "lanes$lanes" tests/unit/lane/lane.f -GLANES=$lanes -GLANE_INDEX=$index; then
       run_case "lanes$lanes.freeze" pass +seed=7 +freeze=1
       run_case "lanes$lanes.late_factor" pass +seed=8 +factor_delay=1
+      run_case "lanes$lanes.groups" pass +seed=14 +freeze=2 +decoy_groups=1
     fi
   done
   if build_bench lane3of4 tests/unit/lane/lane.f -GLANE_INDEX=3; then

@@ -72,11 +72,10 @@ module ports_tb;
   logic         tuple_real;
   logic         tuple_first;
   logic         tuple_last;
+  logic [1:0]   tuple_group;
   logic [30:0]  tuple_w;
   logic [30:0]  tuple_id;
   logic [30:0]  tuple_sigma;
-  logic [123:0] tuple_beta;
-  logic [123:0] tuple_gamma;
 
   logic         result_valid = 1'b0;
   logic         result_real = 1'b0;
@@ -135,11 +134,10 @@ module ports_tb;
     .tuple_real    (tuple_real),
     .tuple_first   (tuple_first),
     .tuple_last    (tuple_last),
+    .tuple_group   (tuple_group),
     .tuple_w       (tuple_w),
     .tuple_id      (tuple_id),
-    .tuple_sigma   (tuple_sigma),
-    .tuple_beta    (tuple_beta),
-    .tuple_gamma   (tuple_gamma)
+    .tuple_sigma   (tuple_sigma)
   );
 
   pgu_egress u_egress (
@@ -189,7 +187,14 @@ module ports_tb;
   longint       run_count = 0;
   longint       tick_count = 0;
   logic         check_open = 1'b0;
-  logic [123:0] chunk_beta = '0;
+  logic [123:0] check_beta = '0;
+  logic [123:0] check_gamma = '0;
+  int           group_due = 0;
+  logic [2:0]   group_lane = '0;
+  longint       position_zero_slot = 0;
+  logic [123:0] group_beta = '0;
+  logic [123:0] group_gamma = '0;
+  int           groups_checked = 0;
   int           null_chunks = 0;
   int           data_chunks = 0;
   int           neutral_after_last = 0;
@@ -330,6 +335,9 @@ module ports_tb;
     run_count = 0;
     tick_count = 0;
     check_open = 1'b0;
+    check_beta = '0;
+    check_gamma = '0;
+    group_due = 0;
     model_products = 0;
     scheduled.delete();
     total_queue.delete();
@@ -442,6 +450,44 @@ module ports_tb;
         fail($sformatf("tuple strobe %b in run cycle %0d", tuple_valid, run_count - 1));
       end
 
+      // Take beta and gamma in the three run cycles after a strobe of position 0, and no group elsewhere
+      if (tuple_group !== 2'(group_due) || (tuple_valid && group_due != 0)) begin
+        fail($sformatf("word group %0d with strobe %b, expected group %0d", tuple_group, tuple_valid, group_due));
+        group_due = 0;
+      end else if (group_due != 0) begin
+        if (tuple_lane !== group_lane || tuple_position !== 6'd0) begin
+          fail($sformatf("word group %0d on lane %0d position %0d, strobe was lane %0d position 0",
+                         group_due, tuple_lane, tuple_position, group_lane));
+        end
+        case (group_due)
+          1: begin
+            group_beta[30:0] = tuple_w;
+            group_beta[61:31] = tuple_id;
+            group_beta[92:62] = tuple_sigma;
+            // Position 0 was scheduled before its chunk's beta arrived, so give it beta c0 now
+            scheduled[position_zero_slot].data[123:93] = tuple_w;
+          end
+          2: begin
+            group_beta[123:93] = tuple_w;
+            group_gamma[30:0] = tuple_id;
+            group_gamma[61:31] = tuple_sigma;
+          end
+          default: begin
+            group_gamma[92:62] = tuple_w;
+            group_gamma[123:93] = tuple_id;
+            if (tuple_sigma !== '0) begin
+              fail($sformatf("third word of group 3 is %h, not 0", tuple_sigma));
+            end
+            if (group_beta !== check_beta || group_gamma !== check_gamma) begin
+              fail($sformatf("chunk %0d groups give beta %h gamma %h, expected %h %h", (tick_count - 1) / 64,
+                             group_beta, group_gamma, check_beta, check_gamma));
+            end
+            groups_checked++;
+          end
+        endcase
+        group_due = group_due == 3 ? 0 : group_due + 1;
+      end
+
       if (tuple_valid) begin
         if (tuple_position != 6'(tick_count % 64) || tuple_lane != 3'((tick_count / 64) % LANES)) begin
           fail($sformatf("tick %0d at position %0d lane %0d", tick_count, tuple_position, tuple_lane));
@@ -450,7 +496,9 @@ module ports_tb;
           if (tuple_first != !check_open) begin
             fail($sformatf("first flag %b at a chunk start, product open %b", tuple_first, check_open));
           end
-          chunk_beta = tuple_beta;
+          group_due = 1;
+          group_lane = tuple_lane;
+          position_zero_slot = run_count + LATENCY;
           if (tuple_real) begin
             data_chunks++;
           end else begin
@@ -476,10 +524,8 @@ module ports_tb;
               fail($sformatf("tuple %h %h %h last %b, expected %h %h %h last %b", tuple_w, tuple_id, tuple_sigma,
                              tuple_last, expected.w, expected.id, expected.sigma, expected.last));
             end
-            if (expected.first && (tuple_beta !== expected.beta || tuple_gamma !== expected.gamma)) begin
-              fail($sformatf("product opened with beta %h gamma %h, expected %h %h", tuple_beta, tuple_gamma,
-                             expected.beta, expected.gamma));
-            end
+            check_beta = expected.beta;
+            check_gamma = expected.gamma;
           end
           check_open = !tuple_last;
         end
@@ -487,7 +533,7 @@ module ports_tb;
         result.is_real = tuple_real;
         result.product_end = tuple_real && tuple_last;
         result.lane = tuple_lane;
-        result.data = {chunk_beta[30:0], tuple_sigma, tuple_id, tuple_w};
+        result.data = {group_beta[30:0], tuple_sigma, tuple_id, tuple_w};
         scheduled[run_count + LATENCY] = result;
         if (tuple_real && tuple_last) begin
           total_queue.push_back(total_value(model_products));
@@ -645,7 +691,8 @@ module ports_tb;
              tuples_out, totals_out, null_chunks, data_chunks, neutral_after_last);
     $display("ports unit test: %0d parameter beats taken in a freeze, FIFO peaks ingress %0d egress %0d",
              parameters_in_freeze, ingress_fifo_peak, egress_fifo_peak);
-    if (errors == 0 && null_chunks > 0 && neutral_after_last > 0) begin
+    $display("ports unit test: beta and gamma checked in the word groups of %0d chunks", groups_checked);
+    if (errors == 0 && null_chunks > 0 && neutral_after_last > 0 && groups_checked > 0) begin
       $display("ports unit test: PASS");
     end else begin
       $fatal(1, "ports unit test: FAIL, %0d errors", errors);
