@@ -47,7 +47,7 @@ define run_stage
 @touch $@
 endef
 
-.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image check_floorplan test_check_floorplan early clean_flow
+.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan test_check_floorplan early clean_flow
 
 synth: $(call stamp,synth,SYNTH_KEY)
 floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)
@@ -120,6 +120,25 @@ runs/layout_routed.png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
+
+# Routed layout with the cells coloured by unit
+picture: runs/layout_units.png
+
+runs/layout_units.png: $(call stamp,eco_route,ECO_ROUTE_KEY) scripts/unit_sizes.py flow/image_units.py
+	@mkdir -p runs $(LOGS)
+	python3 scripts/unit_sizes.py $(FLOW_DIR)/eco_route.def --map $(FLOW_DIR)/units.map > $(LOGS)/unit_sizes_routed.log \
+	  || { tail $(LOGS)/unit_sizes_routed.log; exit 1; }
+	IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_MAP=$(FLOW_DIR)/units.map IMAGE_FILE=$@ klayout -zz -r flow/image_units.py > $(LOGS)/image_units.log 2>&1 \
+	  || { tail $(LOGS)/image_units.log; exit 1; }
+	@cat $(LOGS)/image_units.log
+
+# Cells, registers and area by unit, synthesized and placed
+unit_sizes: eco_route
+	python3 scripts/unit_sizes.py $(FLOW_DIR)/synth.v
+	python3 scripts/unit_sizes.py $(FLOW_DIR)/eco_route.def
+
+test_unit_sizes: synth
+	tests/unit_sizes/bad_netlist.sh $(FLOW_DIR)/synth.v
 
 # Floorplan and scan check on the placed design, and its tests on a 5.79:1 die, a turned SRAM and a loose scan_out gate
 check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
