@@ -22,3 +22,7 @@ sim_netlist_run = $(SIM) sim -nospecify -f $(1) --top $(2)
 
 # Shift in four states with the kit's cell models, as the netlist runs from X
 SCAN_SIM = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Simulator options for a define and a thread count
+sim_define = -D$(1)=$(2)
+sim_threads = --threads $(1) --build-threads $(1)
