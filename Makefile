@@ -159,9 +159,9 @@ clean_flow:
 # Continuous integration
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test test_model test_units test_function test_flow
+.PHONY: test test_model test_units test_lanes test_function test_flow
 
-test: test_model test_units test_function test_flow
+test: test_model test_units test_lanes test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
@@ -172,6 +172,13 @@ test_units:
 	tests/unit/arith/run.sh
 	tests/unit/lane/run.sh
 	tests/unit/ports/run.sh
+
+# Testbench runs at the other lane counts, four at once
+BENCH_LANES ?= 2 3 5
+BENCH_JOBS ?= 4
+
+test_lanes:
+	BENCH_JOBS=$(BENCH_JOBS) tests/lanes/run.sh $(BENCH_LANES)
 
 # Sign-off's function checks on the RTL and testbench
 test_function:
