@@ -205,7 +205,7 @@ VIEW_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
 export VIEW_DIR
 
-.PHONY: views
+.PHONY: views test_views
 views: route gds
 	@mkdir -p $(VIEW_DIR) $(LOGS)
 	@for corner in $(VIEW_CORNERS); do \
@@ -214,8 +214,13 @@ views: route gds
 	    || { tail -20 $(LOGS)/views_$$corner.log; echo "views $$corner: failed, see $(LOGS)/views_$$corner.log"; exit 1; }; \
 	  echo "views $$corner: done in $$((SECONDS - start)) s"; \
 	done
-	cp $(FLOW_DIR)/pgu.gds $(FUNC_SDC) constraints/pgu_shift.sdc $(VIEW_DIR)
-	@for file in pgu.gds pgu.lef pgu.v $(foreach corner,$(VIEW_CORNERS),pgu_$(corner).lib pgu_$(corner).spef); do \
-	  test -s $(VIEW_DIR)/$$file || { echo "views: $(VIEW_DIR)/$$file is missing or empty"; exit 1; }; \
-	done
-	@ls -l $(VIEW_DIR)
+	cp $(FLOW_DIR)/pgu.gds $(VIEW_DIR)
+	scripts/view_sdc.sh $(FLOW_DIR)/eco_route.def
+	VIEW_DEF=$(FLOW_DIR)/eco_route.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
+	  openroad -exit -no_init -threads 1 scripts/check_views.tcl 2>&1 | grep "^check_views"
+	$(MAKE) --no-print-directory test_views
+	scripts/view_summary.sh $(VIEW_DIR)
+
+# Readback of a bad copy of the SDC
+test_views:
+	tests/views/bad_sdc.sh

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Read one hand-off SDC back on the views
+
+set -uo pipefail
+sdc=${1:-}
+corner=${2:-}
+log=${3:-}
+view_dir=${VIEW_DIR:-build/views}
+timeout_s=${VIEW_TIMEOUT_S:-1800}
+label="view_readback: $(basename "$sdc") $corner"
+
+if [ -z "$sdc" ] || [ -z "$corner" ] || [ -z "$log" ]; then
+  echo "usage: scripts/view_readback.sh SDC CORNER LOG"
+  exit 1
+fi
+mkdir -p "$(dirname "$log")"
+echo "$label: sta on $view_dir/pgu.v and $view_dir/pgu_$corner.spef"
+
+# Time the views under the SDC in a session of its own
+VIEW_NETLIST=$view_dir/pgu.v VIEW_SPEF=$view_dir/pgu_$corner.spef VIEW_SDC=$sdc VIEW_CORNER=$corner \
+  timeout "$timeout_s" sta -no_init -no_splash -threads 1 -exit scripts/view_readback.tcl > "$log" 2>&1
+status=$?
+
+# Stop on any message that read_sdc gave
+# sta only warns about a name that matches nothing and reads on, so the log is the verdict.
+messages=$(sed -n '/read_sdc begins/,/read_sdc ends/p' "$log" | grep -iE 'warning|error')
+grep -E "^view_readback:.*(cells|compare|FAIL)|^worst slack" "$log" | sed "s/^worst/$label worst/"
+if [ $status -ne 0 ] || ! grep -q "read_sdc ends" "$log" || ! grep -q "^view_readback: .* done" "$log"; then
+  echo "$label FAIL, sta ended with $status, see $log"
+  exit 1
+fi
+if [ -n "$messages" ]; then
+  echo "$messages" | head -10
+  echo "$label FAIL, read_sdc warned or failed $(echo "$messages" | wc -l) times, see $log"
+  exit 1
+fi
+echo "$label PASS, read without a message"
