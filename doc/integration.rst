@@ -1,105 +1,255 @@
-Integration notes
+Integration guide
 =================
 
-The grand-product unit is delivered as a hard block named ``pgu``. It is built
-flat, with one clock, one synchronous reset and no power domains, and it abuts
-its neighbours on the two long edges. This page tells you what the hand-off
-contains and what the chip level must provide.
+The grand-product unit is delivered as a flat hard block named ``pgu``. It has
+one clock, one synchronous reset and one supply pair, and it holds sixteen
+fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
+strip between the NTT array to the north and the hash array to the south, with
+tuples coming in on the west edge and results leaving on the east edge.
 
-Hand-off views
---------------
+Every figure on this page comes from run freeze-5, the layout that passed
+sign-off, and names that run. The final layout will replace it, and the
+figures will then be refreshed from it.
 
-``make views`` builds every view from a clean checkout into ``build/views``.
 
-===================  ============================  ====================================================
-View                 File                          Notes
-===================  ============================  ====================================================
-Layout               ``pgu.gds``                   cells merged, SRAMs as their abstract
-Abstract             ``pgu.lef``                   signal pins on the west and east edges, VDD and VSS on M9, obstructions on every layer
-Timing               ``pgu_SS.lib``, ``_TT``,      one corner a session, written from the functional
-                     ``_FF.lib``                   constraints without the port driving cell
-Netlist              ``pgu.v``                     routed netlist with scan chains
-Parasitics           ``pgu_SS.spef`` and others    extracted from the routed layout, one a corner
-Constraints          ``pgu_func.sdc``,             one file per mode
-                     ``pgu_shift.sdc``
-Model                ``model/pgu_model.py``        bit-exact at the ports, no cycle timing
-===================  ============================  ====================================================
-
-Every arc of the timing views includes the block's own clock insertion
-delay (about 500 ps at SS), so setup times at the inputs are negative and
-clock-to-output times are long. The kit has one set of extraction rules, so
-the three parasitics files differ only in rounding and the corners differ in
-their cells alone.
-
-The SRAM's Liberty view is typical only and is derated by 10% in every corner,
-so every timing figure that involves the SRAMs is an estimate.
-
-Placement in the strip
+Placement and abutment
 ----------------------
 
-The outline is a rectangle of 6:1 with the long axis east to west. Ingress,
-clock, reset, scan enable and scan inputs are on the west short edge and the
-egress and scan outputs on the east. The long edges carry no pins, because
-the NTT array to the north and the hash array to the south abut them.
-``clk`` is at the middle of the west edge.
+The block is 650.16 × 112.32 µm, a 6:1 rectangle with the long axis east to
+west. You place it in R0, so that the ingress faces the trace memory and the
+egress faces the commitment pipeline. A mirrored copy (MX) keeps the pin
+edges, since only the long edges swap.
 
-Signals use M1 to M7. M8 and M9 carry the power grid, and the block's supply
-pins are its M9 straps: 30 of VDD and 30 of VSS, 1.6 µm wide and alternating
-every 10.8 µm across the full height. The chip grid must connect to every M9
-strap of VDD and VSS. The static drop inside the block is counted against the block's own
-share of the chip's IR budget, since the drops of the levels add.
+Every signal pin is on a short edge, on M4 or M6. The long edges carry no
+pins, so the neighbours to the north and south can abut them directly.
 
-Clock and reset
----------------
+====  ========================================================  =================
+Edge  Pins                                                      Position (y, µm)
+====  ========================================================  =================
+west  ``clk``                                                   56.17
+west  ``ingress_*``, ``rst_n``, ``scan_en``                     64.7 to 83.2
+west  ``scan_in[7:0]``                                          0.7 to 1.1 and
+                                                                111.3
+east  ``egress_*``                                              18.0 to 32.4
+east  ``scan_out[7:0]``, four bits of ``egress_tdata``          60.0 to 61.5
+====  ========================================================  =================
 
-``clk`` is the only clock: 709 ps in functional mode and 10 ns in scan shift.
-The block's tree is balanced for gated and ungated sinks together, and its
-insertion delay is given by the Liberty view of each corner, so you balance
-the chip's tree against that latency.
+The pin placer sets the order within each group, so bits of a bus are not in
+index order. Take each pin's position and layer from ``pgu.lef``, which
+``make views`` checks against the routed layout. A new layout can move the
+pins within their edge.
 
-``rst_n`` is synchronous and active low. It must be held low for at least
-8 cycles with the clock running. The block registers it at the west edge and
-carries it through a pipeline, so the reset takes effect 3 edges after
-``rst_n`` is first sampled low, and ``ingress_tready`` rises no earlier than
-3 edges after ``rst_n`` is sampled high. Any beat offered before then is not
-taken.
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power grid. The
+LEF obstructs M1 to M9 over the block, so no chip wiring can cross it.
+
+
+Supply
+------
+
+The supply pins are the block's M9 straps, 30 of VDD and 30 of VSS. Each is
+1.6 µm wide and runs over the full height of the block, and they alternate
+every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
+
+On the workload run of the testbench the block draws 119.2 mW at TT (run
+freeze-5, sign-off power). At the TT nominal of 0.7 V that is 170 mA, which
+the chip grid must deliver through the M9 straps. No power figure was computed
+at SS (0.63 V). The static drop inside the block is 0.92% (6.45 mV) on VDD
+and 0.85% on VSS at TT (freeze-5). Because the drops of the levels add, this
+share must be counted against the chip's IR budget.
+
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
+at 10 ns in scan shift. The tree is balanced over gated and ungated registers
+and the SRAM clock pins together, and its skew is 50.5 ps (freeze-5, sign-off).
+
+Your clock tree must reach the block's ``clk`` pin early enough that the
+block's port registers are clocked together with your registers that talk to
+them. The insertion delay to balance against is the mean clock arrival at the
+block's registers, measured from the ``clk`` pin:
+
+======  ===============================  ===================================
+Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
+                                         (ps)
+======  ===============================  ===================================
+SS      450.9                            462.6
+TT      346.1                            357.4
+FF      286.3                            297.3
+======  ===============================  ===================================
+
+Both columns are for run freeze-5 and count the BUFx4_ASAP7_75t_L that drives
+``clk`` in the block's constraints. The first column is measured on the
+hand-off SPEF, which the router extracted, and the views' SDC holds it. The
+second is sign-off's own extraction of the same layout, which gives the
+wires more resistance and less capacitance and the clock about 11 ps more
+delay. The port registers lie within 9.6 ps of the mean at every corner
+(freeze-5, sign-off).
+
+The block leaves little hold margin at its ports. On freeze-5 the worst hold
+slack at FF is 4.6 ps, on the path from ``egress_tready`` to
+``u_egress.stall_flag``, and the worst between the block's own registers is
+7.6 ps. Sign-off times the port paths with the outside register clocked
+together with the block's register nearest the mean. Every picosecond by
+which your register that drives ``egress_tready`` is clocked ahead of the
+block, or by which its path to the pin is faster than zero, comes off that
+margin, so balance your tree to the FF column, not only to SS.
+
+=======================  =========  =========  =========
+Slack, func (freeze-5)   SS (ps)    TT (ps)    FF (ps)
+=======================  =========  =========  =========
+setup                    29.7       120.3      160.8
+hold                     20.1       12.2       4.6
+=======================  =========  =========  =========
+
 
 Port timing
 -----------
 
-The port budgets are set against the mean clock arrival at the block's
-registers. Inputs are driven by a BUFx4_ASAP7_75t_L and outputs see a 4 fF
-load in every corner.
+The specification's port budgets count from the mean clock arrival at the
+block's port registers. An input budget is the time from that clock edge to
+the signal's arrival at the pin, and an output budget is the time left outside
+the block before the next edge. Every input is driven by a BUFx4_ASAP7_75t_L
+and every output sees 4 fF.
 
-===========================================================================  =========  ==============
-Port                                                                         Direction  Budget at SS
-===========================================================================  =========  ==============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in         arrives 285 ps
-``egress_tready``                                                            in         arrives 355 ps
-``ingress_tready``                                                           out        320 ps outside
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out        320 ps outside
-``rst_n``, ``scan_en``, ``scan_in``                                          in         arrives 285 ps
-``scan_out``                                                                 out        320 ps outside
-===========================================================================  =========  ==============
+The views' SDC gives the same constraints against the ideal clock edge at the
+``clk`` pin, which is what your timer reads. An input's delay is its budget
+plus the mean arrival, and an output's is its budget less it. The -max delays
+use the SS arrival and the -min delays the FF arrival, since setup is signed
+off at SS and hold at FF. You must therefore read setup from these files at SS
+and hold at FF only. At SS the -min delays come 165 ps before the clock
+reaches the port registers, and the readback on freeze-5 shows hold at the
+ports failing there by 100 ps (17 ps at TT), which is no fault of the block.
 
-In scan shift every port has 3 ns in and 3 ns out against the 10 ns period.
+===========================================================================  =====  ============  ============  ==============
+Port                                                                         Dir    Budget max    Budget min    SDC max / min
+                                                                                    (ps)          (ps)          (ps)
+===========================================================================  =====  ============  ============  ==============
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285           0             735.9 / 286.3
+``egress_tready``                                                            in     355           0             805.9 / 286.3
+``ingress_tready``                                                           out    320           0             -130.9 / -286.3
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320           0             -130.9 / -286.3
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285           0             735.9 / 286.3
+``scan_out``                                                                 out    320           0             -130.9 / -286.3
+===========================================================================  =====  ============  ============  ==============
+
+In scan shift every input has 3 ns and every output 3 ns against the 10 ns
+period, counted the same way. The timer passes no clock edge through a clock
+gate whose test enable is held high, so the shift file's arrival is the mean
+of the 917 ungated registers (447.8 ps at SS on freeze-5).
+
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. You must hold it low for at least 8
+rising edges of ``clk`` with the clock running. The block registers it at the
+west edge and takes it to every region on the third edge, so counting the
+first edge that samples ``rst_n`` low as edge 1, ``ingress_tready`` and
+``egress_tvalid`` fall at edge 3. Counting the first edge that samples it high
+as edge 1, ``ingress_tready`` rises at edge 3 and the first beat is taken at
+edge 4. Beats offered before then are not taken, and beats taken at edges 1 to
+3 of a reset are discarded. Everything held in the block is lost, so you must
+resend any product that had not fully left the egress.
+
+If a neighbour shares ``rst_n``, allow for the block's three-edge delay at
+both ends of the reset.
+
+
+Stalls at the ports
+-------------------
+
+Both ports follow AXI4-Stream. You can hold ``egress_tready`` low for as long
+as you like. The block freezes three edges after the first cycle in which
+``egress_tvalid`` is high and ``egress_tready`` low, and it loses, repeats or
+reorders nothing. The output FIFO holds the results that are still in flight.
+
+On the ingress, once a product has started, the block waits for its tuples.
+If your source stops in the middle of a product, the whole block freezes
+three edges later, and results of earlier products wait with it until the
+tuples resume. β, γ and dropped beats are still taken during a freeze. Every
+product must end with a tuple that carries ``ingress_tlast``.
+
 
 Scan
 ----
 
 Every register is a scan flop. Eight chains run from ``scan_in[k]`` on the
-west edge to ``scan_out[k]`` on the east edge, stitched by location and
-balanced to within one flop. The scan flops have an inverted output only, so
-a chain inverts once per flop, and a chain of odd length delivers the
-complement of what was shifted in. ``scan_en`` also drives the test enable of
-every clock gate, so every gated register shifts. In functional mode
-``scan_en`` must be held at 0.
+west edge to ``scan_out[k]`` on the east edge, balanced to within one flop. In
+shift mode you hold ``scan_en`` high and run ``clk`` at 10 ns (100 MHz).
+``scan_en`` also drives the test enable of every clock gate, so every gated
+register shifts. The scan flops have an inverted output only, so a chain
+inverts once per flop, and a chain of odd length returns the complement of
+what was shifted in.
 
-Power
------
+Each ``scan_out`` is gated with ``scan_en``, so it stays at 0 in functional
+mode. In functional mode ``scan_en`` must be held at 0. Connect the chains to
+the chip's test controller directly, or in series with other blocks' chains.
 
-Every SRAM is active in steady state. Each SRAM clock has its own clock gate,
-opened only for an access, so the SRAM's clock power is paid only on access
-cycles. The power figures use the testbench's workload run for activity and
-2 mW for each SRAM's estimated internal power, on top of its Liberty figures,
-so they are estimates.
+
+Reference model
+---------------
+
+``model/pgu_model.py`` is the bit-exact reference model, for Python 3.11 or
+later with the standard library only. It takes ingress beats in order and
+returns the egress beats in order. It has no cycle timing. To get the expected
+egress beats for a beat file, run:
+
+.. code-block:: sh
+
+   python3 model/pgu_model.py tests/cases/hand_telescope.in expected.out
+
+A beat file holds one beat per line as ``TUSER TLAST TDATA``, with TDATA as 32
+hex digits, as described in the specification. To check the model against the
+project's cases, run ``python3 tests/model/test_model.py``.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed layout into ``build/views``.
+The router writes the abstract, the netlist, the parasitics and one timing
+view per corner, each corner in a session of its own, because with several
+corners loaded the fast view gets the slow clock-to-output. The timing views
+are written from the functional constraints without the port driving cell,
+which would otherwise be counted into every arc.
+
+The target then writes the two SDC files. It measures the mean clock arrival
+of each mode at SS, TT and FF in OpenROAD, on the routed layout with the
+view's SPEF, and writes each port budget as a number, so the files source
+nothing. It reads each SDC back with OpenSTA on the Liberty of each corner,
+the netlist and that corner's SPEF, and fails on any message from
+``read_sdc``. It also times one input and one output against clocks that
+arrive at the mean, which must agree with the written delays within 1 ps.
+Finally it checks the LEF against the routed layout (size, pin edges and
+supply straps), runs ``tests/views/bad_sdc.sh`` and prints what each view
+holds.
+
+===================  ====================================  =================================
+View                 File                                  Contents (freeze-5)
+===================  ====================================  =================================
+Layout               ``pgu.gds``                           cells merged, SRAMs as their abstract
+Abstract             ``pgu.lef``                           650.16 × 112.32 µm, 284 signal pins, VDD and VSS on M9
+Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
+                     ``pgu_FF.lib``
+Netlist              ``pgu.v``                             287,346 instances, 152,100 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        144,738 nets at each corner
+Constraints          ``pgu_func.sdc``, ``pgu_shift.sdc``   one file per mode, budgets resolved
+Model                ``model/pgu_model.py``                bit-exact at the ports
+===================  ====================================  =================================
+
+Every arc of the timing views includes the block's own clock insertion delay,
+so setup times at the inputs are negative and clock-to-output times are long.
+The kit has one set of extraction rules, so the three SPEF files differ only
+in rounding, and the corners differ in their cells alone.
+
+
+Estimates
+---------
+
+The SRAM's Liberty view is typical only. The constraints derate it by 10% at
+every corner, so every timing figure that involves an SRAM is an estimate. The
+power figure and the drop analysis add 2 mW of internal power for each active
+SRAM, which is also an estimate. With every SRAM clock gated, each access
+costs the SRAM clock pin 2.69 pJ by the Liberty view.
