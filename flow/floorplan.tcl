@@ -43,13 +43,13 @@ puts "floorplan: $lanes lanes of [dict size [dict get $srams 0]] SRAMs"
 
 # Split the core into lanes
 # Each lane is an SRAM column, its logic column and a second SRAM column, with the centre between the halves.
-set lane_width [expr {($core_width - 2 * $port_region_width - $centre_region_width) / $lanes}]
+set lane_width [expr {($core_width - $ingress_region_width - $egress_region_width - $centre_region_width) / $lanes}]
 set logic_width [expr {$lane_width - 2 * $sram_width}]
 puts [format "floorplan: lane %.2f um, logic column %.2f um" $lane_width $logic_width]
 
 proc lane_origin {lane} {
-  global core_lx port_region_width lane_width centre_region_width lanes
-  set x [expr {$core_lx + $port_region_width + $lane * $lane_width}]
+  global core_lx ingress_region_width lane_width centre_region_width lanes
+  set x [expr {$core_lx + $ingress_region_width + $lane * $lane_width}]
   if {$lane >= $lanes / 2} {
     set x [expr {$x + $centre_region_width}]
   }

@@ -9,8 +9,10 @@ set core_margin_x 1.08
 set core_margin_y 2.16
 
 # Floorplan regions, west to east
-set port_region_width 19.08
-set centre_region_width 40.0
+# The centre holds the scan unit, about 3,900 um2 of cells, at the placement density.
+set ingress_region_width 19.08
+set egress_region_width 19.08
+set centre_region_width 64.0
 set sram_name_pattern {region\[(\d+)\].*\[(\d+)\]}
 set sram_halo 2.0
 set tap_distance 25

@@ -278,6 +278,7 @@ def main():
     parser.add_argument("design", help="synthesized netlist (.v) or placed DEF (.def)")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--map", help="write each placed instance with its unit and box")
+    parser.add_argument("--assign", help="write each instance with its unit, for the placement regions")
     args = parser.parse_args()
 
     lef_dir = os.path.join(args.platform, "lef")
@@ -344,6 +345,13 @@ def main():
                 kind = "macro" if instances[name].startswith("fakeram") else "cell"
                 map_file.write(f"{units[name].replace(' ', '_')} {kind} {x} {y} {round(width * 1000)} {round(height * 1000)}\n")
         print(f"unit_sizes: wrote {len(places)} boxes to {args.map}")
+
+    # Write the units for the placement regions
+    if args.assign:
+        with open(args.assign, "w") as assign_file:
+            for name in instances:
+                assign_file.write(f"{name} {units[name].replace(' ', '_')}\n")
+        print(f"unit_sizes: wrote {len(instances)} units to {args.assign}")
 
     if cells["other"]:
         examples = [name for name in instances if units[name] == "other"][:5]
