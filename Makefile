@@ -190,11 +190,15 @@ test_flow: eco_route gds check_floorplan test_check_floorplan early equiv vt_sha
 	tests/flow_gate/negative_slack.sh
 
 # Full sign-off from a clean build: the layout, the command's every check and the project's own checks
+# The whole run holds about 36 GB at three jobs, so it takes fewer than the function checks. It records its
+# figures in runs/signoff.csv, which is then committed.
+SIGNOFF_JOBS ?= 3
+
 .PHONY: signoff own_checks
 signoff: route gds own_checks
-	signoff run signoff/pgu.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
 
-own_checks: route
+own_checks: route check_floorplan test_check_floorplan
 	tests/reset/run.sh $(FLOW_DIR)/eco_route.v
 	tests/stall/run.sh
 	tests/stall/run.sh $(FLOW_DIR)/eco_route.v

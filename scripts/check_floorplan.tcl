@@ -213,7 +213,7 @@ proc next_in_chain {net depth} {
       return [list port [$bterm getName]]
     }
   }
-  if {$depth < 8} {
+  if {$depth < 16} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && ([is_repeater $inst] || [is_scan_out_gate $inst $iterm])} {
