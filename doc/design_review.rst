@@ -221,3 +221,58 @@ table through it.
        freezes in each group cycle) and the ports unit test (groups
        reassembled for every chunk) at 2 to 5 lanes.
      - passes on the RTL
+   * - R16
+     - On run serial-1, with β and γ in word groups, global route still left 2
+       overflowed cells at the SRAM columns and 1 elsewhere. The placer had
+       moved lanes 2 and 3 up to a column east of their SRAMs and pulled 655
+       of the scan unit's 1,984 total-queue flops east of lane 2.
+     - medium
+     - Global placement first holds every cell to its unit's region, then
+       frees the cells and refines for timing (specification, Regions).
+     - Global route at the columns on run closure-1.
+     - passes on closure-1: no overflowed cell at the columns
+
+Product total queue in the egress
+---------------------------------
+
+The product total queue was also specified in the egress, with the totals
+sent as four words from the scan unit, and reviewed in the same way from the
+requirements and the changed part of the specification. On runs queue-1 to
+queue-4 the move left more overflow than the placement regions alone, so it
+was not kept. The findings that hold for the design as built were applied to
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R17
+     - A zero d in one product makes the round's batch inversion zero, so
+       every chunk of the round, including other products, gets S = 0.
+     - high
+     - None needed. The lanes replace a zero-d tuple's (n, d) by (0, 1), so
+       no chunk total that reaches the inversion is zero (specification,
+       Zero denominators). The reviewer did not have that section.
+     - ``+test=zero_d``, the hand and generated zero-d cases.
+     - passes on the RTL
+   * - R18
+     - "The round's last total word" can be read as a product total word, in
+       which case no factor is ever sent for a round without a product end.
+     - low
+     - The scan unit section says "chunk total word" in both places.
+     - Reading of the specification.
+     - done
+   * - R19
+     - The specification claimed the total's margin before its product's last
+       result at four lanes only, and gave no bound for the 16-entry queue.
+     - low
+     - The Drain section gives the margin at 2 to 5 lanes (about 3,100 run
+       cycles at the least) and bounds the queue at 3·LANES entries.
+     - Assertions in the egress and the scan unit, ``make test_lanes``.
+     - passes on the RTL at 2 to 5 lanes

@@ -296,12 +296,12 @@ total queue (16 entries) for the egress.
 A round costs 5·``LANES`` − 3 extension products (17 at four lanes) and one
 inversion, which goes through the norm to the base field and takes a^(p−2)
 there. The scan unit has one multiplier of the lanes' design. It sends the
-factors of a round only after the round's last total word, and it must send
+factors of a round only after the round's last chunk total word, and it must send
 all of them within 1,600 run cycles of that word (``FACTOR_DEADLINE``), which it
 asserts. A new round arrives every 2,560 cycles.
 
 ========  =============================================
-LANES     Last total word to last factor word (cycles)
+LANES     Last chunk total word to last factor word (cycles)
 ========  =============================================
 2         755
 3         910
@@ -342,9 +342,17 @@ sends reaches the egress capture register ``LANES`` − k + 1 cycles later. The
 chunk totals and the starting factors each pass one register at the centre.
 The head of the product total queue and its pop strobe each pass one register
 at the centre and one at the egress, so a total must be queued at least two
-run cycles before the egress pushes its product's last result. The scan unit
-queues every total more than 3,000 run cycles earlier at four lanes, and an
-assertion in the egress holds the rule.
+run cycles before the egress pushes its product's last result. The tightest
+case is a product that ends in the first chunk of a round whose factors take
+the full ``FACTOR_DEADLINE``, which still queues its total about 3,860, 3,410,
+3,230 and 3,100 run cycles early at 2, 3, 4 and 5 lanes. An assertion in the
+egress holds the rule.
+
+The total queue has 16 entries. From a round's inverse to the drain of its
+last chunk's results takes at most 190 frames at the longest offset, and
+rounds come every 64 frames, so the totals of at most three rounds wait at
+once. That is at most 3·``LANES`` entries, 15 at five lanes, and the scan
+unit asserts that the queue never overflows.
 
 The offset must leave room for the longest wait, which is the first chunk of
 a round. Counted in frames from the start of its fill, that chunk needs 64 for
@@ -621,21 +629,7 @@ Core size
 ~~~~~~~~~
 
 The core is sized at RTL freeze from 62% utilization, counted as standard-cell
-and macro area over the core area. The estimate before synthesis is:
-
-==================================  ===========================================  ============
-Item                                Basis                                        Area (µm²)
-==================================  ===========================================  ============
-scan flops                          about 14,000 at 0.36 µm²                     5,040
-other cells                         about 76,000 at 0.09 µm²                     6,840
-SRAMs                               16 × 33.25 × 46.8 µm                         24,898
-total                                                                            36,778
-==================================  ===========================================  ============
-
-At 62% this gives a core of 36,778/0.62 = 59,300 µm². At 6:1 the height is
-√(59,300/6) = 99.4 µm and the width 597 µm, so the outline is about
-598 × 100 µm with the long axis east to west. The SRAMs take 42% of the core,
-which leaves the standard cells a density of about 35% in the remaining rows.
+and macro area over the core area.
 
 At RTL freeze the netlist with scan flops holds 17,829 µm² of standard cells
 (taps included) beside the 24,898 µm² of SRAM, 42,727 µm² in all. At 62% that
@@ -658,6 +652,39 @@ core         658.80 × 105.84           69,727
 The frozen netlist then fills 61.3% of the core. The gap between the two SRAMs
 of a column is 105.84 − 2 × 46.8 = 12.24 µm.
 
+Size by unit
+~~~~~~~~~~~~
+
+The requirements estimated about 90,000 placed cells, and the plan counted
+about 14,000 scan flops in them. The synthesized netlist of run closure-1 (β
+and γ in word groups, before the scan swap) measures as follows, with cell
+area from the cells' LEF sizes and each lane's four SRAMs left out:
+
+==========  =======  =========  =================
+Unit        Cells    Registers  Cell area (µm²)
+==========  =======  =========  =================
+ingress     3,364    897        486.4
+lane 0      21,136   3,813      2,930.0
+lane 1      21,754   3,813      2,988.0
+lane 2      22,115   3,813      3,023.0
+lane 3      20,161   3,813      2,905.4
+scan unit   16,196   6,183      2,997.5
+egress      2,078    635        327.3
+control     17       12         3.9
+other       9        0          0.6
+total       106,830  22,979     15,662.1
+==========  =======  =========  =================
+
+The ``other`` row holds the tie cells and the scan_out drivers. A lane holds 16
+element registers of 124 bits (P, Q, R, z, n, d, β, γ and their next-chunk,
+stored and write copies, 1,984 flops) and two multipliers of 524 flops each.
+The scan unit holds its element file of 5·``LANES`` + 5 elements (3,100 flops)
+and the product total queue of 16 entries (1,984 flops). These registers are
+what the schedule needs at four lanes, and four lanes are what sixteen SRAMs
+and 10 cycles per tuple need, so the block is larger than the estimate and
+was neither cut nor padded to meet it. Run closure-1 places the figures given
+in its run record.
+
 Regions
 ~~~~~~~
 
@@ -665,16 +692,18 @@ Regions
 Region             Width (µm)    Contents
 =================  ============  ======================================================
 ingress            19.1          port registers, input FIFO, β and γ, enable and reset copies
-lane 0             145.2         SRAM column (MY), logic column, SRAM column (R0)
-lane 1             145.2         same as lane 0
-centre             40            scan unit, enable registers, reset fan-out
-lane 2             145.2         same as lane 0
-lane 3             145.2         same as lane 0
+lane 0             139.2         SRAM column (MY), logic column, SRAM column (R0)
+lane 1             139.2         same as lane 0
+centre             64            scan unit, enable registers, reset fan-out
+lane 2             139.2         same as lane 0
+lane 3             139.2         same as lane 0
 egress             19.1          output FIFO, port registers, enable and reset copies
 =================  ============  ======================================================
 
 The widths are those of the 658.8 µm core. A lane is two SRAM
-columns of 33.25 µm and a logic column of about 78.7 µm between them. Each SRAM
+columns of 33.25 µm and a logic column of about 72.7 µm between them. The
+centre is 64 µm wide, so that the scan unit (about 3,900 µm² of cells after
+the scan swap and repair) fits at the placement density of 62%. Each SRAM
 column holds two SRAMs flush with the north and south core edges. Two SRAMs
 take 2 × 46.8 = 93.6 µm of the 105.84 µm height, which leaves a gap of 12.24 µm
 between them. The gap is a routing channel with a placement blockage, because
@@ -684,6 +713,15 @@ The SRAMs stay unturned. Turned by 90 degrees, their M4 pins would lie side by
 side on a horizontal layer at 0.048 µm pitch, with no legal via landing. The
 west column of a lane is mirrored (MY) and the east column is not (R0), so all
 four SRAMs of a lane face their pins into the lane's logic column.
+
+Global placement first holds every cell to its unit's region: the ingress and
+egress regions, each lane's logic column between the halos of its SRAM
+columns, and the centre. A cell whose name gives no unit goes with the
+registers that it feeds, or else with those that drive it. The regions are
+then removed, and placement refines for timing, so that repair and the clock
+tree can put buffers anywhere. Without the regions the placer moved whole
+lanes and the scan unit's total queue up to a column east of their own (runs
+serial-1 and queue-2 in the run records).
 
 Channels
 ~~~~~~~~
@@ -709,8 +747,10 @@ height, and the gap adds about 160 tracks on M2 and 120 on M4. After the vias
 from the grid to the M5 straps, about 1,400 tracks are usable, so the buses
 take about 32% of them. Until run freeze-5, β and γ crossed as 248 wires
 beside every tuple, and global route overflowed at the columns, so they now
-travel in three word groups on the tuple words. If a column still overflows,
-the product total queue head (126 wires) can be serialized the same way.
+travel in three word groups on the tuple words. Moving the product total queue
+to the egress, which would take another 93 wires off the east half, was tried
+and not kept, because with the placement regions the columns no longer
+overflow and the move left more overflow elsewhere (runs queue-1 to queue-4).
 
 Pins
 ~~~~
