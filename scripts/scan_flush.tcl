@@ -23,14 +23,22 @@ proc driver_of {net} {
   return NULL
 }
 
-# Follow a net back through buffers to the scan_en port
+# Follow a net back through buffers and inverter pairs to the scan_en port
+# Repair can build the scan_en tree from inverters, so only the count of inversions decides.
 proc from_scan_enable {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0} {
-      return 1
+      return [expr {!$inverted}]
     }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
