@@ -30,8 +30,8 @@ does not exist yet or has not been seen to pass.
        no product open and no tuple queued is a null chunk, so every round
        closes on time.
      - ``+test=short_products`` (one short product, then idle),
-       ``+test=stall``, ``+test=throttle`` (idle gaps of random length).
-       The bench runs at four lanes only.
+       ``+test=stall``, ``+test=throttle`` (idle gaps of random length),
+       each also at 2, 3 and 5 lanes by ``make test_lanes``.
      - passes on the RTL
    * - R2
      - Backward step 63 writes z_64 to word 64, which the 6-bit address wraps
@@ -98,10 +98,9 @@ does not exist yet or has not been seen to pass.
        with totals and factors serialized.
      - Floorplan check (orientation and pin side), global route (no
        pin-access errors, no overflow at the columns).
-     - floorplan check passes and the router leaves no pin-access error
-       and no marker on freeze-5; open: 6 overflowed global-route cells at
-       the columns (17 on freeze-4, 405 on freeze-1), each one track over
-       with free tracks left, which detailed routing absorbs
+     - passes on closure-1: the floorplan check passes, global route leaves
+       no overflowed cell at the columns and 1 elsewhere (6 and 3 on
+       freeze-5, 405 and 136 on freeze-1), and the router leaves no marker
    * - R8
      - The ungated port registers clock about one ICG delay (37 to 52 ps at
        SS) ahead of the mean arrival, over the 35 ps bar. A separate trunk
@@ -111,9 +110,10 @@ does not exist yet or has not been seen to pass.
        SRAM clock pins on the register tree.
      - Clock-tree skew script at SS, TT and FF (skew and port-register
        arrival), sign-off clocks check.
-     - passes on freeze-5: sign-off reads the port registers within
-       9.6 ps of the mean at every corner (35 ps allowed); the clock report
-       reads 46.3 ps of skew at most on extracted wires
+     - passes on closure-1: sign-off reads the port registers within
+       11.8 ps of the mean at every corner (35 ps allowed) and 35.0 ps of
+       skew; the clock report reads 32.7 ps of skew at most on extracted
+       wires
    * - R9
      - An SRAM clock toggling every cycle costs 1.345 pJ per edge, 3.8 mW per
        macro, on top of the 2 mW estimate. A grid sized for 32 mW would see
@@ -124,8 +124,8 @@ does not exist yet or has not been seen to pass.
        per SRAM.
      - Sign-off power and ir on the first routed layout, with the SRAM power
        read from the report.
-     - passes on freeze-5: 119.2 mW at TT, of which the SRAMs 36.2 mW;
-       static drop 0.92% on VDD and 0.85% on VSS
+     - passes on closure-1: 111.5 mW at TT, of which the SRAMs 36.1 mW;
+       static drop 0.72% on VDD and 0.82% on VSS
    * - R10
      - A product is open and the input FIFO runs out of tuples, so the block
        freezes. The source then sends β for the next product. If the

@@ -7,15 +7,14 @@ fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
-Every figure on this page comes from run freeze-5, the layout that passed
-sign-off, and names that run. The final layout will replace it, and the
-figures will then be refreshed from it.
+Every figure on this page comes from run closure-1, the layout that is handed
+off, and names that run.
 
 
 Placement and abutment
 ----------------------
 
-The block is 650.16 × 112.32 µm, a 6:1 rectangle with the long axis east to
+The block is 660.96 × 110.16 µm, a 6:1 rectangle with the long axis east to
 west. You place it in R0, so that the ingress faces the trace memory and the
 egress faces the commitment pipeline. A mirrored copy (MX) keeps the pin
 edges, since only the long edges swap.
@@ -26,12 +25,12 @@ pins, so the neighbours to the north and south can abut them directly.
 ====  ========================================================  =================
 Edge  Pins                                                      Position (y, µm)
 ====  ========================================================  =================
-west  ``clk``                                                   56.17
-west  ``ingress_*``, ``rst_n``, ``scan_en``                     64.7 to 83.2
-west  ``scan_in[7:0]``                                          0.7 to 1.1 and
-                                                                111.3
-east  ``egress_*``                                              18.0 to 32.4
-east  ``scan_out[7:0]``, four bits of ``egress_tdata``          60.0 to 61.5
+west  ``clk``                                                   55.12
+west  ``ingress_*``                                             66.2 to 83.6
+west  ``rst_n``, ``scan_en``                                    38.6, 51.2
+west  ``scan_in[7:0]``                                          0.7 to 109.4
+east  ``egress_*``                                              18.6 to 59.3
+east  ``scan_out[7:0]``                                         57.9 to 59.5
 ====  ========================================================  =================
 
 The pin placer sets the order within each group, so bits of a bus are not in
@@ -46,15 +45,15 @@ LEF obstructs M1 to M9 over the block, so no chip wiring can cross it.
 Supply
 ------
 
-The supply pins are the block's M9 straps, 30 of VDD and 30 of VSS. Each is
+The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench the block draws 119.2 mW at TT (run
-freeze-5, sign-off power). At the TT nominal of 0.7 V that is 170 mA, which
+On the workload run of the testbench the block draws 111.5 mW at TT (run
+closure-1, sign-off power). At the TT nominal of 0.7 V that is 159 mA, which
 the chip grid must deliver through the M9 straps. No power figure was computed
-at SS (0.63 V). The static drop inside the block is 0.92% (6.45 mV) on VDD
-and 0.85% on VSS at TT (freeze-5). Because the drops of the levels add, this
+at SS (0.63 V). The static drop inside the block is 0.72% (5.06 mV) on VDD
+and 0.82% (5.74 mV) on VSS (closure-1). Because the drops of the levels add, this
 share must be counted against the chip's IR budget.
 
 
@@ -63,7 +62,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
 at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 50.5 ps (freeze-5, sign-off).
+and the SRAM clock pins together, and its skew is 35.0 ps (closure-1, sign-off).
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -74,33 +73,32 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      450.9                            462.6
-TT      346.1                            357.4
-FF      286.3                            297.3
+SS      417.6                            434.2
+TT      322.7                            339.1
+FF      268.1                            284.0
 ======  ===============================  ===================================
 
-Both columns are for run freeze-5 and count the BUFx4_ASAP7_75t_L that drives
+Both columns are for run closure-1 and count the BUFx4_ASAP7_75t_L that drives
 ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and the views' SDC holds it. The
 second is sign-off's own extraction of the same layout, which gives the
-wires more resistance and less capacitance and the clock about 11 ps more
-delay. The port registers lie within 9.6 ps of the mean at every corner
-(freeze-5, sign-off).
+wires more resistance and less capacitance and the clock about 16 ps more
+delay. The port registers lie within 11.8 ps of the mean at every corner
+(closure-1, sign-off).
 
-The block leaves little hold margin at its ports. On freeze-5 the worst hold
-slack at FF is 4.6 ps, on the path from ``egress_tready`` to
-``u_egress.stall_flag``, and the worst between the block's own registers is
-7.6 ps. Sign-off times the port paths with the outside register clocked
-together with the block's register nearest the mean. Every picosecond by
-which your register that drives ``egress_tready`` is clocked ahead of the
-block, or by which its path to the pin is faster than zero, comes off that
-margin, so balance your tree to the FF column, not only to SS.
+The block leaves little hold margin at its ports. On closure-1 the worst hold
+slack at FF is 6.9 ps, on a scan connection between two flops of lane 1, and
+no path from or to a port has less. Sign-off times the port paths with the
+outside register clocked together with the block's register nearest the mean.
+Every picosecond by which your register that drives an input is clocked ahead
+of the block, or by which its path to the pin is faster than zero, comes off
+that margin, so balance your tree to the FF column, not only to SS.
 
 =======================  =========  =========  =========
-Slack, func (freeze-5)   SS (ps)    TT (ps)    FF (ps)
+Slack, func (closure-1)  SS (ps)    TT (ps)    FF (ps)
 =======================  =========  =========  =========
-setup                    29.7       120.3      160.8
-hold                     20.1       12.2       4.6
+setup                    19.4       107.8      152.6
+hold                     18.4       11.9       6.9
 =======================  =========  =========  =========
 
 
@@ -118,26 +116,26 @@ The views' SDC gives the same constraints against the ideal clock edge at the
 plus the mean arrival, and an output's is its budget less it. The -max delays
 use the SS arrival and the -min delays the FF arrival, since setup is signed
 off at SS and hold at FF. You must therefore read setup from these files at SS
-and hold at FF only. At SS the -min delays come 165 ps before the clock
-reaches the port registers, and the readback on freeze-5 shows hold at the
-ports failing there by 100 ps (17 ps at TT), which is no fault of the block.
+and hold at FF only. At SS the -min delays come 150 ps before the clock
+reaches the port registers, and the readback on closure-1 shows hold at the
+ports failing there by 72.4 ps (4.2 ps at TT), which is no fault of the block.
 
 ===========================================================================  =====  ============  ============  ==============
 Port                                                                         Dir    Budget max    Budget min    SDC max / min
                                                                                     (ps)          (ps)          (ps)
 ===========================================================================  =====  ============  ============  ==============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285           0             735.9 / 286.3
-``egress_tready``                                                            in     355           0             805.9 / 286.3
-``ingress_tready``                                                           out    320           0             -130.9 / -286.3
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320           0             -130.9 / -286.3
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285           0             735.9 / 286.3
-``scan_out``                                                                 out    320           0             -130.9 / -286.3
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285           0             702.6 / 268.1
+``egress_tready``                                                            in     355           0             772.6 / 268.1
+``ingress_tready``                                                           out    320           0             -97.6 / -268.1
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320           0             -97.6 / -268.1
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285           0             702.6 / 268.1
+``scan_out``                                                                 out    320           0             -97.6 / -268.1
 ===========================================================================  =====  ============  ============  ==============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The timer passes no clock edge through a clock
 gate whose test enable is held high, so the shift file's arrival is the mean
-of the 917 ungated registers (447.8 ps at SS on freeze-5).
+of the 917 ungated registers (416.8 ps at SS on closure-1).
 
 
 Reset
@@ -227,14 +225,14 @@ supply straps), runs ``tests/views/bad_sdc.sh`` and prints what each view
 holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (freeze-5)
+View                 File                                  Contents (closure-1)
 ===================  ====================================  =================================
 Layout               ``pgu.gds``                           cells merged, SRAMs as their abstract
-Abstract             ``pgu.lef``                           650.16 × 112.32 µm, 284 signal pins, VDD and VSS on M9
+Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             287,346 instances, 152,100 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        144,738 nets at each corner
+Netlist              ``pgu.v``                             277,732 instances, 154,982 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        131,941 nets at each corner
 Constraints          ``pgu_func.sdc``, ``pgu_shift.sdc``   one file per mode, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================

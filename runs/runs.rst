@@ -211,6 +211,86 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 45,425, 65%
      - :doc:`freeze-5`
+   * - outline-1
+     - frozen (commit 7eca74c)
+     - global route
+     - +22.9
+     - 0
+     - +5.0
+     - 5 at SRAM columns, 10 elsewhere
+     - not run
+     - 45,476, 65%
+     - :doc:`closure-1`
+   * - serial-1
+     - β and γ in word groups (commit 880fb3f)
+     - global route
+     - +22.1
+     - 0
+     - +5.8
+     - 2 at SRAM columns, 1 elsewhere
+     - not run
+     - 44,394, 64%
+     - :doc:`closure-1`
+   * - queue-1
+     - total queue in the egress (not kept)
+     - global route
+     - +19.7
+     - 0
+     - +6.8
+     - 17 at SRAM columns, 2 elsewhere
+     - not run
+     - 44,581, 64%
+     - :doc:`closure-1`
+   * - queue-2
+     - total queue in the egress (not kept)
+     - global route
+     - −28.1
+     - −1,856
+     - +6.3
+     - 11 at SRAM columns, 9 elsewhere
+     - not run
+     - 44,483, 64%
+     - :doc:`closure-1`
+   * - queue-3
+     - total queue in the egress (not kept)
+     - global place (failed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`closure-1`
+   * - queue-4
+     - total queue in the egress (not kept)
+     - global route
+     - +25.2
+     - 0
+     - +6.1
+     - 2 at SRAM columns, 16 elsewhere
+     - not run
+     - 44,244, 63%
+     - :doc:`closure-1`
+   * - serial-3
+     - β and γ in word groups (commit 880fb3f)
+     - global route
+     - +21.5
+     - 0
+     - +5.2
+     - 0 at SRAM columns, 1 elsewhere
+     - not run
+     - 44,131, 63%
+     - :doc:`closure-1`
+   * - closure-1
+     - β and γ in word groups (commit 880fb3f)
+     - GDS, full sign-off
+     - +21.4
+     - 0
+     - +7.2
+     - 0 at SRAM columns, 1 elsewhere
+     - 0, 0 after ECO route
+     - 44,131, 63%
+     - :doc:`closure-1`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -231,3 +311,14 @@ that stopped at global route are that stage's. Freeze-5 (flow of commit
 86d8192) placed at −23.9 ps (TNS −109 ps) with ideal clocks and reached
 +8.7 ps after the tree. Cells of freeze-5: 108,047 synthesized, 117,677
 placed.
+
+The outline, serial, queue and closure runs have the 660.96 × 110.16 µm die
+(core 658.8 × 105.84 µm). Outline-1 placed the frozen netlist on it. At
+detailed placement with ideal clocks, outline-1 reached −669.3 ps, serial-1
+−90.0 ps, queue-1 −403.3 ps and queue-2 −70.6 ps, each repaired after the
+tree, while queue-4, serial-3 and closure-1, which place every unit in its
+region first, reached +13.5, +10.8 and +10.8 ps with no negative slack at all.
+Queue-3 stopped at global placement, because the router's regions admit no
+cell from outside, and serial-2 stopped in the same way. Cells of closure-1:
+106,830 synthesized, 114,669 placed.
+

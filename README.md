@@ -7,45 +7,74 @@ field F_p[x]/(x^4 − 11) over p = 2^31 − 2^27 + 1. Four chunk lanes take 64-t
 chunks in turn, each with two modular multipliers and four fakeram7_64x256 slot
 memories, and a scan unit batch-inverts the chunk totals and runs the carry
 chain across chunks. The block is built flat in ASAP7 for 1.41 GHz (709 ps) at
-the slow corner (SS, 0.63 V, 100 C), in a 6:1 strip with the ingress on the west
-edge and the egress on the east.
+the slow corner (SS, 0.63 V, 100 C), in a 6:1 strip of 660.96 × 110.16 µm with
+the ingress on the west edge and the egress on the east.
 
-![Routed layout](runs/layout_routed.png)
+![Layout coloured by unit](runs/layout_units.png)
 
-The picture shows the routed layout of run `freeze-5`: sixteen SRAMs in eight columns, two
-per column, flush with the north and south edges, with each lane's logic
-between its two columns and the scan unit in the centre.
+The picture is the routed layout of run `closure-1`, with the cells coloured by
+unit: the ingress in orange, lanes 0 to 3 in blue, green, purple and red (their
+SRAMs in light tints of the same colours), the scan unit in black in the
+centre, the egress in cyan and the enable and reset control in pink. Fill,
+decap and tap cells are left blank. `make picture` draws it.
 
 ## Status
 
-The whole sign-off passes: `signoff run signoff/pgu.toml` ended with SIGNOFF
-PASS on run `freeze-5` of [runs/runs.rst](runs/runs.rst), with the RTL frozen
-at commit 7eca74c and the flow of commit 86d8192, and its figures are recorded
-in `runs/signoff.csv`. The die is 650.16 × 112.32 µm (core 648 × 108 µm).
-Items that sign-off does not judge and that remain open are listed in
-`signoff/pending`: 6 overflowed global-route cells at the SRAM columns, which
-the design review asks to be none, and the cell count above the plan.
+The block is signed off on run `closure-1` of [runs/runs.rst](runs/runs.rst).
+`make signoff` on a clean checkout of commit e42bf6c, with an empty build
+folder, rebuilt every result to GDS, passed the project's own checks and ended
+with SIGNOFF PASS (27 checks passed in both modes at SS, TT and FF), and its
+figures are recorded in `runs/signoff.csv`. The release run
+(`signoff run signoff/pgu.toml --release`) on the same build also ended with
+SIGNOFF PASS, and [doc/release.rst](doc/release.rst) describes release 1.0.
+The RTL is the frozen design with
+one change after the freeze (β and γ in word groups on the tuple bus, commit
+880fb3f), made for the column overflow that global route reported on
+freeze-5; the flow is that of commit e42bf6c. The record
+[runs/closure-1.rst](runs/closure-1.rst) gives the worst paths and the runs
+behind each change.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run and source |
 |---|---|---|---|
-| Throughput | 10.0 cycles per tuple | 10.000 | bench `+test=workload` |
-| Setup slack, worst of both modes and corners | ≥ 0 | +29.7 ps (func, SS) | sign-off, freeze-5 |
-| Hold slack, func and shift | ≥ 0 | +4.6 ps (FF) | sign-off, freeze-5 |
-| Clock skew | 60 ps | 46.3 ps SS, 37.3 ps FF | clock report, freeze-5 (extracted wires) |
-| Port registers from the mean | 35 ps | within 6.9 ps SS, 9.6 ps FF | sign-off clocks, freeze-5 |
-| SLVT share of cells | ≤ 32% | 20.1% | `vt_share`, freeze-5 |
-| Static IR drop per rail | ≤ 2% | 0.92% VDD, 0.85% VSS | sign-off, freeze-5 (estimate) |
-| Utilization at placement | 62% sizing | 62.3% | floorplan check, freeze-5 |
-| Placed cells | about 90,000 | 117,677 | flow, freeze-5 |
-| Overflow at the SRAM columns | none (design review) | 6 cells, 3 elsewhere | flow, freeze-5 |
-| Router violations | 0 | 0 | flow, freeze-5 |
-| DRC markers | 0 | 0 in each of 3 draws of 159 windows | sign-off, freeze-5 |
-| Power at TT, workload | none | 119.2 mW, SRAMs 36.2 mW (estimate) | sign-off, freeze-5 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off, freeze-5 |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90% | sign-off, freeze-5 |
+| Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | bench `+test=workload`, `make test_lanes` |
+| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-1 |
+| Setup slack, both modes, all corners | ≥ 0 | +19.4 ps (func, SS) | sign-off, closure-1 |
+| Hold slack, both modes, all corners | ≥ 0 | +6.9 ps (FF) | sign-off, closure-1 |
+| TNS | 0 | 0 | sign-off, closure-1 |
+| Clock skew | 60 ps | 35.0 ps (sign-off); 25.7 to 32.7 ps | sign-off clocks and clock report, closure-1 |
+| Port registers from the mean | 35.45 ps | within 11.8, 7.6 and 7.7 ps at SS, TT, FF | sign-off clocks, closure-1 |
+| SLVT share of cells | ≤ 32% | 12.5% | `vt_share`, closure-1 |
+| Static IR drop per rail | ≤ 2% | 0.72% VDD, 0.82% VSS (estimate) | sign-off ir, closure-1 |
+| Utilization at placement | 62% sizing | 62.1% | floorplan check, closure-1 |
+| Overflow at the SRAM columns | none (design review R7) | 0, and 1 cell elsewhere | flow, closure-1 |
+| Router violations | 0 | 0 | flow and sign-off routing, closure-1 |
+| DRC markers | 0 | 0 in each of 7 draws, which checked 437 of the 804 windows | sign-off drc, closure-1 |
+| Stall test, RTL and netlist | passes | passes, 3 profiles each | `tests/stall/run.sh`, closure-1 |
+| Enable and broadcast group | reported | +85.6 ps setup SS, +6.4 ps hold FF | `path_group_report`, closure-1 |
+| Power at TT, workload | none | 111.5 mW, SRAMs 36.1 mW (estimate) | sign-off power, closure-1 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, closure-1 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, closure-1 |
 
-The SRAM's timing view is typical only and its power is an estimate, so every
-figure that involves the SRAMs is an estimate.
+Every figure that involves the SRAMs is an estimate, because the SRAM's timing
+view is typical only and its power is the 2 mW per active SRAM of the
+requirements.
+
+The requirements estimated about 90,000 placed cells. The block is larger:
+its synthesized netlist has 106,830 cells with 22,979 registers, and
+closure-1 places 114,669 cells. Each lane keeps sixteen 124-bit element
+registers and two pipelined multipliers, and the scan unit keeps a file of 25
+elements and a 16-entry total queue; four lanes are what sixteen SRAMs and 10
+cycles per tuple need. The specification gives the size of each unit under
+Size by unit, and nothing was cut or added to reach the estimate.
+
+What stays open is listed in `signoff/pending`: three mutants that survive
+because they cannot change a port (each argued there). The rtl check rests
+2,259 of 73,325 compare points in the multipliers on random cycles rather
+than a proof, which its note says; the project's own equivalence run on the
+routed netlist passes. DRC was run on part of the die only: seven draws of
+161 windows reached 437 of the 804 windows, 325 of the 396 outside the SRAM
+columns, and each new draw added fewer (16 in the seventh), so the rest of
+the die has not been through the deck.
 
 ## Using it
 
@@ -53,13 +82,15 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model test, the unit tests, the sign-off function checks (lock,
-design, testbench, coverage and mutants), the layout flow at full size through
-detailed routing with the project's own checks, the early sign-off run on the
-placed design and the equivalence check of the routed netlist. `make signoff`
-rebuilds every result from a clean checkout to GDS and runs the whole sign-off.
-`make views` builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC).
+It runs the model test, the unit tests, the top testbench at 2, 3 and 5
+lanes, sign-off's function checks (lock, design, testbench, coverage and
+mutants), the layout flow at full size through detailed and ECO routing with
+the project's own checks, the early sign-off run on the placed design and the
+equivalence check of the routed netlist. `make signoff` rebuilds every result
+from a clean checkout to GDS, runs the project's own checks and the whole
+sign-off, and records its figures in `runs/signoff.csv`. `make views` builds
+the hand-off views (GDS, LEF, Liberty, netlist, SPEF and one SDC per mode) and
+checks them; [doc/integration.rst](doc/integration.rst) describes them.
 
 The project needs these tools on the path:
 
@@ -67,8 +98,8 @@ The project needs these tools on the path:
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also gives their versions and
   which of them runs each step;
-- Verilator, OpenROAD, KLayout and Python 3.11 or later, with the ASAP7
-  platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+- Verilator, OpenROAD, OpenSTA, KLayout and Python 3.11 or later, with the
+  ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
@@ -76,7 +107,10 @@ The project needs these tools on the path:
   memories, stalls, reset, floorplan and clocking.
 - [doc/interface.rst](doc/interface.rst): ports and what is seen at them.
 - [doc/integration.rst](doc/integration.rst): how the block goes into the
-  chip.
+  chip, and the hand-off views.
 - [doc/design_review.rst](doc/design_review.rst): the review's findings and
   the runs that cover them.
-- [runs/runs.rst](runs/runs.rst): the table of layout runs and their records.
+- [doc/release.rst](doc/release.rst): release 1.0, its figures, views and
+  open items.
+- [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
+  [runs/closure-1.rst](runs/closure-1.rst) for the layout handed off.
