@@ -14,6 +14,21 @@ not judge. You rebuild every result from a clean checkout with:
    signoff run signoff/pgu.toml --release
    make views
 
+Release 1.0 stays buildable from its commit. Check it out into a folder of
+its own, so that its build folder starts empty, and run the same commands
+there:
+
+.. code-block:: sh
+
+   git clone REPOSITORY pgu-1.0
+   cd pgu-1.0
+   git checkout c6404ed
+   make signoff
+   signoff run signoff/pgu.toml --release
+
+The flow is deterministic at the thread count that the Makefile sets, so this
+rebuilds the closure-1 layout.
+
 Sign-off
 --------
 

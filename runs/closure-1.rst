@@ -237,9 +237,11 @@ report gives only that count. The window layouts it keeps show which windows
 were drawn, and ``scripts/drc_windows.py`` places them on the die's grid.
 The default draw, in the release run, and the draws of ``--seed 2`` to ``7``,
 each with its own output folder, found no judged marker. Together they checked
-437 distinct windows of 804::
+437 distinct windows of 804. The lines below come from the release checkout,
+whose sign-off folder is ``build/signoff/pgu``, with the other draws' folders
+beside it::
 
-   drc_windows: /var/cache/pgu-release/build/signoff/pgu: 161 windows, 161 distinct, 161 new, 161 so far
+   drc_windows: build/signoff/pgu: 161 windows, 161 distinct, 161 new, 161 so far
    drc_windows: build/drc_seed2: 161 windows, 161 distinct, 99 new, 260 so far
    drc_windows: build/drc_seed7: 161 windows, 161 distinct, 16 new, 437 so far
    drc_windows: 437 of 804 windows checked in 7 draws
