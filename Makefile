@@ -47,7 +47,11 @@ define run_stage
 @touch $@
 endef
 
-.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan test_check_floorplan early clean_flow
+.PHONY: pin_plan synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan test_check_floorplan early clean_flow
+
+# Write the pin plan from the ports, the settings and the tracks
+pin_plan:
+	python3 scripts/pin_plan.py
 
 synth: $(call stamp,synth,SYNTH_KEY)
 floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)

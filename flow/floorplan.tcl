@@ -8,8 +8,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Size the outline
-set site_width 0.054
-set row_height 0.27
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_lx $core_margin_x

@@ -3,6 +3,8 @@
 # Outline
 # Rows, sites and margins give a 6:1 die of 660.96 x 110.16 um, 61% utilization of the frozen netlist with scan.
 # A row count that is a multiple of 8 puts both SRAM rows of a column on the M4 track grid.
+set site_width 0.054
+set row_height 0.27
 set core_rows 392
 set core_sites 12200
 set core_margin_x 1.08
@@ -25,6 +27,10 @@ set sram_gap_clearance 3.0
 set west_pins {clk rst_n ingress_tdata* ingress_tuser* ingress_tlast ingress_tvalid ingress_tready scan_en scan_in*}
 set east_pins {egress_tdata* egress_tuser egress_tlast egress_tvalid egress_tready scan_out*}
 set pin_layers {M4 M6}
+# Consecutive pins of a group alternate between the pin layers at the least common multiple of their track
+# pitches, so each layer's pins stand a whole number of its tracks apart. Groups on an edge are about 2 um apart.
+set pin_pitch 0.192
+set pin_group_gap 2.0
 
 # Routing layers
 set signal_layers M2-M7
