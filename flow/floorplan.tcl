@@ -102,16 +102,37 @@ tapcell -distance $tap_distance \
   -halo_width_x $sram_halo \
   -halo_width_y [expr {$gap_height / 2 + 0.27}]
 
-# Place the pins on the short edges
-# The clock enters in the middle of the west edge, and no pin goes on a long edge.
-set pitch 0.048
-set clk_y [expr {round($die_uy / 2 / $pitch) * $pitch + 0.012}]
-place_pin -pin_name clk -layer M4 -location [list 0 $clk_y] -force_to_die_boundary
-set west_ports [get_ports $west_pins]
-set east_ports [get_ports $east_pins]
-set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:*
-set_io_pin_constraint -pin_names [lmap port $east_ports {get_full_name $port}] -region right:*
-place_pins -hor_layers $pin_layers -ver_layers M5 -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+# Read the pin plan
+set planned {}
+set plan_file [open [file join [file dirname [info script]] pin_plan.csv]]
+foreach line [split [read -nonewline $plan_file] "\n"] {
+  if {[string match #* $line] || [string match port,* $line]} continue
+  lassign [split $line ,] port edge layer position
+  dict set planned $port [list $edge $layer $position]
+}
+close $plan_file
+
+# Check that the plan and the ports agree
+foreach bterm [$block getBTerms] {
+  if {![dict exists $planned [$bterm getName]]} {
+    error "floorplan: port [$bterm getName] has no row in the pin plan"
+  }
+}
+foreach port [dict keys $planned] {
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "floorplan: the pin plan names $port, which is no port"
+  }
+}
+
+# Place every pin from the plan
+dict for {port pin} $planned {
+  lassign $pin edge layer position
+  set size [dict get $pin_sizes $layer]
+  set half_length [expr {[lindex $size 0] / 2}]
+  set x [expr {$edge eq "west" ? $half_length : $die_ux - $half_length}]
+  place_pin -pin_name $port -layer $layer -location [list $x $position] -pin_size $size -force_to_die_boundary
+}
+puts "floorplan: [dict size $planned] pins placed from the pin plan"
 
 # Build the power grid
 source [file join [file dirname [info script]] pdn.tcl]

@@ -31,6 +31,9 @@ set pin_layers {M4 M6}
 # pitches, so each layer's pins stand a whole number of its tracks apart. Groups on an edge are about 2 um apart.
 set pin_pitch 0.192
 set pin_group_gap 2.0
+# A pin is as wide as its layer's wire, and long enough for the layer's minimum area in whole pairs of
+# nanometres, so that it centres on its location (length, width).
+set pin_sizes {M4 {0.084 0.024} M6 {0.070 0.032}}
 
 # Routing layers
 set signal_layers M2-M7
