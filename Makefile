@@ -144,14 +144,18 @@ unit_sizes: eco_route
 test_unit_sizes: synth
 	tests/unit_sizes/bad_netlist.sh $(FLOW_DIR)/synth.v
 
-# Floorplan and scan check on the placed design, and its tests on a 5.79:1 die, a turned SRAM and a loose scan_out gate
+# Pin plan, floorplan and scan check on the placed design, and their tests on a 5.79:1 die, a turned SRAM, a loose
+# scan_out gate, pins off the plan and a plan edited by hand
 check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	python3 scripts/pin_plan.py --check
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check_floorplan"
 
 test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	tests/floorplan/bad_aspect.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_orientation.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_scan_gate.sh $(FLOW_DIR)/detail_place.def
+	tests/floorplan/bad_pins.sh $(FLOW_DIR)/detail_place.def
+	tests/floorplan/bad_plan.sh
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)

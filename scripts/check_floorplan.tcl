@@ -160,6 +160,55 @@ set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set clk_offset [expr {abs(([$clk_box yMin] + [$clk_box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0) / $dbu}]
 report clock_pin [expr {$clk_offset < 1.0}] [format "clk is %.2f um from the middle of the west edge" $clk_offset]
 
+# Hold every pin to the pin plan
+# A pin must be on its planned edge and layer, with its centre within 1 nm of its planned position.
+set plan_path flow/pin_plan.csv
+set planned {}
+if {[file exists $plan_path]} {
+  set plan_file [open $plan_path]
+  foreach line [split [read -nonewline $plan_file] "\n"] {
+    if {[string match #* $line] || [string match port,* $line]} continue
+    lassign [split $line ,] port edge layer position
+    dict set planned $port [list $edge $layer [expr {round($position * $dbu)}]]
+  }
+  close $plan_file
+}
+set differences {}
+set unplanned [dict keys $planned]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $planned $name]} {
+    lappend differences "$name is not in the plan"
+    continue
+  }
+  set unplanned [lsearch -all -inline -exact -not $unplanned $name]
+  lassign [dict get $planned $name] want_edge want_layer want_y
+  set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+  if {[llength $boxes] != 1} {
+    lappend differences "$name has [llength $boxes] shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  set edge [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {$edge ne $want_edge || $layer ne $want_layer || abs($y - $want_y) > $dbu / 1000.0} {
+    lappend differences [format "%s %s %s at %.3f, planned %s %s at %.3f" $name $edge $layer [expr {$y / $dbu}] \
+      $want_edge $want_layer [expr {double($want_y) / $dbu}]]
+  }
+}
+foreach name $unplanned {
+  lappend differences "$name is planned but has no pin"
+}
+if {![dict size $planned]} {
+  lappend differences "no plan read from $plan_path"
+}
+report pin_plan [expr {![llength $differences]}] "[dict size $planned] planned pins, differences: [llength $differences]"
+foreach difference [lrange $differences 0 4] {
+  puts "check_floorplan:   $difference"
+}
+
 # Check routing layers: signals up to the top signal layer, the grid on M8 and M9
 set signal_top_ok [expr {$top_signal eq "M7" && [lindex [split $clock_layers -] 1] eq "M7"}]
 report layers $signal_top_ok "settings: signals $signal_layers, clocks $clock_layers"
