@@ -233,6 +233,7 @@ views: route gds
 	$(MAKE) --no-print-directory test_views
 	scripts/view_summary.sh $(VIEW_DIR)
 
-# Readback of a bad copy of the SDC
+# Readback of a bad copy of the SDC, and the abstract check on a pin off the plan
 test_views:
 	tests/views/bad_sdc.sh
+	tests/views/bad_pins.sh $(FLOW_DIR)/eco_route.def

@@ -54,6 +54,7 @@ if {abs($width - $die_width) > $tolerance || abs($height - $die_height) > $toler
 set west 0
 set east 0
 set supply_count 0
+set signal_pins {}
 foreach terminal [$master getMTerms] {
   set name [$terminal getName]
   set type [$terminal getSigType]
@@ -71,18 +72,60 @@ foreach terminal [$master getMTerms] {
       }
       if {$y0 <= $tolerance || $y1 >= $height - $tolerance} {
         lappend misses "$name touches a long edge at y $y0 to $y1"
+        set edge "a long edge"
       } elseif {$x0 <= $tolerance} {
         incr west
+        set edge west
       } elseif {$x1 >= $width - $tolerance} {
         incr east
+        set edge east
       } else {
         lappend misses "$name lies inside the outline at x $x0"
+        set edge inside
       }
+      dict lappend signal_pins $name [list $edge $layer [expr {($y0 + $y1) / 2}]]
     }
   }
 }
 set signal_count [expr {[llength [$master getMTerms]] - [dict size $supply]}]
 puts "check_views: LEF pins $signal_count signal and [dict size $supply] supply, shapes $west west and $east east"
+
+# Hold the signal pins to the pin plan
+# The macro origin is the die's lower-left corner, so the plan's positions apply as they are.
+set plan_path flow/pin_plan.csv
+set planned {}
+if {[file exists $plan_path]} {
+  set plan_file [open $plan_path]
+  foreach line [split [read -nonewline $plan_file] "\n"] {
+    if {[string match #* $line] || [string match port,* $line]} continue
+    lassign [split $line ,] port edge layer position
+    dict set planned $port [list $edge $layer $position]
+  }
+  close $plan_file
+}
+set differences {}
+dict for {name shapes} $signal_pins {
+  if {![dict exists $planned $name]} {
+    lappend differences "$name is not in the plan"
+  } elseif {[llength $shapes] != 1} {
+    lappend differences "$name has [llength $shapes] shapes"
+  } else {
+    lassign [lindex $shapes 0] edge layer y
+    lassign [dict get $planned $name] want_edge want_layer want_y
+    if {$edge ne $want_edge || $layer ne $want_layer || abs($y - $want_y) > $tolerance} {
+      lappend differences [format "%s %s %s at %.3f, planned %s %s at %.3f" $name $edge $layer $y $want_edge $want_layer $want_y]
+    }
+  }
+}
+foreach name [dict keys $planned] {
+  if {![dict exists $signal_pins $name]} {
+    lappend differences "$name is planned but has no pin"
+  }
+}
+if {![dict size $planned]} {
+  lappend differences "no plan read from $plan_path"
+}
+puts "check_views: pin plan of [dict size $planned] pins, differences: [llength $differences]"
 
 # Compare the supply pins with the M9 straps of the layout
 foreach net_name {VDD VSS} {
@@ -117,10 +160,11 @@ foreach net_name {VDD VSS} {
   }
 }
 
+lappend misses {*}$differences
 if {[llength $misses] > 0} {
   foreach miss [lrange $misses 0 19] {
     puts "check_views:   $miss"
   }
   finish 0 "[llength $misses] faults in $abstract"
 }
-finish 1 "$abstract matches the die, pins on the short edges only, supply pins are the M9 straps"
+finish 1 "$abstract matches the die, pins on the short edges only and as planned, supply pins are the M9 straps"
