@@ -7,8 +7,9 @@ fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
-Every figure on this page comes from run closure-1, the layout that is handed
-off, and names that run.
+The pin positions come from the block's pin plan. Every other figure on this
+page comes from run closure-1, the layout that is handed off, and names that
+run.
 
 
 Placement and abutment
@@ -16,27 +17,52 @@ Placement and abutment
 
 The block is 660.96 × 110.16 µm, a 6:1 rectangle with the long axis east to
 west. You place it in R0, so that the ingress faces the trace memory and the
-egress faces the commitment pipeline. A mirrored copy (MX) keeps the pin
-edges, since only the long edges swap.
+egress faces the commitment pipeline.
 
 Every signal pin is on a short edge, on M4 or M6. The long edges carry no
 pins, so the neighbours to the north and south can abut them directly.
 
-====  ========================================================  =================
-Edge  Pins                                                      Position (y, µm)
-====  ========================================================  =================
-west  ``clk``                                                   55.12
-west  ``ingress_*``                                             66.2 to 83.6
-west  ``rst_n``, ``scan_en``                                    38.6, 51.2
-west  ``scan_in[7:0]``                                          0.7 to 109.4
-east  ``egress_*``                                              18.6 to 59.3
-east  ``scan_out[7:0]``                                         57.9 to 59.5
-====  ========================================================  =================
+The pins are placed from the block's pin plan, so their positions hold for
+every layout of this outline, and a new layout of the block does not move
+them. Each bus is in index order with bit 0 southmost. Within a group the
+pins follow each other at 0.192 µm, alternating between M4 and M6, so each
+layer's pins stand 0.384 µm apart. Every M4 pin lies on an M4 track and every
+M6 pin on an M6 track. Positions are the y of the pin centre in R0, from the
+south edge of the block:
 
-The pin placer sets the order within each group, so bits of a bus are not in
-index order. Take each pin's position and layer from ``pgu.lef``, which
-``make views`` checks against the routed layout. A new layout can move the
-pins within their edge.
+=================  =====  ======  ===========  ===========  ===========  ================================================
+Group              Edge   Layers  First (µm)   Last (µm)    Pitch (µm)   Order, south to north
+=================  =====  ======  ===========  ===========  ===========  ================================================
+reset and scan     west   M4, M6  51.276       53.008       0.192        ``scan_in[0]`` to ``[7]``, ``scan_en``, ``rst_n``
+clock              west   M4      55.068       55.068       none         ``clk``
+ingress            west   M4, M6  57.036       82.380       0.192        ``ingress_tvalid``, ``ingress_tready``,
+                                                                         ``ingress_tlast``, ``ingress_tuser[0]`` and
+                                                                         ``[1]``, ``ingress_tdata[0]`` to ``[127]``
+scan out           east   M4, M6  39.180       40.528       0.192        ``scan_out[0]`` to ``[7]``
+egress             east   M4, M6  42.444       67.600       0.192        ``egress_tdata[0]`` to ``[127]``,
+                                                                         ``egress_tuser``, ``egress_tlast``,
+                                                                         ``egress_tvalid``, ``egress_tready``
+=================  =====  ======  ===========  ===========  ===========  ================================================
+
+The first pin of each group is on M4 and the layers then alternate. An M4 pin
+is 0.084 × 0.024 µm and an M6 pin 0.070 × 0.032 µm, and each touches its edge
+of the block. ``flow/pin_plan.csv`` gives every pin's edge, layer and
+position, and ``pgu.lef`` holds the same pins, which ``make views`` checks
+against the plan.
+
+If your M4 and M6 tracks follow the ASAP7 platform's pattern from the chip's
+origin, place each copy in R0 at a y that is a multiple of 0.192 µm, and every
+pin lies on one of your tracks.
+
+A copy mirrored north to south (MX) keeps the pins on their edges but
+reverses their vertical order, so bit 0 of each bus is northmost and a pin
+planned at y lies at 110.16 − y from the south edge of the copy (``clk`` at
+55.092 µm). Note that no placement of an MX copy puts both layers on your
+tracks. Its M4 pins need the copy's origin 0.024 µm past a multiple of
+0.048 µm, and its M6 pins need it 0.016 µm past a multiple of 0.064 µm, which
+no y meets, so the pins of one layer must be reached off their track. A copy
+mirrored east to west (MY) would put the ingress on the east edge, against
+the chip's data flow, so you should not use it.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power grid. The
 LEF obstructs M1 to M9 over the block, so no chip wiring can cross it.
@@ -221,8 +247,9 @@ the netlist and that corner's SPEF, and fails on any message from
 ``read_sdc``. It also times one input and one output against clocks that
 arrive at the mean, which must agree with the written delays within 1 ps.
 Finally it checks the LEF against the routed layout (size, pin edges and
-supply straps), runs ``tests/views/bad_sdc.sh`` and prints what each view
-holds.
+supply straps) and its signal pins against the pin plan, runs
+``tests/views/bad_sdc.sh`` and ``tests/views/bad_pins.sh`` and prints what
+each view holds.
 
 ===================  ====================================  =================================
 View                 File                                  Contents (closure-1)

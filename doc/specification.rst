@@ -758,7 +758,65 @@ Pins
 Pins are on the short edges only, because the long edges abut the neighbours.
 ``clk``, ``rst_n``, the ingress port, ``scan_en`` and ``scan_in`` are on the
 west edge, with ``clk`` at its middle. The egress port and ``scan_out`` are on
-the east edge. Signals use M1 to M7.
+the east edge. Pins are on M4 and M6, and signals use M1 to M7.
+
+Pin plan
+~~~~~~~~
+
+The chip routes its buses to fixed places on each copy of the block, so the
+pins do not move from one layout to the next. ``scripts/pin_plan.py`` writes
+every pin's edge, layer and position into ``flow/pin_plan.csv`` from the
+port list of ``rtl/pgu.sv``, the die height and the platform's tracks, and
+the floorplan places every pin from that file as FIXED. ``make pin_plan``
+rewrites the file, and ``make check_floorplan`` fails when the committed
+file differs from what the script would write.
+
+The horizontal pin layers are M4 (tracks at 0.012 + k·0.048 µm) and M6
+(0.016 + k·0.064 µm). Their least common multiple is 0.192 µm, so the pins of
+a group follow each other at 0.192 µm, alternating between M4 and M6. Each
+layer's pins then stand 0.384 µm apart, which is 8 M4 tracks or 6 M6 tracks,
+and leaves 7 and 5 free tracks between them for the wires that leave the
+pins. A group starts with an M4 pin on a track of the 0.192 µm grid
+(0.012 + k·0.192 µm), so every M4 pin of a group lies on that grid, and every
+M6 pin lies on the M6 track 4 nm north of it. A group of n pins therefore
+spans (n − 1) × 0.192 µm, plus 4 nm when its last pin is on M6.
+
+The groups are placed as follows:
+
+* ``clk`` on the M4 track nearest the middle of the west edge (55.08 µm),
+* the ingress group starting about 2 µm north of ``clk``,
+* the reset and scan group ending about 2 µm south of ``clk``,
+* the egress group centred on the middle of the east edge,
+* ``scan_out`` ending about 2 µm south of the egress group.
+
+Each bus is in index order with bit 0 southmost. In the ingress group the
+handshake, ``ingress_tlast`` and ``ingress_tuser`` come first, next to
+``clk``, so the 128 data bits follow as one run. The gaps are rounded to the
+0.192 µm grid, so they lie between 1.9 and 2.1 µm.
+
+=====================  =====  ====  ==============================================  ==========  ==========  ==========================
+Group                  Edge   Pins  Order, south to north                           First (µm)  Last (µm)   Span (µm)
+=====================  =====  ====  ==============================================  ==========  ==========  ==========================
+reset and scan         west   10    ``scan_in[0]`` to ``[7]``, ``scan_en``,         51.276      53.008      9 × 0.192 + 0.004 = 1.732
+                                    ``rst_n``
+clock                  west   1     ``clk``                                         55.068      55.068      0
+ingress                west   133   ``ingress_tvalid``, ``ingress_tready``,         57.036      82.380      132 × 0.192 = 25.344
+                                    ``ingress_tlast``, ``ingress_tuser[0]`` and
+                                    ``[1]``, ``ingress_tdata[0]`` to ``[127]``
+scan out               east   8     ``scan_out[0]`` to ``[7]``                      39.180      40.528      7 × 0.192 + 0.004 = 1.348
+egress                 east   132   ``egress_tdata[0]`` to ``[127]``,               42.444      67.600      131 × 0.192 + 0.004 = 25.156
+                                    ``egress_tuser``, ``egress_tlast``,
+                                    ``egress_tvalid``, ``egress_tready``
+=====================  =====  ====  ==============================================  ==========  ==========  ==========================
+
+Positions are the y of the pin centre from the south edge of the die. Each
+pin is as wide as its layer's wire and as long as the layer's minimum area
+needs, 0.084 × 0.024 µm on M4 and 0.070 × 0.032 µm on M6, and it touches its
+edge of the die. The two port groups take about 25 µm each, a quarter of the
+edge, and the power grid stays at least 1.08 µm inside the short edges, so no
+grid shape meets a pin. ``make check_floorplan`` fails a layout whose pins
+differ from the plan in edge, layer or centre by more than 1 nm, and
+``make views`` holds the LEF's pins to the same plan.
 
 
 Clocking
