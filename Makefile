@@ -23,7 +23,7 @@ export SDC_FILE := $(FUNC_SDC)
 key = $(firstword $(shell (echo $(1) $(LANES); cat $(2)) | sha256sum))
 SETUP_FILES := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 SYNTH_KEY := $(call key,,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/pdn.tcl)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/pin_plan.csv flow/pdn.tcl)
 SCAN_SWAP_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(SCAN_SWAP_KEY),flow/global_place.tcl flow/scan_stitch.tcl scripts/unit_sizes.py)
 DETAIL_PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/detail_place.tcl flow/report_place.tcl)
@@ -47,7 +47,11 @@ define run_stage
 @touch $@
 endef
 
-.PHONY: synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan test_check_floorplan early clean_flow
+.PHONY: pin_plan synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan test_check_floorplan early clean_flow
+
+# Write the pin plan from the ports, the settings and the tracks
+pin_plan:
+	python3 scripts/pin_plan.py
 
 synth: $(call stamp,synth,SYNTH_KEY)
 floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)
@@ -140,14 +144,18 @@ unit_sizes: eco_route
 test_unit_sizes: synth
 	tests/unit_sizes/bad_netlist.sh $(FLOW_DIR)/synth.v
 
-# Floorplan and scan check on the placed design, and its tests on a 5.79:1 die, a turned SRAM and a loose scan_out gate
+# Pin plan, floorplan and scan check on the placed design, and their tests on a 5.79:1 die, a turned SRAM, a loose
+# scan_out gate, pins off the plan and a plan edited by hand
 check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	python3 scripts/pin_plan.py --check
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check_floorplan"
 
 test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	tests/floorplan/bad_aspect.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_orientation.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_scan_gate.sh $(FLOW_DIR)/detail_place.def
+	tests/floorplan/bad_pins.sh $(FLOW_DIR)/detail_place.def
+	tests/floorplan/bad_plan.sh
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)
@@ -225,6 +233,7 @@ views: route gds
 	$(MAKE) --no-print-directory test_views
 	scripts/view_summary.sh $(VIEW_DIR)
 
-# Readback of a bad copy of the SDC
+# Readback of a bad copy of the SDC, and the abstract check on a pin off the plan
 test_views:
 	tests/views/bad_sdc.sh
+	tests/views/bad_pins.sh $(FLOW_DIR)/eco_route.def
