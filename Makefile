@@ -159,9 +159,9 @@ clean_flow:
 # Continuous integration
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test test_model test_units test_lanes test_function test_flow
+.PHONY: test test_model test_units test_lanes test_word_groups test_function test_flow
 
-test: test_model test_units test_lanes test_function test_flow
+test: test_model test_units test_lanes test_word_groups test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
@@ -179,6 +179,10 @@ BENCH_JOBS ?= 4
 
 test_lanes:
 	BENCH_JOBS=$(BENCH_JOBS) tests/lanes/run.sh $(BENCH_LANES)
+
+# Resets aimed at the word groups on the tuple bus, on the RTL
+test_word_groups:
+	tests/reset/word_groups.sh
 
 # Sign-off's function checks on the RTL and testbench
 test_function:
@@ -202,6 +206,7 @@ own_checks: route check_floorplan test_check_floorplan
 	tests/reset/run.sh $(FLOW_DIR)/eco_route.v
 	tests/stall/run.sh
 	tests/stall/run.sh $(FLOW_DIR)/eco_route.v
+	tests/reset/word_groups.sh $(FLOW_DIR)/eco_route.v
 	$(MAKE) checks test_checks
 
 # Hand-off views, one corner a session

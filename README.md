@@ -83,8 +83,9 @@ The test command, which CI runs, is:
     make test
 
 It runs the model test, the unit tests, the top testbench at 2, 3 and 5
-lanes, sign-off's function checks (lock, design, testbench, coverage and
-mutants), the layout flow at full size through detailed and ECO routing with
+lanes, the resets aimed at the word groups on the tuple bus, sign-off's
+function checks (lock, design, testbench, coverage and mutants), the layout
+flow at full size through detailed and ECO routing with
 the project's own checks, the early sign-off run on the placed design and the
 equivalence check of the routed netlist. `make signoff` rebuilds every result
 from a clean checkout to GDS, runs the project's own checks and the whole
