@@ -7,6 +7,7 @@ corner=${2:-}
 log=${3:-}
 view_dir=${VIEW_DIR:-build/views}
 timeout_s=${VIEW_TIMEOUT_S:-1800}
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 label="view_readback: $(basename "$sdc") $corner"
 
 if [ -z "$sdc" ] || [ -z "$corner" ] || [ -z "$log" ]; then
@@ -21,10 +22,10 @@ VIEW_NETLIST=$view_dir/pgu.v VIEW_SPEF=$view_dir/pgu_$corner.spef VIEW_SDC=$sdc 
   timeout "$timeout_s" sta -no_init -no_splash -threads 1 -exit scripts/view_readback.tcl > "$log" 2>&1
 status=$?
 
-# Stop on any message that read_sdc gave
+# Stop on any message that read_sdc gave, then on a port path below zero or a compare that disagrees
 # sta only warns about a name that matches nothing and reads on, so the log is the verdict.
 messages=$(sed -n '/read_sdc begins/,/read_sdc ends/p' "$log" | grep -iE 'warning|error')
-grep -E "^view_readback:.*(cells|compare|FAIL)|^worst slack" "$log" | sed "s/^worst/$label worst/"
+grep -E "^view_readback:.*(cells|port|compare|FAIL)|^worst slack" "$log" | sed "s/^worst/$label worst/"
 if [ $status -ne 0 ] || ! grep -q "read_sdc ends" "$log" || ! grep -q "^view_readback: .* done" "$log"; then
   echo "$label FAIL, sta ended with $status, see $log"
   exit 1
@@ -34,4 +35,8 @@ if [ -n "$messages" ]; then
   echo "$label FAIL, read_sdc warned or failed $(echo "$messages" | wc -l) times, see $log"
   exit 1
 fi
-echo "$label PASS, read without a message"
+if grep -q "^view_readback: .* FAIL" "$log"; then
+  echo "$label FAIL, see $log"
+  exit 1
+fi
+echo "$label PASS, read without a message, no port path below zero"

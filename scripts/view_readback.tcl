@@ -40,8 +40,52 @@ if {$failed} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Time the ports
+# Sign-off passes a layout only with every path at zero or above, so a port path below zero here is one that
+# sign-off of the same layout does not show.
+proc port_worst {side direction ports} {
+  set paths [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+proc port_violations {side direction ports} {
+  llength [find_timing_paths $direction $ports -path_delay $side -slack_max -0.001 -group_path_count 100000 -endpoint_path_count 1]
+}
+
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set below 0
+foreach {side check} {max setup min hold} {
+  set text {}
+  foreach {kind direction ports} [list input -from $inputs output -to $outputs] {
+    set worst [port_worst $side $direction $ports]
+    if {$worst eq ""} {
+      puts "$label FAIL, no $check path from or to an $kind port"
+      exit 1
+    }
+    lassign $worst slack start end
+    lappend text [format "%s %.1f ps (%s to %s)" $kind $slack $start $end]
+    if {$slack < 0} {
+      set count [port_violations $side $direction $ports]
+      set below 1
+      puts [format "%s FAIL, %s at the %s ports %.1f ps, %d endpoints below zero" $label $check $kind $slack $count]
+    }
+  }
+  puts "$label port $check: [join $text {, }]"
+}
+if {!$below} {
+  puts "$label ports PASS, no port path below zero"
+}
+
 # Compare the resolved budgets with the budgets against the mean arrival
-if {[info exists ::env(VIEW_ARRIVAL_LATE)]} {
+if {[info exists ::env(VIEW_ARRIVAL)]} {
   source [file join [file dirname [info script]] view_compare.tcl]
 }
 puts "$label done"

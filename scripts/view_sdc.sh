@@ -1,5 +1,5 @@
 #!/bin/bash
-# Hand-off SDC of each mode, resolved on the routed layout
+# Hand-off SDC of each mode and corner, resolved on the routed layout
 
 set -uo pipefail
 layout=${1:-}
@@ -7,7 +7,9 @@ view_dir=${VIEW_DIR:-build/views}
 work_dir=${view_dir}_work
 timeout_s=${VIEW_TIMEOUT_S:-1800}
 corners="SS TT FF"
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 mkdir -p "$work_dir"
+start=$SECONDS
 
 if [ -z "$layout" ] || [ ! -f "$layout" ]; then
   echo "view_sdc: FAIL, no layout at '$layout'"
@@ -32,36 +34,40 @@ for mode in func shift; do
     fi
   done
 done
+echo "view_sdc: arrivals measured in $((SECONDS - start)) s"
 
-# Write each mode's SDC with its numbers
+# Write one SDC for each mode and corner with that corner's arrival
+# The single file of each mode that older builds wrote is removed, so that no stale copy is handed off.
+rm -f "$view_dir/pgu_func.sdc" "$view_dir/pgu_shift.sdc"
 for mode in func shift; do
-  tclsh scripts/view_sdc.tcl constraints/pgu_$mode.sdc "$work_dir/arrival_$mode" "$view_dir/pgu_$mode.sdc" || exit 1
+  for corner in $corners; do
+    tclsh scripts/view_sdc.tcl constraints/pgu_$mode.sdc "$work_dir/arrival_${mode}_$corner.txt" $corner \
+      "$view_dir/pgu_${mode}_$corner.sdc" || exit 1
+  done
 done
 
-# Read each SDC back at every corner without the helper
-# The functional SDC at SS also times one input and one output against clocks that arrive at the mean.
-late=$(cat "$work_dir/arrival_func_SS.txt")
-early=$(cat "$work_dir/arrival_func_FF.txt")
+# Read each SDC back at its own corner, without the helper and with one corner loaded
+# The functional files also time one input and one output against a clock that arrives at the mean.
 failed=0
 for mode in func shift; do
   for corner in $corners; do
-    if [ "$mode $corner" = "func SS" ]; then
-      compare="VIEW_ARRIVAL_LATE=$late VIEW_ARRIVAL_EARLY=$early"
+    if [ $mode = func ]; then
+      compare="VIEW_ARRIVAL=$(cat "$work_dir/arrival_${mode}_$corner.txt")"
     else
       compare=""
     fi
     env $compare VIEW_DIR="$view_dir" VIEW_TIMEOUT_S="$timeout_s" \
-      scripts/view_readback.sh "$view_dir/pgu_$mode.sdc" "$corner" "$work_dir/readback_${mode}_$corner.log" \
+      scripts/view_readback.sh "$view_dir/pgu_${mode}_$corner.sdc" $corner "$work_dir/readback_${mode}_$corner.log" \
       > "$work_dir/readback_${mode}_$corner.out" 2>&1 &
   done
   wait
   for corner in $corners; do
     cat "$work_dir/readback_${mode}_$corner.out"
-    grep -q "PASS, read without a message" "$work_dir/readback_${mode}_$corner.out" || failed=$((failed + 1))
+    grep -q " PASS, read without a message" "$work_dir/readback_${mode}_$corner.out" || failed=$((failed + 1))
   done
 done
 if [ $failed -gt 0 ]; then
-  echo "view_sdc: FAIL, $failed of 6 readbacks failed"
+  echo "view_sdc: FAIL, $failed of 6 readbacks failed, after $((SECONDS - start)) s"
   exit 1
 fi
-echo "view_sdc: PASS, pgu_func.sdc and pgu_shift.sdc read back at SS, TT and FF"
+echo "view_sdc: PASS, pgu_func and pgu_shift at SS, TT and FF each read back at its own corner in $((SECONDS - start)) s"
