@@ -225,6 +225,7 @@ views: route gds
 	$(MAKE) --no-print-directory test_views
 	scripts/view_summary.sh $(VIEW_DIR)
 
-# Readback of a bad copy of the SDC
+# Readbacks of bad copies of the SDC: a missing port, and hold delays of the wrong corner
 test_views:
 	tests/views/bad_sdc.sh
+	tests/views/bad_corner.sh
