@@ -26,13 +26,8 @@ if {$corner ni {SS TT FF}} {
 puts "$label on $layout with $sdc and $spef"
 
 # Read the corner's libraries and the routed layout
-foreach vt {LVT RVT SLVT} {
-  foreach kind {INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
-  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+source [file join [file dirname [info script]] view_liberty.tcl]
+read_corner_liberty $platform_dir $corner $::env(VIEW_LIBERTY_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -19,13 +19,14 @@ echo "$label: sta on $view_dir/pgu.v and $view_dir/pgu_$corner.spef"
 
 # Time the views under the SDC in a session of its own
 VIEW_NETLIST=$view_dir/pgu.v VIEW_SPEF=$view_dir/pgu_$corner.spef VIEW_SDC=$sdc VIEW_CORNER=$corner \
+  VIEW_LIBERTY_DIR=${view_dir}_work/liberty \
   timeout "$timeout_s" sta -no_init -no_splash -threads 1 -exit scripts/view_readback.tcl > "$log" 2>&1
 status=$?
 
 # Stop on any message that read_sdc gave, then on a port path below zero or a compare that disagrees
 # sta only warns about a name that matches nothing and reads on, so the log is the verdict.
 messages=$(sed -n '/read_sdc begins/,/read_sdc ends/p' "$log" | grep -iE 'warning|error')
-grep -E "^view_readback:.*(cells|port|compare|FAIL)|^worst slack" "$log" | sed "s/^worst/$label worst/"
+grep -E "^view_readback:.*(cells|registers|port|compare|FAIL)|^worst slack" "$log" | sed "s/^worst/$label worst/"
 if [ $status -ne 0 ] || ! grep -q "read_sdc ends" "$log" || ! grep -q "^view_readback: .* done" "$log"; then
   echo "$label FAIL, sta ended with $status, see $log"
   exit 1
@@ -39,4 +40,4 @@ if grep -q "^view_readback: .* FAIL" "$log"; then
   echo "$label FAIL, see $log"
   exit 1
 fi
-echo "$label PASS, read without a message, no port path below zero"
+echo "$label PASS, read without a message, every register clocked, no port path below zero"

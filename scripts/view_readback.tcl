@@ -14,14 +14,9 @@ foreach file [list $netlist $spef $sdc] {
   }
 }
 
-# Read the kit's Liberty of the corner, the routed netlist and its wires
-foreach vt {LVT RVT SLVT} {
-  foreach kind {INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
-  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+# Read the corner's Liberty, the routed netlist and its wires
+source [file join [file dirname [info script]] view_liberty.tcl]
+read_corner_liberty $platform_dir $corner $::env(VIEW_LIBERTY_DIR)
 read_verilog $netlist
 link_design pgu
 puts "$label netlist cells [llength [get_cells *]]"
@@ -39,6 +34,20 @@ if {$failed} {
 # Time the design under it
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Check that the clock reaches every register
+set registers [all_registers -edge_triggered -clock_pins]
+set unclocked 0
+foreach pin $registers {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    incr unclocked
+  }
+}
+puts "$label clocked registers [expr {[llength $registers] - $unclocked}] of [llength $registers]"
+if {$unclocked > 0} {
+  puts "$label FAIL, $unclocked registers have no clock arrival, so their paths are not timed"
+}
 
 # Time the ports
 # Sign-off passes a layout only with every path at zero or above, so a port path below zero here is one that

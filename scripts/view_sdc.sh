@@ -21,7 +21,7 @@ for mode in func shift; do
   for corner in $corners; do
     echo "view_sdc: measuring the arrival of $mode at $corner"
     VIEW_DEF=$layout VIEW_SPEF=$view_dir/pgu_$corner.spef VIEW_SDC=constraints/pgu_$mode.sdc \
-      VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_ARRIVAL=$work_dir/arrival_${mode}_$corner.txt \
+      VIEW_LIBERTY_DIR=$work_dir/liberty VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_ARRIVAL=$work_dir/arrival_${mode}_$corner.txt \
       timeout "$timeout_s" openroad -exit -no_init -threads 1 scripts/view_arrival.tcl \
       > "$work_dir/arrival_${mode}_$corner.log" 2>&1 &
   done
