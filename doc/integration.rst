@@ -80,11 +80,11 @@ FF      268.1                            284.0
 
 Both columns are for run closure-1 and count the BUFx4_ASAP7_75t_L that drives
 ``clk`` in the block's constraints. The first column is measured on the
-hand-off SPEF, which the router extracted, and the views' SDC holds it. The
-second is sign-off's own extraction of the same layout, which gives the
-wires more resistance and less capacitance and the clock about 16 ps more
-delay. The port registers lie within 11.8 ps of the mean at every corner
-(closure-1, sign-off).
+hand-off SPEF, which the router extracted, and each corner's view SDC holds
+its own figure. The second is sign-off's own extraction of the same layout,
+which gives the wires more resistance and less capacitance and the clock
+about 16 ps more delay. The port registers lie within 11.8 ps of the mean at
+every corner (closure-1, sign-off).
 
 The block leaves little hold margin at its ports. On closure-1 the worst hold
 slack at FF is 6.9 ps, on a scan connection between two flops of lane 1, and
@@ -111,31 +111,70 @@ the signal's arrival at the pin, and an output budget is the time left outside
 the block before the next edge. Every input is driven by a BUFx4_ASAP7_75t_L
 and every output sees 4 fF.
 
-The views' SDC gives the same constraints against the ideal clock edge at the
-``clk`` pin, which is what your timer reads. An input's delay is its budget
-plus the mean arrival, and an output's is its budget less it. The -max delays
-use the SS arrival and the -min delays the FF arrival, since setup is signed
-off at SS and hold at FF. You must therefore read setup from these files at SS
-and hold at FF only. At SS the -min delays come 150 ps before the clock
-reaches the port registers, and the readback on closure-1 shows hold at the
-ports failing there by 72.4 ps (4.2 ps at TT), which is no fault of the block.
+The views' SDC files give the same constraints against the ideal clock edge
+at the ``clk`` pin, which is what your timer reads. There is one file for each
+mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
+holds its own corner's mean arrival in both its -max and its -min delays. An
+input's delay is its budget plus the arrival, and an output's is its budget
+less it. Read each file only with the Liberty and SPEF of its own corner,
+because the arrival moves by 150 ps from SS to FF. The functional files of run
+closure-1 hold these delays:
 
-===========================================================================  =====  ============  ============  ==============
-Port                                                                         Dir    Budget max    Budget min    SDC max / min
-                                                                                    (ps)          (ps)          (ps)
-===========================================================================  =====  ============  ============  ==============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285           0             702.6 / 268.1
-``egress_tready``                                                            in     355           0             772.6 / 268.1
-``ingress_tready``                                                           out    320           0             -97.6 / -268.1
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320           0             -97.6 / -268.1
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285           0             702.6 / 268.1
-``scan_out``                                                                 out    320           0             -97.6 / -268.1
-===========================================================================  =====  ============  ============  ==============
+===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
+Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
+                                                                                    (ps)        (ps)        (ps)             (ps)             (ps)
+===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           702.6 / 417.6    607.7 / 322.7    553.1 / 268.1
+``egress_tready``                                                            in     355         0           772.6 / 417.6    677.7 / 322.7    623.1 / 268.1
+``ingress_tready``                                                           out    320         0           -97.6 / -417.6   -2.7 / -322.7    51.9 / -268.1
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -97.6 / -417.6   -2.7 / -322.7    51.9 / -268.1
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           702.6 / 417.6    607.7 / 322.7    553.1 / 268.1
+``scan_out``                                                                 out    320         0           -97.6 / -417.6   -2.7 / -322.7    51.9 / -268.1
+===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
-period, counted the same way. The timer passes no clock edge through a clock
-gate whose test enable is held high, so the shift file's arrival is the mean
-of the 917 ungated registers (416.8 ps at SS on closure-1).
+period, counted the same way. The arrival is the same as in functional mode,
+so the shift files of closure-1 hold these delays:
+
+==============  ==========  ==========  =================  =================  =================
+Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
+                (ps)        (ps)        (ps)               (ps)               (ps)
+==============  ==========  ==========  =================  =================  =================
+every input     3000        0           3417.6 / 417.6     3322.7 / 322.7     3268.1 / 268.1
+every output    3000        0           2582.4 / -417.6    2677.3 / -322.7    2731.9 / -268.1
+==============  ==========  ==========  =================  =================  =================
+
+The kit's clock gates carry a condition on their clock arc that OpenSTA does
+not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
+it therefore clocks only the 917 ungated registers in shift mode. The view
+checks read the sequential Liberty from a copy without that condition, so
+every register is clocked in both modes.
+
+``make views`` reads each file back at its own corner on the views. On
+closure-1 no path from or to a port is below zero, and the worst port slack
+is:
+
+=====  ======  ===============  ================  ==============  ===============
+Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
+=====  ======  ===============  ================  ==============  ===============
+func   SS      47.6             125.3             77.1            88.8
+func   TT      129.7            199.0             50.4            52.8
+func   FF      170.9            239.5             33.1            31.5
+shift  SS      6628.9           6699.0            77.1            88.8
+shift  TT      6728.9           6790.9            50.4            52.8
+shift  FF      6784.7           6842.9            33.1            31.5
+=====  ======  ===============  ================  ==============  ===============
+
+These differ from sign-off's port slack, because sign-off clocks the outside
+register with the register nearest the mean, at its late arrival for setup
+and its early arrival for hold, where the files count from the midpoint. At SS
+that register is clocked 30.8 ps after the mean on the late side and 28.0 ps
+before it on the early side (closure-1, views' SPEF). Sign-off's input slack
+at SS is therefore 28 to 32 ps lower than in the table, and its output slack
+29 to 31 ps higher. At FF its worst hold from an input is 12.1 ps, at
+``ingress_tdata[42]``, and to an output 50.9 ps, at ``egress_tdata[9]``
+(closure-1, sign-off). Inside the block the readback's worst hold agrees with
+sign-off's within 0.6 ps at every corner.
 
 
 Reset
@@ -213,16 +252,21 @@ corners loaded the fast view gets the slow clock-to-output. The timing views
 are written from the functional constraints without the port driving cell,
 which would otherwise be counted into every arc.
 
-The target then writes the two SDC files. It measures the mean clock arrival
+The target then writes the six SDC files. It measures the mean clock arrival
 of each mode at SS, TT and FF in OpenROAD, on the routed layout with the
 view's SPEF, and writes each port budget as a number, so the files source
-nothing. It reads each SDC back with OpenSTA on the Liberty of each corner,
-the netlist and that corner's SPEF, and fails on any message from
-``read_sdc``. It also times one input and one output against clocks that
-arrive at the mean, which must agree with the written delays within 1 ps.
-Finally it checks the LEF against the routed layout (size, pin edges and
-supply straps), runs ``tests/views/bad_sdc.sh`` and prints what each view
-holds.
+nothing. It reads each SDC back with OpenSTA at its own corner only, on that
+corner's Liberty, the netlist and that corner's SPEF, one corner in a session.
+The readback prints the worst setup and hold slack from the inputs and to the
+outputs. It fails on any message from ``read_sdc``, on a register without a
+clock arrival and on any port path below zero. Sign-off passes a layout only
+with every path at zero or above, so such a path is one that sign-off of the
+same layout does not show. In functional mode the readback also times one
+input and one output against a clock that arrives at the mean, which must
+agree with the written delays within 1 ps. Finally the
+target checks the LEF against the routed layout (size, pin edges and supply
+straps), runs ``tests/views/bad_sdc.sh`` and ``tests/views/bad_corner.sh``,
+and prints what each view holds.
 
 ===================  ====================================  =================================
 View                 File                                  Contents (closure-1)
@@ -233,7 +277,7 @@ Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at ea
                      ``pgu_FF.lib``
 Netlist              ``pgu.v``                             277,732 instances, 154,982 of them fillers, decaps and taps
 Parasitics           ``pgu_SS.spef`` and the others        131,941 nets at each corner
-Constraints          ``pgu_func.sdc``, ``pgu_shift.sdc``   one file per mode, budgets resolved
+Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================
 

@@ -89,8 +89,9 @@ the project's own checks, the early sign-off run on the placed design and the
 equivalence check of the routed netlist. `make signoff` rebuilds every result
 from a clean checkout to GDS, runs the project's own checks and the whole
 sign-off, and records its figures in `runs/signoff.csv`. `make views` builds
-the hand-off views (GDS, LEF, Liberty, netlist, SPEF and one SDC per mode) and
-checks them; [doc/integration.rst](doc/integration.rst) describes them.
+the hand-off views (GDS, LEF, Liberty, netlist, SPEF and one SDC per mode and
+corner) and checks them; [doc/integration.rst](doc/integration.rst) describes
+them.
 
 The project needs these tools on the path:
 
