@@ -183,10 +183,15 @@ table through it.
        registers (specification, Reset). The Reset section now also names the
        bus control fields, the group field among them, and the active β and
        γ.
-     - ``+test=reset`` (resets at random points of throttled traffic, not
-       aimed at the group cycles), the four-state reset check.
-     - passes on the RTL; no run aims a reset at the group cycles of a
-       frozen chunk
+     - ``+test=reset`` (resets at random points of throttled traffic), the
+       four-state reset check, and ``tests/reset/word_groups.sh``, which
+       aims 65 resets of the minimum length at the cycles in which a group
+       is on the bus, running and with the block frozen by either port or
+       both, and checks a new product after each.
+     - passes on the RTL and on the routed netlist of closure-2. At four
+       lanes a freeze can hold only two bus states with a group on it, so
+       group 3 and the groups in lane regions 1 to 3 are reset only
+       while running
    * - R13
      - The first chunk after reset is null, and its groups carry the active β
        and γ, which are unknown if only the next-product registers are reset.
