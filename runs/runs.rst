@@ -291,6 +291,16 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 44,131, 63%
      - :doc:`closure-1`
+   * - closure-2
+     - as closure-1, pins from the plan
+     - GDS, full sign-off
+     - +21.8
+     - 0
+     - +7.6
+     - 0 at SRAM columns, 5 elsewhere
+     - 0, 0 after ECO route
+     - 44,131, 63%
+     - :doc:`closure-2`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -317,8 +327,9 @@ The outline, serial, queue and closure runs have the 660.96 × 110.16 µm die
 detailed placement with ideal clocks, outline-1 reached −669.3 ps, serial-1
 −90.0 ps, queue-1 −403.3 ps and queue-2 −70.6 ps, each repaired after the
 tree, while queue-4, serial-3 and closure-1, which place every unit in its
-region first, reached +13.5, +10.8 and +10.8 ps with no negative slack at all.
+region first, reached +13.5, +10.8 and +10.8 ps with no negative slack at all, and
+closure-2, with the pins from the plan, +7.4 ps.
 Queue-3 stopped at global placement, because the router's regions admit no
 cell from outside, and serial-2 stopped in the same way. Cells of closure-1:
-106,830 synthesized, 114,669 placed.
+106,830 synthesized, 114,669 placed; of closure-2, 106,830 and 114,015.
 
