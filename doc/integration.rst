@@ -8,8 +8,8 @@ strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
 The pin positions come from the block's pin plan. Every other figure on this
-page comes from run closure-1, the layout that is handed off, and names that
-run.
+page comes from run closure-2, the layout of release 1.1, and names that run
+and where it was read (sign-off, the views or their readback).
 
 
 Placement and abutment
@@ -75,12 +75,13 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench the block draws 111.5 mW at TT (run
-closure-1, sign-off power). At the TT nominal of 0.7 V that is 159 mA, which
-the chip grid must deliver through the M9 straps. No power figure was computed
-at SS (0.63 V). The static drop inside the block is 0.72% (5.06 mV) on VDD
-and 0.82% (5.74 mV) on VSS (closure-1). Because the drops of the levels add, this
-share must be counted against the chip's IR budget.
+On the workload run of the testbench the block draws 111.3 mW at TT, of which
+the SRAMs take 36.1 mW (run closure-2, sign-off power). At the TT nominal of
+0.7 V that is 159 mA, which the chip grid must deliver through the M9 straps.
+No power figure was computed at SS (0.63 V). The static drop inside the block
+is 0.71% (4.96 mV) on VDD and 0.66% (4.61 mV) on VSS (closure-2, sign-off IR
+drop). Because the drops of the levels add, this share must be counted against
+the chip's IR budget.
 
 
 Clock
@@ -88,7 +89,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
 at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 35.0 ps (closure-1, sign-off).
+and the SRAM clock pins together, and its skew is 26.2 ps (closure-2, sign-off).
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -99,33 +100,34 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      417.6                            434.2
-TT      322.7                            339.1
-FF      268.1                            284.0
+SS      413.5                            427.4
+TT      320.0                            333.5
+FF      266.0                            279.1
 ======  ===============================  ===================================
 
-Both columns are for run closure-1 and count the BUFx4_ASAP7_75t_L that drives
+Both columns are for run closure-2 and count the BUFx4_ASAP7_75t_L that drives
 ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
 which gives the wires more resistance and less capacitance and the clock
-about 16 ps more delay. The port registers lie within 11.8 ps of the mean at
-every corner (closure-1, sign-off).
+13 to 14 ps more delay. The port registers lie within 14.6 ps of the mean at
+SS, 10.4 ps at TT and 8.4 ps at FF (closure-2, sign-off).
 
-The block leaves little hold margin at its ports. On closure-1 the worst hold
-slack at FF is 6.9 ps, on a scan connection between two flops of lane 1, and
-no path from or to a port has less. Sign-off times the port paths with the
-outside register clocked together with the block's register nearest the mean.
-Every picosecond by which your register that drives an input is clocked ahead
-of the block, or by which its path to the pin is faster than zero, comes off
-that margin, so balance your tree to the FF column, not only to SS.
+The block leaves little hold margin at its ports. On closure-2 sign-off reads
+a worst hold slack of 7.4 ps at FF, on a scan connection between two flops of
+lane 0, and no path from or to a port has less. Sign-off times the port paths
+with the outside register clocked together with the block's register nearest
+the mean. Every picosecond by which your register that drives an input is
+clocked ahead of the block, or by which its path to the pin is faster than
+zero, comes off that margin, so balance your tree to the FF column, not only
+to SS.
 
-=======================  =========  =========  =========
-Slack, func (closure-1)  SS (ps)    TT (ps)    FF (ps)
-=======================  =========  =========  =========
-setup                    19.4       107.8      152.6
-hold                     18.4       11.9       6.9
-=======================  =========  =========  =========
+=================================  =========  =========  =========
+Slack, func (closure-2, sign-off)  SS (ps)    TT (ps)    FF (ps)
+=================================  =========  =========  =========
+setup                              16.6       105.9      152.3
+hold                               20.6       13.0       7.4
+=================================  =========  =========  =========
 
 
 Port timing
@@ -143,64 +145,66 @@ mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
 holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
 less it. Read each file only with the Liberty and SPEF of its own corner,
-because the arrival moves by 150 ps from SS to FF. The functional files of run
-closure-1 hold these delays:
+because the arrival moves by 147.5 ps from SS to FF. The functional files of
+run closure-2 hold these delays:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
                                                                                     (ps)        (ps)        (ps)             (ps)             (ps)
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           702.6 / 417.6    607.7 / 322.7    553.1 / 268.1
-``egress_tready``                                                            in     355         0           772.6 / 417.6    677.7 / 322.7    623.1 / 268.1
-``ingress_tready``                                                           out    320         0           -97.6 / -417.6   -2.7 / -322.7    51.9 / -268.1
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -97.6 / -417.6   -2.7 / -322.7    51.9 / -268.1
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           702.6 / 417.6    607.7 / 322.7    553.1 / 268.1
-``scan_out``                                                                 out    320         0           -97.6 / -417.6   -2.7 / -322.7    51.9 / -268.1
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           698.5 / 413.5    605.0 / 320.0    551.0 / 266.0
+``egress_tready``                                                            in     355         0           768.5 / 413.5    675.0 / 320.0    621.0 / 266.0
+``ingress_tready``                                                           out    320         0           -93.5 / -413.5   0.0 / -320.0     54.0 / -266.0
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -93.5 / -413.5   0.0 / -320.0     54.0 / -266.0
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           698.5 / 413.5    605.0 / 320.0    551.0 / 266.0
+``scan_out``                                                                 out    320         0           -93.5 / -413.5   0.0 / -320.0     54.0 / -266.0
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The arrival is the same as in functional mode,
-so the shift files of closure-1 hold these delays:
+so the shift files of closure-2 hold these delays:
 
 ==============  ==========  ==========  =================  =================  =================
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
                 (ps)        (ps)        (ps)               (ps)               (ps)
 ==============  ==========  ==========  =================  =================  =================
-every input     3000        0           3417.6 / 417.6     3322.7 / 322.7     3268.1 / 268.1
-every output    3000        0           2582.4 / -417.6    2677.3 / -322.7    2731.9 / -268.1
+every input     3000        0           3413.5 / 413.5     3320.0 / 320.0     3266.0 / 266.0
+every output    3000        0           2586.5 / -413.5    2680.0 / -320.0    2734.0 / -266.0
 ==============  ==========  ==========  =================  =================  =================
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
-it therefore clocks only the 917 ungated registers in shift mode. The view
-checks read the sequential Liberty from a copy without that condition, so
-every register is clocked in both modes.
+it therefore clocks only the 917 ungated registers in shift mode (closure-2,
+views' netlist). The view checks read the sequential Liberty from a copy
+without that condition, so every register is clocked in both modes.
 
 ``make views`` reads each file back at its own corner on the views. On
-closure-1 no path from or to a port is below zero, and the worst port slack
-is:
+closure-2 no path from or to a port is below zero, and the worst port slack
+of the readback on the views' SPEF is:
 
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      47.6             125.3             77.1            88.8
-func   TT      129.7            199.0             50.4            52.8
-func   FF      170.9            239.5             33.1            31.5
-shift  SS      6628.9           6699.0            77.1            88.8
-shift  TT      6728.9           6790.9            50.4            52.8
-shift  FF      6784.7           6842.9            33.1            31.5
+func   SS      44.9             113.1             78.8            93.0
+func   TT      129.3            189.3             53.8            57.3
+func   FF      171.8            232.0             41.0            37.3
+shift  SS      6620.9           6708.3            78.8            89.4
+shift  TT      6727.8           6798.8            53.8            56.7
+shift  FF      6785.4           6843.0            41.0            37.3
 =====  ======  ===============  ================  ==============  ===============
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
 and its early arrival for hold, where the files count from the midpoint. At SS
-that register is clocked 30.8 ps after the mean on the late side and 28.0 ps
-before it on the early side (closure-1, views' SPEF). Sign-off's input slack
-at SS is therefore 28 to 32 ps lower than in the table, and its output slack
-29 to 31 ps higher. At FF its worst hold from an input is 12.1 ps, at
-``ingress_tdata[42]``, and to an output 50.9 ps, at ``egress_tdata[9]``
-(closure-1, sign-off). Inside the block the readback's worst hold agrees with
-sign-off's within 0.6 ps at every corner.
+that register is clocked 30.8 ps after the mean on the late side and 30.8 ps
+before it on the early side (closure-2, sign-off's extraction). The two
+extractions also time the port paths a little differently, so port by port
+sign-off's input slack at SS is 27 to 37 ps lower than the readback's, and its
+output slack 27 to 34 ps higher (closure-2, sign-off against the readback).
+At FF sign-off's worst hold from an input is 19.5 ps, at ``egress_tready``,
+and to an output 56.9 ps, at ``egress_tdata[62]`` (closure-2, sign-off).
+Inside the block the readback's worst hold agrees with sign-off's within
+0.3 ps at every corner.
 
 
 Reset
@@ -296,14 +300,14 @@ pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
 what each view holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (closure-1)
+View                 File                                  Contents (closure-2)
 ===================  ====================================  =================================
-Layout               ``pgu.gds``                           cells merged, SRAMs as their abstract
+Layout               ``pgu.gds``                           181 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             277,732 instances, 154,982 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        131,941 nets at each corner
+Netlist              ``pgu.v``                             279,996 instances, 156,530 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        132,656 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================
