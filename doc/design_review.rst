@@ -98,9 +98,10 @@ does not exist yet or has not been seen to pass.
        with totals and factors serialized.
      - Floorplan check (orientation and pin side), global route (no
        pin-access errors, no overflow at the columns).
-     - passes on closure-1: the floorplan check passes, global route leaves
-       no overflowed cell at the columns and 1 elsewhere (6 and 3 on
-       freeze-5, 405 and 136 on freeze-1), and the router leaves no marker
+     - passes on closure-2: the floorplan check passes, global route leaves
+       no overflowed cell at the columns and 5 elsewhere (0 and 1 on
+       closure-1, 6 and 3 on freeze-5, 405 and 136 on freeze-1), and the
+       router leaves no marker
    * - R8
      - The ungated port registers clock about one ICG delay (37 to 52 ps at
        SS) ahead of the mean arrival, over the 35 ps bar. A separate trunk
@@ -110,9 +111,9 @@ does not exist yet or has not been seen to pass.
        SRAM clock pins on the register tree.
      - Clock-tree skew script at SS, TT and FF (skew and port-register
        arrival), sign-off clocks check.
-     - passes on closure-1: sign-off reads the port registers within
-       11.8 ps of the mean at every corner (35 ps allowed) and 35.0 ps of
-       skew; the clock report reads 32.7 ps of skew at most on extracted
+     - passes on closure-2: sign-off reads the port registers within
+       14.6 ps of the mean at every corner (35 ps allowed) and 26.2 ps of
+       skew; the clock report reads 36.9 ps of skew at most on extracted
        wires
    * - R9
      - An SRAM clock toggling every cycle costs 1.345 pJ per edge, 3.8 mW per
@@ -124,8 +125,8 @@ does not exist yet or has not been seen to pass.
        per SRAM.
      - Sign-off power and ir on the first routed layout, with the SRAM power
        read from the report.
-     - passes on closure-1: 111.5 mW at TT, of which the SRAMs 36.1 mW;
-       static drop 0.72% on VDD and 0.82% on VSS
+     - passes on closure-2: 111.3 mW at TT, of which the SRAMs 36.1 mW;
+       static drop 0.71% on VDD and 0.66% on VSS
    * - R10
      - A product is open and the input FIFO runs out of tuples, so the block
        freezes. The source then sends β for the next product. If the
