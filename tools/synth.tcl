@@ -20,7 +20,8 @@ read_lef $::env(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which the scan swap replaces by SDFH.
 # Scan flops and clock gates come only from the swap and the RTL's own instances.
 # Flops stay LVT, the Vt of the clock gates, to keep clock-to-output alike across the strip.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN* DFF*_R DFF*_SL}
+# AO211x2 breaks the DRC deck's GATE.ACTIVE.S.4 inside its own drawing wherever it is placed.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN* DFF*_R DFF*_SL AO211x2_ASAP7*}
 
 # Keep SLVT for the late paths
 # Each leakier twin counts this share larger, which pushes repair-free logic to LVT and RVT.
