@@ -45,9 +45,10 @@ set scan_chains 8
 
 # Placement and repair
 # DFFHQx4 has no scan twin. Scan flops and clock gates stay free here, so that repair can size them.
+# AO211x2 breaks the DRC deck's GATE.ACTIVE.S.4 inside its own drawing in every placement of run pins-1.
 set place_density 0.62
 set setup_margin 0
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* DFFASRHQN* DFF*_R DFF*_SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* DFFASRHQN* DFF*_R DFF*_SL AO211x2_ASAP7*}
 
 # Clock tree and the repairs behind it
 # Sign-off's extraction read up to 20 ps of slack and 0.2 ns of slew worse than the flow's on routed wires,
