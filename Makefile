@@ -209,6 +209,7 @@ SIGNOFF_JOBS ?= 3
 .PHONY: signoff own_checks
 signoff: route gds own_checks
 	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) drc_full test_drc_full
 
 own_checks: route check_floorplan test_check_floorplan
 	tests/reset/run.sh $(FLOW_DIR)/eco_route.v

@@ -10,7 +10,7 @@ export CHECK_THREADS
 # Read the SPEF of the checked stage where the flow writes one
 check_spef = $$(f=$(FLOW_DIR)/$(CHECK_STAGE).spef; [ -f $$f ] && echo $$f)
 
-.PHONY: checks equiv vt_share path_group_report clock_report scan_flush test_checks
+.PHONY: checks equiv vt_share path_group_report clock_report scan_flush test_checks drc_full test_drc_full
 
 checks: equiv vt_share path_group_report clock_report scan_flush
 
@@ -48,3 +48,26 @@ test_checks: $(CHECK_STAGE)
 	tests/faults/clock_report.sh $(CHECK_DEF)
 	SCAN_SIM="$(SCAN_SIM)" tests/faults/scan_flush.sh $(CHECK_DEF)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tests/faults/equiv_gate.sh $(CHECK_DEF)
+
+# Kit DRC deck over every window of the die, against sign-off's report of the same layout
+# It runs after sign-off, whose drc check names the rules that it does not judge. The run's time and peak
+# memory go to $(DRC_DIR)/record.txt.
+SIGNOFF_DIR ?= build/signoff/pgu
+DRC_GDS ?= $(FLOW_DIR)/pgu.gds
+DRC_THREADS ?= 10
+DRC_DIR := $(CHECK_DIR)/drc_full
+export SIGNOFF_DIR
+
+drc_full: gds
+	@mkdir -p $(DRC_DIR)
+	@/usr/bin/time -v -o $(DRC_DIR)/time.txt python3 scripts/drc_full.py $(DRC_GDS) --signoff $(SIGNOFF_DIR) \
+	  --out $(DRC_DIR) --threads $(DRC_THREADS) --flow-home $(FLOW_HOME); \
+	  status=$$?; \
+	  { echo "drc_full: exit $$status"; grep -E "^(windows run|markers|time):" $(DRC_DIR)/summary.txt; \
+	    grep -E "Elapsed \(wall clock\)|Maximum resident set size" $(DRC_DIR)/time.txt | sed 's/^\t*/time -v: /'; \
+	  } > $(DRC_DIR)/record.txt; \
+	  cat $(DRC_DIR)/record.txt; exit $$status
+
+# DRC check on an M5 wire planted beside a grid strap over an SRAM
+test_drc_full: gds
+	tests/drc/bad_spacing.sh $(DRC_GDS) $(FLOW_DIR)/eco_route.def
