@@ -112,8 +112,8 @@ does not exist yet or has not been seen to pass.
      - Clock-tree skew script at SS, TT and FF (skew and port-register
        arrival), sign-off clocks check.
      - passes on closure-2: sign-off reads the port registers within
-       14.6 ps of the mean at every corner (35 ps allowed) and 26.2 ps of
-       skew; the clock report reads 36.9 ps of skew at most on extracted
+       12.8 ps of the mean at every corner (35 ps allowed) and 24.8 ps of
+       skew; the clock report reads 30.2 ps of skew at most on extracted
        wires
    * - R9
      - An SRAM clock toggling every cycle costs 1.345 pJ per edge, 3.8 mW per
@@ -125,8 +125,8 @@ does not exist yet or has not been seen to pass.
        per SRAM.
      - Sign-off power and ir on the first routed layout, with the SRAM power
        read from the report.
-     - passes on closure-2: 111.3 mW at TT, of which the SRAMs 36.1 mW;
-       static drop 0.71% on VDD and 0.66% on VSS
+     - passes on closure-2: 113.3 mW at TT, of which the SRAMs 36.1 mW;
+       static drop 0.65% on VDD and 0.65% on VSS
    * - R10
      - A product is open and the input FIFO runs out of tuples, so the block
        freezes. The source then sends β for the next product. If the

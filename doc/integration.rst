@@ -75,11 +75,11 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench the block draws 111.3 mW at TT, of which
+On the workload run of the testbench the block draws 113.3 mW at TT, of which
 the SRAMs take 36.1 mW (run closure-2, sign-off power). At the TT nominal of
-0.7 V that is 159 mA, which the chip grid must deliver through the M9 straps.
+0.7 V that is 162 mA, which the chip grid must deliver through the M9 straps.
 No power figure was computed at SS (0.63 V). The static drop inside the block
-is 0.71% (4.96 mV) on VDD and 0.66% (4.61 mV) on VSS (closure-2, sign-off IR
+is 0.65% (4.54 mV) on VDD and 0.65% (4.52 mV) on VSS (closure-2, sign-off IR
 drop). Because the drops of the levels add, this share must be counted against
 the chip's IR budget.
 
@@ -89,7 +89,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
 at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 26.2 ps (closure-2, sign-off).
+and the SRAM clock pins together, and its skew is 24.8 ps (closure-2, sign-off).
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -100,9 +100,9 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      413.5                            427.4
-TT      320.0                            333.5
-FF      266.0                            279.1
+SS      414.5                            424.5
+TT      324.4                            334.2
+FF      273.1                            282.6
 ======  ===============================  ===================================
 
 Both columns are for run closure-2 and count the BUFx4_ASAP7_75t_L that drives
@@ -110,12 +110,12 @@ Both columns are for run closure-2 and count the BUFx4_ASAP7_75t_L that drives
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
 which gives the wires more resistance and less capacitance and the clock
-13 to 14 ps more delay. The port registers lie within 14.6 ps of the mean at
-SS, 10.4 ps at TT and 8.4 ps at FF (closure-2, sign-off).
+9.5 to 10.0 ps more delay. The port registers lie within 12.8 ps of the mean
+at SS, 9.1 ps at TT and 7.6 ps at FF (closure-2, sign-off).
 
 The block leaves little hold margin at its ports. On closure-2 sign-off reads
-a worst hold slack of 7.4 ps at FF, on a scan connection between two flops of
-lane 0, and no path from or to a port has less. Sign-off times the port paths
+a worst hold slack of 4.6 ps at FF, on a write data pin of an SRAM in lane 2,
+and no path from or to a port has less. Sign-off times the port paths
 with the outside register clocked together with the block's register nearest
 the mean. Every picosecond by which your register that drives an input is
 clocked ahead of the block, or by which its path to the pin is faster than
@@ -125,8 +125,8 @@ to SS.
 =================================  =========  =========  =========
 Slack, func (closure-2, sign-off)  SS (ps)    TT (ps)    FF (ps)
 =================================  =========  =========  =========
-setup                              16.6       105.9      152.3
-hold                               20.6       13.0       7.4
+setup                              23.2       107.6      153.5
+hold                               20.7       12.4       4.6
 =================================  =========  =========  =========
 
 
@@ -145,19 +145,19 @@ mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
 holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
 less it. Read each file only with the Liberty and SPEF of its own corner,
-because the arrival moves by 147.5 ps from SS to FF. The functional files of
+because the arrival moves by 141.4 ps from SS to FF. The functional files of
 run closure-2 hold these delays:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
                                                                                     (ps)        (ps)        (ps)             (ps)             (ps)
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           698.5 / 413.5    605.0 / 320.0    551.0 / 266.0
-``egress_tready``                                                            in     355         0           768.5 / 413.5    675.0 / 320.0    621.0 / 266.0
-``ingress_tready``                                                           out    320         0           -93.5 / -413.5   0.0 / -320.0     54.0 / -266.0
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -93.5 / -413.5   0.0 / -320.0     54.0 / -266.0
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           698.5 / 413.5    605.0 / 320.0    551.0 / 266.0
-``scan_out``                                                                 out    320         0           -93.5 / -413.5   0.0 / -320.0     54.0 / -266.0
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           699.5 / 414.5    609.4 / 324.4    558.1 / 273.1
+``egress_tready``                                                            in     355         0           769.5 / 414.5    679.4 / 324.4    628.1 / 273.1
+``ingress_tready``                                                           out    320         0           -94.5 / -414.5   -4.4 / -324.4    46.9 / -273.1
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -94.5 / -414.5   -4.4 / -324.4    46.9 / -273.1
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           699.5 / 414.5    609.4 / 324.4    558.1 / 273.1
+``scan_out``                                                                 out    320         0           -94.5 / -414.5   -4.4 / -324.4    46.9 / -273.1
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
@@ -168,9 +168,13 @@ so the shift files of closure-2 hold these delays:
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
                 (ps)        (ps)        (ps)               (ps)               (ps)
 ==============  ==========  ==========  =================  =================  =================
-every input     3000        0           3413.5 / 413.5     3320.0 / 320.0     3266.0 / 266.0
-every output    3000        0           2586.5 / -413.5    2680.0 / -320.0    2734.0 / -266.0
+every input     3000        0           3414.5 / 414.5     3324.3 / 324.4     3273.1 / 273.1
+every output    3000        0           2585.5 / -414.5    2675.7 / -324.4    2726.9 / -273.1
 ==============  ==========  ==========  =================  =================  =================
+
+Each file rounds the sum of the budget and the unrounded arrival (324.35 ps
+at TT), so the TT shift delays differ by 0.1 ps from the sum of the rounded
+figures.
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
@@ -185,26 +189,28 @@ of the readback on the views' SPEF is:
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      44.9             113.1             78.8            93.0
-func   TT      129.3            189.3             53.8            57.3
-func   FF      171.8            232.0             41.0            37.3
-shift  SS      6620.9           6708.3            78.8            89.4
-shift  TT      6727.8           6798.8            53.8            56.7
-shift  FF      6785.4           6843.0            41.0            37.3
+func   SS      51.2             147.5             76.2            75.7
+func   TT      130.0            214.8             52.6            49.6
+func   FF      172.1            250.4             38.9            34.0
+shift  SS      6628.6           6658.1            76.2            75.7
+shift  TT      6731.5           6762.7            52.6            49.6
+shift  FF      6785.9           6822.3            38.9            34.0
 =====  ======  ===============  ================  ==============  ===============
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
 and its early arrival for hold, where the files count from the midpoint. At SS
-that register is clocked 30.8 ps after the mean on the late side and 30.8 ps
+that register is clocked 30.9 ps after the mean on the late side and 30.9 ps
 before it on the early side (closure-2, sign-off's extraction). The two
 extractions also time the port paths a little differently, so port by port
-sign-off's input slack at SS is 27 to 37 ps lower than the readback's, and its
-output slack 27 to 34 ps higher (closure-2, sign-off against the readback).
-At FF sign-off's worst hold from an input is 19.5 ps, at ``egress_tready``,
-and to an output 56.9 ps, at ``egress_tdata[62]`` (closure-2, sign-off).
+sign-off's input slack at SS is 26 to 36 ps lower than the readback's, and its
+output slack 28 to 33 ps higher (closure-2, sign-off against the readback).
+At FF sign-off's worst hold from an input is 16.3 ps, at ``ingress_tvalid``,
+and to an output 54.6 ps, at ``egress_tdata[82]`` (closure-2, sign-off).
 Inside the block the readback's worst hold agrees with sign-off's within
-0.3 ps at every corner.
+0.1 ps at SS and TT. At FF both find it on the same SRAM write data path,
+where sign-off's extraction delays the SRAM's clock more against the register
+that launches the data, so sign-off reads 4.6 ps and the readback 6.9 ps.
 
 
 Reset
@@ -302,12 +308,12 @@ what each view holds.
 ===================  ====================================  =================================
 View                 File                                  Contents (closure-2)
 ===================  ====================================  =================================
-Layout               ``pgu.gds``                           181 MB, cells merged, SRAMs as their abstract
+Layout               ``pgu.gds``                           180 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             279,996 instances, 156,530 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        132,656 nets at each corner
+Netlist              ``pgu.v``                             278,433 instances, 153,851 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        133,760 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================
