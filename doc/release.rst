@@ -1,12 +1,19 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of the permutation grand-product unit is the layout of run
-closure-1, built from commit e42bf6c. The later commits add the records and
-documents of that build, the figures it recorded and the DRC window count.
-Of the files that the build or sign-off reads, they change only
-``signoff/pending``, whose rows are the project's own and which sign-off does
-not judge. You rebuild every result from a clean checkout with:
+Each release of the permutation grand-product unit is one routed layout,
+built from one commit and signed off there. The newest comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run closure-2, built from commit a9da4cf. It is
+release 1.0's RTL and flow with the pins placed from a fixed plan and one cell
+barred, and it adds a DRC run of the whole die, a view SDC for each mode and
+corner, and a run that aims resets at the word groups on the tuple bus. The
+later commits add the records and documents of that build and the figures
+that it recorded in ``runs/signoff.csv``, and change no other file that the
+build or sign-off reads. You rebuild every result from a clean checkout with:
 
 .. code-block:: sh
 
@@ -14,9 +21,144 @@ not judge. You rebuild every result from a clean checkout with:
    signoff run signoff/pgu.toml --release
    make views
 
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins are now part of the block's contract. Sixteen copies of the block
+abut on the chip and its buses are routed to fixed places, so the pins must
+not move between layouts. ``flow/pin_plan.csv``, written by
+``scripts/pin_plan.py`` from a stated rule, gives every pin's edge, layer and
+position, each bus in index order and each group beside its unit, and the
+floorplan places every pin from it. The floorplan and scan check fails a
+layout whose pins differ from the plan, as on closure-1, and the views check
+holds the LEF to it. The specification derives the spacing and span of each
+group under Pin plan.
+
+DRC now covers the whole die. Sign-off's drc check draws 161 of the 804
+windows, weighted to the windows with the most signal wires, and seven draws
+on closure-1 had reached only 437 windows. ``make signoff`` now also runs the
+kit's deck, the one that sign-off runs, over every window of the die
+(``make drc_full``), and lists every marker by rule and place. On closure-2
+it ran all 804 windows and found 383,090 markers, every one in the 12 rules
+that sign-off's report of the same layout shows but does not judge. Its first run, on run
+pins-1, found two markers of GATE.ACTIVE.S.4 inside the two AO211x2 cells of
+that layout, a rule that sign-off's draw there had not reached. The cause is
+the cell's own drawing, so release 1.1 bars AO211x2 in synthesis and repair,
+and its netlist differs from release 1.0's by that alone.
+
+The views' SDC is now written once per mode and corner, each file with its
+own corner's mean clock arrival, and read back at its own corner. Release 1.0
+had one file per mode, valid for setup at SS and hold at FF only, whose
+readback at SS showed hold at the ports failing by 72.4 ps.
+``tests/views/bad_corner.sh`` rebuilds such a file and sees it refused. The
+shift-mode readback now clocks every register, where the kit's clock gates
+had left 917 of 22,995 clocked. On closure-2 all six files read back at their
+own corners with no port path below zero, the least margin being 34.0 ps of
+hold to the outputs at FF.
+
+``tests/reset/word_groups.sh`` asserts a reset of the minimum length in each
+cycle in which a word group is on the tuple bus, 65 resets in all, with the
+block running and with it frozen by either port or both, and checks a new
+product against the model after each. It passes on the RTL and on the routed
+netlist, so the RTL did not change. At four lanes a freeze holds only two bus
+states with a group on it, so group 3 and the groups in lane regions 1 to 3
+are reset only while the block runs.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` ran on a clean checkout of commit a9da4cf with an empty
+build folder, and rebuilt the closure-2 layout byte for byte. It ran the
+project's own checks, each with its failing case, and the whole sign-off,
+which ended with::
+
+   SIGNOFF PASS pgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+After the sign-off run, ``make signoff`` ran the whole-die DRC in 36.4 min
+at 10 windows at once and 4.9 GB, which passed on all 804 windows, and its
+test on a planted spacing fault over an SRAM, which the check refused.
+``make signoff`` took 2 h 18 min in all and ended with exit 0.
+
+The release run then judged the same build against the release bars, on
+six jobs and with an output folder of its own, while the whole-die DRC of
+``make signoff`` was still running::
+
+   signoff run signoff/pgu.toml --release -j 6 --out build/signoff/release
+   SIGNOFF PASS pgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the locked limits beside the checkout, the lock check passed, and the
+record check found every figure within 2% of ``runs/signoff.csv`` as
+``make signoff`` had written it. The run took 46 min.
+
+The figures below are those of these runs on the closure-2 layout, against
+release 1.0's on closure-1.
+
+==========================================  ===================  ===================
+Figure                                      1.0 (closure-1)      1.1 (closure-2)
+==========================================  ===================  ===================
+setup slack, func SS (ps)                   +19.4                +23.2
+hold slack, FF, both modes (ps)             +6.9                 +4.6
+TNS (ps)                                    0                    0
+global-route overflow, columns and else     0 and 1              0 and 5
+wire length, routed (m)                     1.29                 1.28
+clock skew (ps)                             35.0                 24.8
+port registers from the mean, SS/TT/FF      11.8, 7.6, 7.7       12.8, 9.1, 7.6
+IR drop, VDD and VSS                        0.72%, 0.82%         0.65%, 0.65%
+power at TT on the workload (mW)            111.5                113.3
+SLVT share                                  12.5%                18.1%
+placed cells (sign-off's count)             122,734              124,566
+enable and broadcast group, setup and hold  +85.6, +6.4          +101.3, +7.9
+DRC windows checked                         437 of 804           804 of 804
+==========================================  ===================  ===================
+
+The power and drop figures rest on the typical-only SRAM view and on 2 mW
+per active SRAM, so they are estimates. Throughput, coverage and mutants did
+not move: 10.000 cycles per tuple, 100% of lines and branches, 28 of 30 and
+19 of 20 mutants caught. The record of closure-2 gives the worst paths, and
+the integration guide gives the views and port delays of this release.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds the three surviving mutants of release 1.0 and one
+new row, ``drc_coverage``. Its reason starts with 'tool:' because sign-off's
+draw of 161 windows cannot reach the whole die, and the project's own
+whole-die run stands in for it.
+
+Not run
+~~~~~~~
+
+The whole-die DRC runs the deck flat on windows of 9.9 × 9.2 µm with a 1 µm
+margin, and gives each window the tap cells within 30 µm for the latch-up
+rule. Two rules reach further than the margin (ACTIVE.AUX.3, a notch of any
+depth, and GATE.AUX.2, which sizes gates by 1 mm), so each window sees them
+only within 1 µm, and a window whose devices have no tap within 30 µm would
+fail the latch-up rule even where the whole die passes it. The check takes
+its list of unjudged rules from sign-off's report of the same layout alone,
+so a stock rule that sign-off's draw happens to miss fails the check, as it
+did on pins-1. The rtl check rests 2,258 of 73,325 compare points in the
+multipliers on 20,000 random cycles rather than a proof, and the project's
+own equivalence run of the routed netlist passed. The views were built from
+the working build of closure-2, which holds the same DEF as the release
+build. The power, drop and SRAM timing figures, and the worst hold path,
+which ends at an SRAM input, rest on the typical-only SRAM view and on 2 mW
+per active SRAM. At four lanes a freeze holds only two bus states with a word
+group on the tuple bus, so the other group cycles are reset only while the
+block runs.
+
+Release 1.0
+-----------
+
+Release 1.0 of the permutation grand-product unit is the layout of run
+closure-1, built from commit e42bf6c. The later commits add the records and
+documents of that build, the figures it recorded and the DRC window count.
+Of the files that the build or sign-off reads, they change only
+``signoff/pending``, whose rows are the project's own and which sign-off does
+not judge.
+
 Release 1.0 stays buildable from its commit. Check it out into a folder of
-its own, so that its build folder starts empty, and run the same commands
-there:
+its own, so that its build folder starts empty, and run the release's
+commands there:
 
 .. code-block:: sh
 
@@ -25,12 +167,13 @@ there:
    git checkout c6404ed
    make signoff
    signoff run signoff/pgu.toml --release
+   make views
 
 The flow is deterministic at the thread count that the Makefile sets, so this
 rebuilds the closure-1 layout.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` ran on a clean checkout of commit e42bf6c with an empty build
 folder. It rebuilt the layout through GDS, ran the project's own checks, each
@@ -82,7 +225,7 @@ FF      268.1                   284.0
 ======  ======================  ===========================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/views`` from the routed layout
 and checks them, as the integration guide describes. On closure-1 they are:
@@ -106,7 +249,7 @@ read back at SS, TT and FF without a message, and the bad copy in
 ``tests/views/bad_sdc.sh`` was refused.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` holds three rows, each a mutant that survives because it
 cannot change a port:
@@ -120,7 +263,7 @@ mutant_106   tuple bus fields loaded in every cycle, read only under the strobe
 ===========  ====================================================================
 
 Not run
--------
+~~~~~~~
 
 DRC covered part of the die. Sign-off's drc check draws 161 of the 804
 windows, and the release run's draw with six more draws (``--seed 2`` to

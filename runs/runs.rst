@@ -291,15 +291,25 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 44,131, 63%
      - :doc:`closure-1`
-   * - closure-2
+   * - pins-1
      - as closure-1, pins from the plan
-     - GDS, full sign-off
+     - GDS, full sign-off, whole-die DRC
      - +21.8
      - 0
      - +7.6
      - 0 at SRAM columns, 5 elsewhere
      - 0, 0 after ECO route
      - 44,131, 63%
+     - :doc:`closure-2`
+   * - closure-2
+     - as pins-1, AO211x2 barred
+     - GDS, full sign-off, whole-die DRC
+     - +21.4
+     - 0
+     - +6.9
+     - 0 at SRAM columns, 5 elsewhere
+     - 0, 0 after ECO route
+     - 44,336, 64%
      - :doc:`closure-2`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
@@ -328,8 +338,9 @@ detailed placement with ideal clocks, outline-1 reached −669.3 ps, serial-1
 −90.0 ps, queue-1 −403.3 ps and queue-2 −70.6 ps, each repaired after the
 tree, while queue-4, serial-3 and closure-1, which place every unit in its
 region first, reached +13.5, +10.8 and +10.8 ps with no negative slack at all, and
-closure-2, with the pins from the plan, +7.4 ps.
+pins-1 and closure-2, with the pins from the plan, +7.4 and +15.6 ps.
 Queue-3 stopped at global placement, because the router's regions admit no
 cell from outside, and serial-2 stopped in the same way. Cells of closure-1:
-106,830 synthesized, 114,669 placed; of closure-2, 106,830 and 114,015.
+106,830 synthesized, 114,669 placed; of pins-1, 106,830 and 114,015; of
+closure-2, 106,740 and 113,540.
 

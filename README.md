@@ -12,7 +12,7 @@ the ingress on the west edge and the egress on the east.
 
 ![Layout coloured by unit](runs/layout_units.png)
 
-The picture is the routed layout of run `closure-1`, with the cells coloured by
+The picture is the routed layout of run `closure-2`, with the cells coloured by
 unit: the ingress in orange, lanes 0 to 3 in blue, green, purple and red (their
 SRAMs in light tints of the same colours), the scan unit in black in the
 centre, the egress in cyan and the enable and reset control in pink. Fill,
@@ -20,61 +20,69 @@ decap and tap cells are left blank. `make picture` draws it.
 
 ## Status
 
-The block is signed off on run `closure-1` of [runs/runs.rst](runs/runs.rst).
-`make signoff` on a clean checkout of commit e42bf6c, with an empty build
-folder, rebuilt every result to GDS, passed the project's own checks and ended
-with SIGNOFF PASS (27 checks passed in both modes at SS, TT and FF), and its
-figures are recorded in `runs/signoff.csv`. The release run
+The block is signed off on run `closure-2` of [runs/runs.rst](runs/runs.rst),
+released as 1.1. `make signoff` on a clean checkout of commit a9da4cf, with
+an empty build folder, rebuilt every result to GDS, passed the project's own
+checks, ended with SIGNOFF PASS (28 checks passed in both modes at SS, TT and
+FF), and then ran the kit's DRC deck over all 804 windows of the die with no
+marker outside the rules that sign-off does not judge. Its figures are
+recorded in `runs/signoff.csv`. The release run
 (`signoff run signoff/pgu.toml --release`) on the same build also ended with
-SIGNOFF PASS, and [doc/release.rst](doc/release.rst) describes release 1.0.
-The RTL is the frozen design with
-one change after the freeze (β and γ in word groups on the tuple bus, commit
-880fb3f), made for the column overflow that global route reported on
-freeze-5; the flow is that of commit e42bf6c. The record
-[runs/closure-1.rst](runs/closure-1.rst) gives the worst paths and the runs
-behind each change.
+SIGNOFF PASS, and [doc/release.rst](doc/release.rst) describes release 1.1
+and what changed from 1.0. The RTL is the frozen design with one change after
+the freeze (β and γ in word groups on the tuple bus, commit 880fb3f), made
+for the column overflow that global route reported on freeze-5. Closure-2
+places every pin from the committed pin plan (`flow/pin_plan.csv`), so the
+pin positions hold for every layout of this outline. The record
+[runs/closure-2.rst](runs/closure-2.rst) gives the worst paths and the pin
+plan's cost, and [runs/closure-1.rst](runs/closure-1.rst) the runs behind
+the floorplan.
 
 | Target | Limit | Measured | Run and source |
 |---|---|---|---|
 | Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | bench `+test=workload`, `make test_lanes` |
-| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-1 |
-| Setup slack, both modes, all corners | ≥ 0 | +19.4 ps (func, SS) | sign-off, closure-1 |
-| Hold slack, both modes, all corners | ≥ 0 | +6.9 ps (FF) | sign-off, closure-1 |
-| TNS | 0 | 0 | sign-off, closure-1 |
-| Clock skew | 60 ps | 35.0 ps (sign-off); 25.7 to 32.7 ps | sign-off clocks and clock report, closure-1 |
-| Port registers from the mean | 35.45 ps | within 11.8, 7.6 and 7.7 ps at SS, TT, FF | sign-off clocks, closure-1 |
-| SLVT share of cells | ≤ 32% | 12.5% | `vt_share`, closure-1 |
-| Static IR drop per rail | ≤ 2% | 0.72% VDD, 0.82% VSS (estimate) | sign-off ir, closure-1 |
-| Utilization at placement | 62% sizing | 62.1% | floorplan check, closure-1 |
-| Overflow at the SRAM columns | none (design review R7) | 0, and 1 cell elsewhere | flow, closure-1 |
-| Router violations | 0 | 0 | flow and sign-off routing, closure-1 |
-| DRC markers | 0 | 0 in each of 7 draws, which checked 437 of the 804 windows | sign-off drc, closure-1 |
-| Stall test, RTL and netlist | passes | passes, 3 profiles each | `tests/stall/run.sh`, closure-1 |
-| Enable and broadcast group | reported | +85.6 ps setup SS, +6.4 ps hold FF | `path_group_report`, closure-1 |
-| Power at TT, workload | none | 111.5 mW, SRAMs 36.1 mW (estimate) | sign-off power, closure-1 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, closure-1 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, closure-1 |
+| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-2 |
+| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans, 0 differences | floorplan check and views check, closure-2 |
+| Setup slack, both modes, all corners | ≥ 0 | +23.2 ps (func, SS) | sign-off, closure-2 |
+| Hold slack, both modes, all corners | ≥ 0 | +4.6 ps (FF, into an SRAM input, estimate) | sign-off, closure-2 |
+| TNS | 0 | 0 | sign-off, closure-2 |
+| Clock skew | 60 ps | 24.8 ps (sign-off); 22.7 to 30.2 ps | sign-off clocks and clock report, closure-2 |
+| Port registers from the mean | 35.45 ps | within 12.8, 9.1 and 7.6 ps at SS, TT, FF | sign-off clocks, closure-2 |
+| SLVT share of cells | ≤ 32% | 18.1% | `vt_share`, closure-2 |
+| Static IR drop per rail | ≤ 2% | 0.65% VDD, 0.65% VSS (estimate) | sign-off ir, closure-2 |
+| Utilization at placement | 62% sizing | 61.8% | floorplan check, closure-2 |
+| Overflow at the SRAM columns | none (design review R7) | 0, and 5 cells elsewhere | flow, closure-2 |
+| Router violations | 0 | 0 | flow and sign-off routing, closure-2 |
+| DRC markers | 0 | 0 judged in sign-off's 161 windows; 0 outside the 12 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, closure-2 |
+| Stall test, RTL and netlist | passes | passes, 3 profiles each | `tests/stall/run.sh`, closure-2 |
+| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, closure-2 |
+| Enable and broadcast group | reported | +101.3 ps setup SS, +7.9 ps hold FF | `path_group_report`, closure-2 |
+| Power at TT, workload | none | 113.3 mW, SRAMs 36.1 mW (estimate) | sign-off power, closure-2 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, closure-2 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, closure-2 |
 
 Every figure that involves the SRAMs is an estimate, because the SRAM's timing
 view is typical only and its power is the 2 mW per active SRAM of the
 requirements.
 
 The requirements estimated about 90,000 placed cells. The block is larger:
-its synthesized netlist has 106,830 cells with 22,979 registers, and
-closure-1 places 114,669 cells. Each lane keeps sixteen 124-bit element
+its synthesized netlist has 106,740 cells with 22,979 registers, and
+closure-2 places 113,540 cells. Each lane keeps sixteen 124-bit element
 registers and two pipelined multipliers, and the scan unit keeps a file of 25
 elements and a 16-entry total queue; four lanes are what sixteen SRAMs and 10
 cycles per tuple need. The specification gives the size of each unit under
 Size by unit, and nothing was cut or added to reach the estimate.
 
 What stays open is listed in `signoff/pending`: three mutants that survive
-because they cannot change a port (each argued there). The rtl check rests
-2,259 of 73,325 compare points in the multipliers on random cycles rather
-than a proof, which its note says; the project's own equivalence run on the
-routed netlist passes. DRC was run on part of the die only: seven draws of
-161 windows reached 437 of the 804 windows, 325 of the 396 outside the SRAM
-columns, and each new draw added fewer (16 in the seventh), so the rest of
-the die has not been through the deck.
+because they cannot change a port (each argued there), and the row
+`drc_coverage`, whose reason starts with 'tool:' because sign-off's drc check
+draws 161 of the die's 804 windows and cannot reach the rest. The project's
+own whole-die run of the same deck (`make drc_full`, part of `make signoff`)
+stands in for it. It checks every window of the die and fails on any marker
+of a rule that sign-off's report of the same layout does not list as
+unjudged. The rtl check rests 2,258 of 73,325 compare points in the
+multipliers on random cycles rather than a proof, which its note says; the
+project's own equivalence run on the routed netlist passes.
 
 ## Using it
 
@@ -89,7 +97,9 @@ flow at full size through detailed and ECO routing with
 the project's own checks, the early sign-off run on the placed design and the
 equivalence check of the routed netlist. `make signoff` rebuilds every result
 from a clean checkout to GDS, runs the project's own checks and the whole
-sign-off, and records its figures in `runs/signoff.csv`. `make views` builds
+sign-off, records its figures in `runs/signoff.csv`, and then runs the kit's
+DRC deck over every window of the die against sign-off's report of the same
+layout. `make views` builds
 the hand-off views (GDS, LEF, Liberty, netlist, SPEF and one SDC per mode and
 corner) and checks them; [doc/integration.rst](doc/integration.rst) describes
 them.
@@ -112,7 +122,7 @@ The project needs these tools on the path:
   chip, and the hand-off views.
 - [doc/design_review.rst](doc/design_review.rst): the review's findings and
   the runs that cover them.
-- [doc/release.rst](doc/release.rst): release 1.0, its figures, views and
-  open items.
+- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, their figures,
+  views and open items.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
-  [runs/closure-1.rst](runs/closure-1.rst) for the layout handed off.
+  [runs/closure-2.rst](runs/closure-2.rst) for the layout handed off.
