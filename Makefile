@@ -53,6 +53,14 @@ endef
 pin_plan:
 	python3 scripts/pin_plan.py
 
+# SRAM scales of both SDCs against the kit's cell libraries, and the check on an optimistic row
+.PHONY: check_sram_scale test_sram_scale
+check_sram_scale:
+	python3 scripts/sram_scale.py --check constraints/pgu_func.sdc constraints/pgu_shift.sdc
+
+test_sram_scale:
+	tests/sram_scale/bad_table.sh
+
 synth: $(call stamp,synth,SYNTH_KEY)
 floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)
 scan_swap: $(call stamp,scan_swap,SCAN_SWAP_KEY)
@@ -169,7 +177,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: test test_model test_units test_lanes test_word_groups test_function test_flow
 
-test: test_model test_units test_lanes test_word_groups test_function test_flow
+test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:

@@ -14,9 +14,24 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it is derated by 10% at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+# SRAM at its corner
+# The SRAM's view is typical only, so its delays take the spread of the kit's own cells between TT and the
+# corner, late at SS and early at FF, with the 5% derate on top and never less than 10%. Its setup and hold
+# checks grow on their pessimistic side. A session with several corners loaded takes the late side from SS
+# and the early side from FF, where each binds. Columns: early delay, late delay, setup check, hold check.
+set sram_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "all"}]
+set sram_scales {
+  SS  {0.90 1.71 2.02 2.25}
+  TT  {0.90 1.10 1.10 1.10}
+  FF  {0.62 1.10 1.53 1.40}
+  all {0.62 1.71 2.02 1.40}
+}
+lassign [dict get $sram_scales $sram_corner] sram_early sram_late sram_setup sram_hold
+set srams [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early $sram_early -cell_delay $srams
+set_timing_derate -late $sram_late -cell_delay $srams
+set_timing_derate -late $sram_setup -cell_check $srams
+set_timing_derate -early $sram_hold -cell_check $srams
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -465,16 +465,91 @@ The SRAM is clocked at the end of the cycle given, and its read data is
 captured one cycle later. Ticks start at frame cycles 0, 8, 10, 13, 16, 20,
 24, 26, 30 and 32 for the accepted lane counts, so the tick accesses never
 fall on cycles 2, 3, 12, 35 or 36.
-The SRAM's Liberty view is typical only (218 ps clock to output, 50 ps setup
-and hold). Timing derates it by 10%, and every figure that rests on it is an
-estimate. The PDK ships no simulation model for this macro, so the project
-keeps its own, which asserts that no address is above 63 and that read data
-holds until the next read.
+The PDK ships no simulation model for this macro, so the project keeps its
+own, which asserts that no address is above 63 and that read data holds until
+the next read.
 
 Each SRAM has its own clock gate behind ``pgu_sram``, opened only for an
 access under the global enable. By its Liberty view the SRAM clock pin takes
 1.345 pJ on each rising and each falling edge, so an ungated SRAM clock would
 cost 3.8 mW per macro.
+
+SRAM corners
+~~~~~~~~~~~~
+
+The SRAM's Liberty view is typical only (0.7 V, 25 C), with 218 ps from clock
+to output and 50 ps setup and hold. You time it at SS and FF by scaling its
+arcs with the spread that the kit's own cells show between TT and that
+corner. Delays are scaled late at SS and early at FF, and the setup and hold
+checks are scaled on their pessimistic side. Every figure that rests on the
+SRAM view remains an estimate.
+
+The spread is read from cells of the kind that a memory's periphery is built
+from, in RVT, LVT and SLVT, because the Vt of the macro's own periphery is not
+known.
+
+==============================  ==========================================
+Cells                           Stand for
+==============================  ==========================================
+INVx1, INVx2, INVx4, INVx8      word line and column drivers
+BUFx2, BUFx4, BUFx8             address and data input buffers
+NAND2x1, NAND2x2, NOR2x1,       address decoders
+NOR2x2
+AO22x1                          column select
+DFFHQNx1, SDFHx1                input and output registers (clock to QN,
+                                and setup and hold of D)
+==============================  ==========================================
+
+Every delay arc is compared with TT at each point of its ``cell_rise`` and
+``cell_fall`` tables, and each table must have the same slew and load index at
+both corners. A point counts where the TT delay is at least half the input
+slew. Below that the delay is mostly the input ramp reaching a threshold that
+moves with the supply, and single-stage cells give ratios from −16 to 20
+there. The checks are compared on the setup and hold tables of D, at points
+where the TT value is at least 10 ps. Smaller and negative values carry
+little of the check, and their ratios swing both ways.
+
+=========  =============================================  =======  =======  =====
+Spread     Worst point                                    TT ps    Corner   Ratio
+=========  =============================================  =======  =======  =====
+SS delay   NOR2x1 RVT, B to Y rising, 5 ps slew, 46 fF    184.7    300.3    1.626
+FF delay   NOR2x1 RVT, A to Y rising, 5 ps slew, 46 fF    185.9    122.8    0.661
+SS setup   SDFHx1 RVT, D falling, 10 ps data slew,        10.3     20.7     2.016
+           20 ps clock slew
+SS hold    SDFHx1 RVT, D falling, 320 ps data slew,       14.6     32.9     2.248
+           320 ps clock slew
+FF setup   DFFHQNx1 SLVT, D falling, 20 ps data slew,     11.3     17.2     1.520
+           320 ps clock slew
+FF hold    SDFHx1 SLVT, D falling, 320 ps data slew,      10.6     14.8     1.400
+           5 ps clock slew
+=========  =============================================  =======  =======  =====
+
+The worst ratio of each cell lies between 1.58 and 1.63 at SS and between 0.66
+and 0.69 at FF. The SRAM's own derate replaces the global 5% derate, so the delay
+spread is multiplied by 1.05 at SS and by 0.95 at FF. Each factor is rounded
+away from optimism to two decimals and is never less pessimistic than 10%.
+Both SDCs hold the result in ``sram_scales``:
+
+=====  ===========  ==========  ===========  ==========
+Row    Early delay  Late delay  Setup check  Hold check
+=====  ===========  ==========  ===========  ==========
+SS     0.90         1.71        2.02         2.25
+TT     0.90         1.10        1.10         1.10
+FF     0.62         1.10        1.53         1.40
+all    0.62         1.71        2.02         1.40
+=====  ===========  ==========  ===========  ==========
+
+At SS the SRAM thus reads out in 373 ps and needs 101 ps of setup and
+112.5 ps of hold. At FF its output can change after 135 ps, and it needs 70 ps
+of hold and 76.5 ps of setup. The row is chosen from ``SIGNOFF_CORNER``, which
+sign-off sets for each corner, and each hand-off SDC holds the row of its own
+corner. A session without it, such as the layout flow or the path-group report
+with SS and FF loaded together, takes the ``all`` row. That row holds the late
+side of SS and the early side of FF, where setup and hold bind, so those
+sessions time setup at SS and hold at FF exactly as sign-off does. Hold at SS
+and setup at FF are judged only by sign-off and by ``make sram_paths``, each
+at its own corner. ``make check_sram_scale`` derives the factors again from
+the kit and fails if either SDC differs from them.
 
 
 Global enable and stalls

@@ -18,7 +18,8 @@ foreach vt {L R SL} {
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 
 # Read one corner's Liberty
-# The SRAM has a typical view only, and the SDC derates it at every corner.
+# The SRAM has a typical view only, and the SDC scales it by the corner that it is told.
+set ::env(SIGNOFF_CORNER) $corner
 foreach vt {LVT RVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]

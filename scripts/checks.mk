@@ -10,9 +10,9 @@ export CHECK_THREADS
 # Read the SPEF of the checked stage where the flow writes one
 check_spef = $$(f=$(FLOW_DIR)/$(CHECK_STAGE).spef; [ -f $$f ] && echo $$f)
 
-.PHONY: checks equiv vt_share path_group_report clock_report scan_flush test_checks drc_full test_drc_full
+.PHONY: checks equiv vt_share path_group_report sram_paths clock_report scan_flush test_checks drc_full test_drc_full
 
-checks: equiv vt_share path_group_report clock_report scan_flush
+checks: equiv vt_share path_group_report sram_paths clock_report scan_flush
 
 # Equivalence of the last netlist to the RTL, scan_en held at 0
 equiv: $(CHECK_STAGE)
@@ -31,6 +31,20 @@ path_group_report: $(CHECK_STAGE)
 	  status=$$?; grep "^path_group_report:" $(CHECK_DIR)/path_group_report.log; \
 	  [ $$status -eq 0 ] || { echo "path_group_report: FAIL, openroad ended with $$status"; exit 1; }
 
+# Worst setup slack of the SRAM paths at SS and worst hold slack at FF, each corner in a session of its own
+# The corners read the wires that the path-group report extracted, where the flow wrote no SPEF.
+sram_paths: path_group_report
+	@spef=$(check_spef); spef=$${spef:-$(CHECK_DIR)/path_group_report.spef}; status=0; \
+	  : > $(CHECK_DIR)/sram_paths.log; \
+	  for corner in SS FF; do \
+	    echo "sram_paths: openroad scripts/sram_paths.tcl at $$corner on $(CHECK_DEF)"; \
+	    SIGNOFF_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef $(CHECK_TIMEOUT) \
+	      openroad -exit -no_init -threads $(CHECK_THREADS) scripts/sram_paths.tcl >> $(CHECK_DIR)/sram_paths.log 2>&1 \
+	      || status=1; \
+	  done; \
+	  grep "^sram_paths:" $(CHECK_DIR)/sram_paths.log; \
+	  [ $$status -eq 0 ] || { echo "sram_paths: FAIL, see $(CHECK_DIR)/sram_paths.log"; exit 1; }
+
 # Skew, insertion delay and port registers at SS, TT and FF
 # The corners read the wires that the path-group report extracted, where the flow wrote no SPEF.
 clock_report: path_group_report
@@ -45,6 +59,7 @@ scan_flush: $(CHECK_STAGE)
 test_checks: $(CHECK_STAGE)
 	tests/faults/vt_share.sh $(CHECK_DEF)
 	tests/faults/path_group.sh $(CHECK_DEF)
+	tests/faults/sram_paths.sh $(CHECK_DEF)
 	tests/faults/clock_report.sh $(CHECK_DEF)
 	SCAN_SIM="$(SCAN_SIM)" tests/faults/scan_flush.sh $(CHECK_DEF)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tests/faults/equiv_gate.sh $(CHECK_DEF)

@@ -6,6 +6,7 @@ set spef $::env(VIEW_SPEF)
 set sdc $::env(VIEW_SDC)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set ::env(SIGNOFF_CORNER) $corner
 set result $::env(VIEW_ARRIVAL)
 set label "view_arrival: $mode $corner"
 

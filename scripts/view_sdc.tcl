@@ -35,6 +35,7 @@ close $channel
 set output {}
 set clock ""
 set count 0
+set sram_rows 0
 foreach line $lines {
   set text [string trim $line]
   if {[regexp {^source\s+\S*sdc\.tcl$} $text]} {
@@ -58,6 +59,12 @@ foreach line $lines {
     incr count
     continue
   }
+  if {[regexp {^set\s+sram_corner\s} $text]} {
+    lappend output "# This file is for the $corner corner, so the SRAM takes that row of its scales."
+    lappend output "set sram_corner $corner"
+    incr sram_rows
+    continue
+  }
   if {[string match {*$outside*} $text] || [string match {*at_mean_arrival*} $text] || [string match {*mean_clock_arrival*} $text]} {
     fail "cannot resolve '$text'"
   }
@@ -65,6 +72,9 @@ foreach line $lines {
 }
 if {$count == 0} {
   fail "$source_sdc sets no budget from the mean arrival"
+}
+if {$sram_rows != 1} {
+  fail "$source_sdc has $sram_rows lines that set sram_corner, not one"
 }
 
 # Mark the copy as generated, and for which corner, below its title

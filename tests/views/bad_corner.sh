@@ -22,6 +22,10 @@ if [ "$changed" -eq 0 ]; then
   echo "bad_corner: FAIL, the copy holds no -min delay of FF"
   exit 1
 fi
+if ! grep -q "^set sram_corner SS$" "$bad"; then
+  echo "bad_corner: FAIL, the copy does not hold the SRAM at its SS row"
+  exit 1
+fi
 echo "bad_corner: reading $bad at SS, with $changed -min delays taken from pgu_func_FF.sdc"
 
 # Expect the readback to fail on hold at the ports
