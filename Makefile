@@ -23,7 +23,7 @@ export SDC_FILE := $(FUNC_SDC)
 key = $(firstword $(shell (echo $(1) $(LANES); cat $(2)) | sha256sum))
 SETUP_FILES := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 SYNTH_KEY := $(call key,,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/pin_plan.csv flow/pdn.tcl)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/spares.tcl flow/pin_plan.csv flow/pdn.tcl)
 SCAN_SWAP_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(SCAN_SWAP_KEY),flow/global_place.tcl flow/scan_stitch.tcl scripts/unit_sizes.py)
 DETAIL_PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/detail_place.tcl flow/report_place.tcl)
@@ -47,7 +47,7 @@ define run_stage
 @touch $@
 endef
 
-.PHONY: pin_plan synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan test_check_floorplan early clean_flow
+.PHONY: pin_plan synth floorplan scan_swap global_place detail_place place cts global_route detail_route eco_route route gds image picture unit_sizes test_unit_sizes check_floorplan check_spares test_check_floorplan spare_map early clean_flow
 
 # Write the pin plan from the ports, the settings and the tracks
 pin_plan:
@@ -152,11 +152,14 @@ unit_sizes: eco_route
 test_unit_sizes: synth
 	tests/unit_sizes/bad_netlist.sh $(FLOW_DIR)/synth.v
 
-# Pin plan, floorplan and scan check on the placed design, and their tests on a 5.79:1 die, a turned SRAM, a loose
-# scan_out gate, pins off the plan and a plan edited by hand
-check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+# Pin plan, floorplan, scan and spare check on the placed design, and their tests on a 5.79:1 die, a turned SRAM,
+# a loose scan_out gate, pins off the plan, a plan edited by hand and a missing spare group
+check_floorplan: check_spares
 	python3 scripts/pin_plan.py --check
 	CHECK_DEF=$(FLOW_DIR)/detail_place.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check_floorplan"
+
+check_spares: $(call stamp,detail_place,DETAIL_PLACE_KEY)
+	python3 scripts/spare_map.py $(FLOW_DIR)/detail_place.def
 
 test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	tests/floorplan/bad_aspect.sh $(FLOW_DIR)/detail_place.def
@@ -164,6 +167,11 @@ test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	tests/floorplan/bad_scan_gate.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_pins.sh $(FLOW_DIR)/detail_place.def
 	tests/floorplan/bad_plan.sh
+	tests/floorplan/bad_spares.sh $(FLOW_DIR)/detail_place.def
+
+# Spare cell map of the routed layout, for metal-only changes
+spare_map: $(call stamp,eco_route,ECO_ROUTE_KEY)
+	python3 scripts/spare_map.py $(FLOW_DIR)/eco_route.def --map doc/spare_map.csv
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)

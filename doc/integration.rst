@@ -261,6 +261,43 @@ mode. In functional mode ``scan_en`` must be held at 0. Connect the chains to
 the chip's test controller directly, or in series with other blocks' chains.
 
 
+Spare cells
+-----------
+
+The block holds 85 groups of spare cells in its base layers, so that you can
+make a fix in the metal layers alone. Each group holds two INVx1, two BUFx2,
+two NAND2x1, one each of NOR2x1, AND2x2, AOI21x1, OAI21x1, AO32x1 and XOR2x2,
+a scan flop (SDFHx1), a clock gate (ICGx1) and two TIELOx1 tie cells. The
+groups stand on a grid of five rows in each unit's region:
+
+=========  ======  =====
+Unit       Groups  Cells
+=========  ======  =====
+ingress    5       80
+lane 0     15      240
+lane 1     15      240
+lane 2     15      240
+lane 3     15      240
+scan unit  14      224
+control    1       16
+egress     5       80
+total      85      1,360
+=========  ======  =====
+
+``doc/spare_map.csv`` lists every spare cell of run closure-3 with its
+master, unit, group and lower-left corner in µm. ``make spare_map`` writes it
+again from a routed layout.
+
+Every input of a spare is tied low by one of the two tie cells of its group,
+on the nets ``<group>_low0`` and ``<group>_low1``, and every output is open.
+The clock pins of the flop and the clock gate are on a leaf of the clock
+tree. To use a spare, you choose a group near the logic to be changed, cut
+the inputs that the fix needs from the tie net and connect them, and connect
+the output to its loads. The inputs that the fix does not use stay tied. A
+spare flop is on no scan chain, and its SI and SE are tied low. A fix that
+needs the flop in a chain must connect SI, SE and QN as well.
+
+
 Reference model
 ---------------
 

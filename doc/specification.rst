@@ -798,6 +798,92 @@ tree can put buffers anywhere. Without the regions the placer moved whole
 lanes and the scan unit's total queue up to a column east of their own (runs
 serial-1 and queue-2 in the run records).
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the base layers with the floorplan, so that a later
+fix can be made in the metal layers alone. They stand in groups of 14 logic
+cells and two tie cells. The logic cells follow the design's own cell mix:
+the inverter, NAND2, NOR2, AND2, AOI21, OAI21, AO32 and XOR2 that the netlist
+uses most, a buffer, the scan flop of the registers (SDFHx1) and the clock
+gate of the clock-gate wrapper. AO32x1 alone has about 10,000 instances. The
+logic cells are RVT, and the clock gate and the ties are the LVT cells that
+the design already uses.
+
+=============  ================
+Cell           Copies per group
+=============  ================
+INVx1          2
+BUFx2          2
+NAND2x1        2
+NOR2x1         1
+AND2x2         1
+AOI21x1        1
+OAI21x1        1
+AO32x1         1
+XOR2x2         1
+SDFHx1         1
+ICGx1          1
+TIELOx1        2
+=============  ================
+
+The groups stand on a grid in every unit's region, so that each unit has
+spares of its own close to its logic. The 392 core rows are split into five
+bands of 78 rows, and a group takes the two rows at the middle of its band. A
+region W wide gets round(W / 20 µm) columns, at least one, with a group at the
+middle of each column. A group is named
+``spare_<unit>_<column>_<row>``. The enable and reset control has no region
+of its own. Its 12 registers and their logic are held to the centre in the
+first placement and then move towards what they drive, so on run closure-3
+only ``reset_centre`` and ``run_centre`` stay in the centre, and the lane
+copies of the reset and the enable stand in lane logic columns from 104.5 to
+541.4 µm. The middle group of the centre (column 1, row 2) is named for the
+control, beside its central registers, and the lane copies are served by the
+lanes' groups, within the same distance bound as every other cell.
+
+==================  ===========  =======  ======  =====
+Unit                Width (µm)   Columns  Groups  Cells
+==================  ===========  =======  ======  =====
+ingress             17.2         1        5       80
+each lane           68.2         3        15      240
+scan unit           60.8         3        14      224
+control             (centre)              1       16
+egress              17.2         1        5       80
+total                                     85      1,360
+==================  ===========  =======  ======  =====
+
+The widths are those of the regions between the SRAM halos. On run closure-3
+the 1,360 spares are 1.1% of the 127,228 placed standard cells.
+
+Every input of a spare is tied low by one of its group's two tie cells, on
+the nets ``<group>_low0`` and ``<group>_low1``. The clock pins of the flop
+and the clock gate are on the clock, and every output is left open. A fix
+then cuts a pin from its group's tie and connects it, and no net of the
+design is touched except those that the fix needs.
+
+The spares are placed FIXED, so placement, legalization and repair leave
+them where they are. The logic cells, the ties and the tie nets are
+``dont_touch``, so repair neither resizes nor removes them and puts no buffer
+on a tie net. The flop and the clock gate are not, because the tree builder
+must move their clock pins from the clock root to a leaf of the tree, and
+sign-off times every register clock pin. The spare flop is stitched into no
+chain, and its SI and SE are tied low, so the scan checks leave the spare
+flops out of their counts.
+
+``make check_floorplan`` runs ``make check_spares``, which holds the placed
+layout to this plan. It computes the grid from the SRAM placement and the
+settings, and it fails unless every group is present and complete, every
+spare is FIXED and inside its unit's region, every input is on its group's
+tie net or on the clock, every output is open and no spare flop is on a
+chain. It also measures from the centre of every logic cell to the centre of
+the nearest group, and fails above 20 µm. The grid puts the farthest cells at
+the corners of a lane's columns, half a column (11.4 µm) across and half a
+band (about 10.8 µm) north or south of a group, about 15.7 µm away. On run
+closure-3 the farthest is ``rebuffer2561``, in the south-west corner of
+lane 1, 15.78 µm from ``spare_lane1_0_0``.
+``tests/floorplan/bad_spares.sh`` removes one group from a placed layout and
+expects the check to fail on that group.
+
 Channels
 ~~~~~~~~
 

@@ -102,6 +102,9 @@ tapcell -distance $tap_distance \
   -halo_width_x $sram_halo \
   -halo_width_y [expr {$gap_height / 2 + 0.27}]
 
+# Lay out the spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
 # Read the pin plan
 set planned {}
 set plan_file [open [file join [file dirname [info script]] pin_plan.csv]]

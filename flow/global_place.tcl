@@ -10,25 +10,8 @@ set_layers
 # its neighbour's columns. The regions follow the SRAM columns that the floorplan placed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($sram_halo * $dbu)}]
 set core [$block getCoreArea]
-set columns {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [string map {\\ {}} [$inst getName]]
-  regexp $sram_name_pattern $name -> lane slot
-  set box [$inst getBBox]
-  dict set columns $lane [expr {$slot / 2}] [list [$box xMin] [$box xMax]]
-}
-set lanes [dict size $columns]
-set spans [dict create ingress [list [$core xMin] [expr {[lindex [dict get $columns 0 0] 0] - $halo}]]]
-dict for {lane sides} $columns {
-  dict set spans lane$lane [list [expr {[lindex [dict get $sides 0] 1] + $halo}] [expr {[lindex [dict get $sides 1] 0] - $halo}]]
-}
-set centre_west [lindex [dict get $columns [expr {$lanes / 2 - 1}] 1] 1]
-set centre_east [lindex [dict get $columns [expr {$lanes / 2}] 0] 0]
-dict set spans centre [list [expr {$centre_west + $halo}] [expr {$centre_east - $halo}]]
-dict set spans egress [list [expr {[lindex [dict get $columns [expr {$lanes - 1}] 1] 1] + $halo}] [$core xMax]]
+set spans [unit_spans $block]
 
 # Sort every cell into a unit, by name or else by the registers that it feeds
 # The router's regions are closed to every cell outside them, so each cell must belong to one.

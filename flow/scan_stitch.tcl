@@ -6,7 +6,7 @@ set db [ord::get_db]
 # Collect the scan flops by place
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }

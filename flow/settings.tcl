@@ -23,6 +23,30 @@ set tap_distance 25
 set sram_stack_clearance 3.5
 set sram_gap_clearance 3.0
 
+# Spare cells
+# A group holds the design's most used cells of each kind, a scan flop and a clock gate, all in RVT but for the
+# clock gate, which is the one of the clock-gate wrapper. Groups stand on a grid of five rows and about 20 um
+# columns in every unit's region, about 1% of the placed cells.
+set spare_cells {
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+  ICGx1_ASAP7_75t_L 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_grid_rows 5
+set spare_pitch 20.0
+set spare_group_width 4.0
+# Farthest that a logic cell may stand from the centre of the nearest group (um)
+set spare_max_distance 20.0
+
 # Pins
 set west_pins {clk rst_n ingress_tdata* ingress_tuser* ingress_tlast ingress_tvalid ingress_tready scan_en scan_in*}
 set east_pins {egress_tdata* egress_tuser egress_tlast egress_tvalid egress_tready scan_out*}

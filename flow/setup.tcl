@@ -57,3 +57,28 @@ proc repair_design_with_scan_enable {} {
   repair_design -slew_margin $::slew_margin
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Span of each unit's region along the strip, in database units
+# The ingress, the egress and the centre lie between the SRAM columns, and each lane's logic between its own two.
+proc unit_spans {block} {
+  set halo [expr {round($::sram_halo * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    regexp $::sram_name_pattern $name -> lane slot
+    set box [$inst getBBox]
+    dict set columns $lane [expr {$slot / 2}] [list [$box xMin] [$box xMax]]
+  }
+  set lanes [dict size $columns]
+  set spans [dict create ingress [list [$core xMin] [expr {[lindex [dict get $columns 0 0] 0] - $halo}]]]
+  dict for {lane sides} $columns {
+    dict set spans lane$lane [list [expr {[lindex [dict get $sides 0] 1] + $halo}] [expr {[lindex [dict get $sides 1] 0] - $halo}]]
+  }
+  set centre_west [lindex [dict get $columns [expr {$lanes / 2 - 1}] 1] 1]
+  set centre_east [lindex [dict get $columns [expr {$lanes / 2}] 0] 0]
+  dict set spans centre [list [expr {$centre_west + $halo}] [expr {$centre_east - $halo}]]
+  dict set spans egress [list [expr {[lindex [dict get $columns [expr {$lanes - 1}] 1] 1] + $halo}] [$core xMax]]
+  return $spans
+}

@@ -48,6 +48,7 @@ set cell_area 0.0
 set macro_area 0.0
 set srams {}
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -62,8 +63,13 @@ foreach inst [$block getInsts] {
   } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
+  # Leave out the spare flops, which are on no chain and have SE tied low
   if {[regexp {^(SDFH|DFFHQN)} [$master getName]]} {
-    lappend flops $inst
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      lappend flops $inst
+    }
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
@@ -309,7 +315,7 @@ proc driven_by_scan_enable {net} {
 }
 
 set plain [llength [lsearch -all -glob [lmap inst $flops {[$inst getMaster] getName}] DFFHQN*]]
-report scan_swap [expr {$plain == 0}] "[llength $flops] flops, $plain without scan"
+report scan_swap [expr {$plain == 0}] "[llength $flops] flops, $plain without scan, $spare_flops spare flops left out"
 set enable_nets {}
 set loose_enables 0
 foreach inst $flops {

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict, deque
 
 UNITS = ["ingress", "lane 0", "lane 1", "lane 2", "lane 3", "scan unit", "egress", "control"]
-EXTRA = ["clock tree", "scan ports", "tie cells", "unloaded", "other"]
+EXTRA = ["clock tree", "scan ports", "tie cells", "unloaded", "spare cells", "other"]
 PHYSICAL = ["fill", "decap", "tap"]
 
 CLOCK_PINS = {"CLK", "clk"}
@@ -155,6 +155,8 @@ def classify(instances, connections, ports, directions):
             physical[name] = "decap"
         elif master.startswith("TAPCELL"):
             physical[name] = "tap"
+        elif name.startswith("spare_"):
+            names[name] = "spare cells"
         else:
             names[name] = unit_of_name(name)
             if names[name] is None and ("." in name or SEQUENTIAL.match(master)):
