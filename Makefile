@@ -255,8 +255,9 @@ views: route gds
 	$(MAKE) --no-print-directory test_views
 	scripts/view_summary.sh $(VIEW_DIR)
 
-# Readbacks of bad copies of the SDC (a missing port, hold delays of the wrong corner) and the abstract check on a pin off the plan
+# Readbacks of bad copies of the SDC (a missing port, hold delays of the wrong corner, a derate above 2 on every cell) and the abstract check on a pin off the plan
 test_views:
 	tests/views/bad_sdc.sh
 	tests/views/bad_corner.sh
+	tests/views/bad_derate.sh
 	tests/views/bad_pins.sh $(FLOW_DIR)/eco_route.def

@@ -26,6 +26,20 @@ status=$?
 # Stop on any message that read_sdc gave, then on a port path below zero or a compare that disagrees
 # sta only warns about a name that matches nothing and reads on, so the log is the verdict.
 messages=$(sed -n '/read_sdc begins/,/read_sdc ends/p' "$log" | grep -iE 'warning|error')
+
+# Pass the timer's note on a derate above 2, but only on the SRAM's own check scales
+# The SRAM's setup and hold checks at SS grow by more than twice (specification, SRAM corners).
+kept=""
+while IFS= read -r message; do
+  [ -z "$message" ] && continue
+  line=$(echo "$message" | sed -nE 's/^Warning 469: .* line ([0-9]+), derating factor greater than 2\.0\.$/\1/p')
+  if [ -n "$line" ] && sed -n "${line}p" "$sdc" | grep -qE '^set_timing_derate -(early|late) \$sram_(setup|hold) -cell_check \$srams$'; then
+    echo "$label note: $(basename "$sdc") line $line scales the SRAM's check by more than 2, as the specification derives"
+    continue
+  fi
+  kept="$kept$message"$'\n'
+done <<< "$messages"
+messages=${kept%$'\n'}
 grep -E "^view_readback:.*(cells|registers|port|compare|FAIL)|^worst slack" "$log" | sed "s/^worst/$label worst/"
 if [ $status -ne 0 ] || ! grep -q "read_sdc ends" "$log" || ! grep -q "^view_readback: .* done" "$log"; then
   echo "$label FAIL, sta ended with $status, see $log"
@@ -40,4 +54,4 @@ if grep -q "^view_readback: .* FAIL" "$log"; then
   echo "$label FAIL, see $log"
   exit 1
 fi
-echo "$label PASS, read without a message, every register clocked, no port path below zero"
+echo "$label PASS, read without a message beyond the notes above, every register clocked, no port path below zero"
