@@ -282,3 +282,86 @@ the specification.
        cycles at the least) and bounds the queue at 3·LANES entries.
      - Assertions in the egress and the scan unit, ``make test_lanes``.
      - passes on the RTL at 2 to 5 lanes
+
+SRAM corners and spare cells
+----------------------------
+
+The SRAM's corner scales (specification, SRAM corners) and the spare cells
+(specification, Spare cells) were reviewed in the same way, from the
+requirements, the plan and the changed parts of the specification, the
+constraints and the flow, with the layout of run closure-3 to measure on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R20
+     - The derivation took setup only at SS and hold only at FF, so the SS
+       row's hold check and the FF row's setup check fell to the 10% floor.
+       The kit's flops grow their hold by up to 2.248 times from TT to SS
+       (SDFHx1 RVT, D falling, 320 ps slews) and their setup by up to 1.520
+       times from TT to FF. With hold at 2.25 times, closure-3's worst SRAM
+       input hold at SS is 37.0 ps, against 94.5 ps at 1.10.
+     - medium
+     - Both checks are derived at both corners: SS hold 2.25, FF setup 1.53.
+       The ``all`` row of the sessions with SS and FF loaded together keeps
+       the late side of SS and the early side of FF, where setup and hold
+       bind, and sign-off and ``make sram_paths`` judge the other two sides at
+       their own corners.
+     - ``make check_sram_scale``, ``tests/sram_scale/bad_table.sh`` (an SS
+       hold of 1.10 is refused), ``make sram_paths`` at SS and FF, sign-off's
+       slack check.
+     - passes on closure-3: hold into an SRAM at SS +37.0 ps, setup from an SRAM at FF +289.3 ps; sign-off slack 36 of 36
+   * - R21
+     - The SRAM path report had a target and a failing case, but ``make
+       checks`` did not run it, so ``make signoff`` never reported the SRAM
+       paths of the real layout.
+     - medium
+     - ``sram_paths`` is one of the checks, and it reports setup and hold
+       launched and captured by the SRAMs at SS and at FF.
+     - ``make checks`` in ``make signoff``.
+     - passes on closure-3 in make signoff, at SS and FF
+   * - R22
+     - The path-group report and the hand-off views read the SDC with no
+       corner named, so each took the ``all`` row. ``pgu_SS.lib`` then held
+       FF's early SRAM delays and ``pgu_FF.lib`` held SS's late ones.
+     - low
+     - The views name their corner before reading the SDC. The specification
+       says which row a session with several corners takes, and that it times
+       setup at SS and hold at FF as sign-off does.
+     - ``make views``, whose SDC per corner carries that corner's row.
+     - passes on closure-3: each view SDC holds its own row, six readbacks pass
+   * - R23
+     - The specification said that the enable and reset control is placed in
+       the centre. On closure-3 only 4 of its 17 cells are within 23 µm of the
+       group named for it, and its lane copies stand 101 to 227 µm away, in
+       the lanes' logic columns.
+     - low
+     - The specification says where the control's cells go, that the group
+       named for it stands beside its central registers, and that the lanes'
+       groups serve its lane copies within the same distance bound.
+     - ``make check_spares`` (every logic cell within 20 µm of a group).
+     - passes on closure-3: every logic cell within 15.78 µm of a group
+   * - R24
+     - The integration guide cited a spare map and a closure-3 run record
+       that did not exist yet.
+     - low
+     - ``doc/spare_map.csv`` is written by ``make spare_map`` from closure-3's
+       routed layout and committed with its generator, beside the run record
+       ``runs/closure-3.rst``.
+     - Reading of the documents.
+     - done
+   * - R25
+     - The spare check took the top of the core at the origin of the top
+       row, 0.27 µm low, so a spare in the top row would have been reported
+       outside its region.
+     - low
+     - The core's top is the top row's origin plus the row pitch.
+     - ``make check_spares`` on closure-3.
+     - passes on closure-3
