@@ -8,7 +8,7 @@ strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
 The pin positions come from the block's pin plan. Every other figure on this
-page comes from run closure-2, the layout of release 1.1, and names that run
+page comes from run closure-3, the layout of release 1.2, and names that run
 and where it was read (sign-off, the views or their readback).
 
 
@@ -75,11 +75,11 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench the block draws 113.3 mW at TT, of which
-the SRAMs take 36.1 mW (run closure-2, sign-off power). At the TT nominal of
-0.7 V that is 162 mA, which the chip grid must deliver through the M9 straps.
+On the workload run of the testbench the block draws 112.5 mW at TT, of which
+the SRAMs take 36.2 mW (run closure-3, sign-off power). At the TT nominal of
+0.7 V that is 161 mA, which the chip grid must deliver through the M9 straps.
 No power figure was computed at SS (0.63 V). The static drop inside the block
-is 0.65% (4.54 mV) on VDD and 0.65% (4.52 mV) on VSS (closure-2, sign-off IR
+is 0.62% (4.35 mV) on VDD and 0.64% (4.49 mV) on VSS (closure-3, sign-off IR
 drop). Because the drops of the levels add, this share must be counted against
 the chip's IR budget.
 
@@ -89,7 +89,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
 at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 24.8 ps (closure-2, sign-off).
+and the SRAM clock pins together, and its skew is 30.2 ps (closure-3, sign-off).
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -100,21 +100,21 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      414.5                            424.5
-TT      324.4                            334.2
-FF      273.1                            282.6
+SS      406.1                            423.5
+TT      312.6                            329.4
+FF      259.2                            275.4
 ======  ===============================  ===================================
 
-Both columns are for run closure-2 and count the BUFx4_ASAP7_75t_L that drives
+Both columns are for run closure-3 and count the BUFx4_ASAP7_75t_L that drives
 ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
 which gives the wires more resistance and less capacitance and the clock
-9.5 to 10.0 ps more delay. The port registers lie within 12.8 ps of the mean
-at SS, 9.1 ps at TT and 7.6 ps at FF (closure-2, sign-off).
+16.1 to 17.4 ps more delay. The port registers lie within 13.7 ps of the mean
+at SS, 9.9 ps at TT and 8.8 ps at FF (closure-3, sign-off).
 
-The block leaves little hold margin at its ports. On closure-2 sign-off reads
-a worst hold slack of 4.6 ps at FF, on a write data pin of an SRAM in lane 2,
+The block leaves little hold margin at its ports. On closure-3 sign-off reads
+a worst hold slack of 6.2 ps at FF, on the scan input of a register in lane 1,
 and no path from or to a port has less. Sign-off times the port paths
 with the outside register clocked together with the block's register nearest
 the mean. Every picosecond by which your register that drives an input is
@@ -123,10 +123,10 @@ zero, comes off that margin, so balance your tree to the FF column, not only
 to SS.
 
 =================================  =========  =========  =========
-Slack, func (closure-2, sign-off)  SS (ps)    TT (ps)    FF (ps)
+Slack, func (closure-3, sign-off)  SS (ps)    TT (ps)    FF (ps)
 =================================  =========  =========  =========
-setup                              23.2       107.6      153.5
-hold                               20.7       12.4       4.6
+setup                              35.2       122.2      162.4
+hold                               19.0       11.6       6.2
 =================================  =========  =========  =========
 
 
@@ -145,72 +145,74 @@ mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
 holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
 less it. Read each file only with the Liberty and SPEF of its own corner,
-because the arrival moves by 141.4 ps from SS to FF. The functional files of
-run closure-2 hold these delays:
+because the arrival moves by 146.9 ps from SS to FF. The functional files of
+run closure-3 hold these delays:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
                                                                                     (ps)        (ps)        (ps)             (ps)             (ps)
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           699.5 / 414.5    609.4 / 324.4    558.1 / 273.1
-``egress_tready``                                                            in     355         0           769.5 / 414.5    679.4 / 324.4    628.1 / 273.1
-``ingress_tready``                                                           out    320         0           -94.5 / -414.5   -4.4 / -324.4    46.9 / -273.1
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -94.5 / -414.5   -4.4 / -324.4    46.9 / -273.1
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           699.5 / 414.5    609.4 / 324.4    558.1 / 273.1
-``scan_out``                                                                 out    320         0           -94.5 / -414.5   -4.4 / -324.4    46.9 / -273.1
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           691.1 / 406.1    597.6 / 312.6    544.2 / 259.2
+``egress_tready``                                                            in     355         0           761.1 / 406.1    667.6 / 312.6    614.2 / 259.2
+``ingress_tready``                                                           out    320         0           -86.1 / -406.1   7.4 / -312.6     60.8 / -259.2
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -86.1 / -406.1   7.4 / -312.6     60.8 / -259.2
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           691.1 / 406.1    597.6 / 312.6    544.2 / 259.2
+``scan_out``                                                                 out    320         0           -86.1 / -406.1   7.4 / -312.6     60.8 / -259.2
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The arrival is the same as in functional mode,
-so the shift files of closure-2 hold these delays:
+so the shift files of closure-3 hold these delays:
 
 ==============  ==========  ==========  =================  =================  =================
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
                 (ps)        (ps)        (ps)               (ps)               (ps)
 ==============  ==========  ==========  =================  =================  =================
-every input     3000        0           3414.5 / 414.5     3324.3 / 324.4     3273.1 / 273.1
-every output    3000        0           2585.5 / -414.5    2675.7 / -324.4    2726.9 / -273.1
+every input     3000        0           3406.1 / 406.1     3312.6 / 312.6     3259.2 / 259.2
+every output    3000        0           2593.9 / -406.1    2687.4 / -312.6    2740.8 / -259.2
 ==============  ==========  ==========  =================  =================  =================
 
-Each file rounds the sum of the budget and the unrounded arrival (324.35 ps
-at TT), so the TT shift delays differ by 0.1 ps from the sum of the rounded
-figures.
+Each file rounds the sum of the budget and the unrounded arrival (312.63 ps
+at TT), so a delay can differ by 0.1 ps from the sum of the rounded figures.
+On closure-3 none does.
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
-it therefore clocks only the 917 ungated registers in shift mode (closure-2,
-views' netlist). The view checks read the sequential Liberty from a copy
-without that condition, so every register is clocked in both modes.
+it therefore clocks only the ungated registers in shift mode, which numbered
+917 on the views' netlist of closure-2. That count was not repeated on
+closure-3. The view checks read the sequential Liberty from a copy without
+that condition, and with it the readback of closure-3 clocks all 23,080
+register and SRAM clock pins in both modes.
 
 ``make views`` reads each file back at its own corner on the views. On
-closure-2 no path from or to a port is below zero, and the worst port slack
+closure-3 no path from or to a port is below zero, and the worst port slack
 of the readback on the views' SPEF is:
 
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      51.2             147.5             76.2            75.7
-func   TT      130.0            214.8             52.6            49.6
-func   FF      172.1            250.4             38.9            34.0
-shift  SS      6628.6           6658.1            76.2            75.7
-shift  TT      6731.5           6762.7            52.6            49.6
-shift  FF      6785.9           6822.3            38.9            34.0
+func   SS      65.8             112.0             64.5            78.6
+func   TT      145.5            193.2             45.8            48.9
+func   FF      181.5            239.6             34.1            31.2
+shift  SS      6641.8           6723.0            64.5            78.6
+shift  TT      6742.1           6804.2            45.8            48.9
+shift  FF      6794.9           6850.5            34.1            31.2
 =====  ======  ===============  ================  ==============  ===============
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
-and its early arrival for hold, where the files count from the midpoint. At SS
-that register is clocked 30.9 ps after the mean on the late side and 30.9 ps
-before it on the early side (closure-2, sign-off's extraction). The two
-extractions also time the port paths a little differently, so port by port
-sign-off's input slack at SS is 26 to 36 ps lower than the readback's, and its
-output slack 28 to 33 ps higher (closure-2, sign-off against the readback).
-At FF sign-off's worst hold from an input is 16.3 ps, at ``ingress_tvalid``,
-and to an output 54.6 ps, at ``egress_tdata[82]`` (closure-2, sign-off).
-Inside the block the readback's worst hold agrees with sign-off's within
-0.1 ps at SS and TT. At FF both find it on the same SRAM write data path,
-where sign-off's extraction delays the SRAM's clock more against the register
-that launches the data, so sign-off reads 4.6 ps and the readback 6.9 ps.
+and its early arrival for hold, where the files count from the midpoint. On
+the views' SPEF at SS that register is clocked 27.0 ps after the mean on the
+late side and 29.0 ps before it on the early side (closure-3, ``make views``,
+which times ``ingress_tvalid`` and ``egress_tvalid`` against both clocks). The
+two extractions also time the port paths a little differently. At SS, on the
+four endpoints where the readback finds its worst port slack, sign-off's input
+slack is 23.8 ps lower for setup and 32.1 ps lower for hold, and its output
+slack 33.8 ps higher for setup and 28.0 ps higher for hold (closure-3,
+sign-off against the readback). At FF sign-off's worst hold from an input is
+12.9 ps, at ``egress_tready``, and to an output 49.2 ps, at
+``egress_tdata[8]`` (closure-3, sign-off). Inside the block the readback's
+worst hold agrees with sign-off's within 0.1 ps at SS, TT and FF.
 
 
 Reset
@@ -322,8 +324,9 @@ Hand-off views
 The router writes the abstract, the netlist, the parasitics and one timing
 view per corner, each corner in a session of its own, because with several
 corners loaded the fast view gets the slow clock-to-output. The timing views
-are written from the functional constraints without the port driving cell,
-which would otherwise be counted into every arc.
+are written from the functional constraints with the SRAM scales of their own
+corner and without the port driving cell, which would otherwise be counted
+into every arc.
 
 The target then writes the six SDC files. It measures the mean clock arrival
 of each mode at SS, TT and FF in OpenROAD, on the routed layout with the
@@ -332,25 +335,28 @@ nothing. It reads each SDC back with OpenSTA at its own corner only, on that
 corner's Liberty, the netlist and that corner's SPEF, one corner in a session.
 The readback prints the worst setup and hold slack from the inputs and to the
 outputs. It fails on any message from ``read_sdc``, on a register without a
-clock arrival and on any port path below zero. Sign-off passes a layout only
-with every path at zero or above, so such a path is one that sign-off of the
-same layout does not show. In functional mode the readback also times one
-input and one output against a clock that arrives at the mean, which must
-agree with the written delays within 1 ps. Finally the target checks the LEF
+clock arrival and on any port path below zero. The only message that it lets
+pass is the timer's warning on a derate above 2, and only on the two lines of
+the SS files that scale the SRAM's setup and hold checks, which it prints as
+a note. Sign-off passes a layout only with every path at zero or above, so
+such a path is one that sign-off of the same layout does not show. In
+functional mode the readback also times one input and one output against a
+clock that arrives at the mean, which must agree with the written delays
+within 1 ps. Finally the target checks the LEF
 against the routed layout (size, pin edges and supply straps) and its signal
 pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
-``tests/views/bad_corner.sh`` and ``tests/views/bad_pins.sh``, and prints
-what each view holds.
+``tests/views/bad_corner.sh``, ``tests/views/bad_derate.sh`` and
+``tests/views/bad_pins.sh``, and prints what each view holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (closure-2)
+View                 File                                  Contents (closure-3)
 ===================  ====================================  =================================
-Layout               ``pgu.gds``                           180 MB, cells merged, SRAMs as their abstract
+Layout               ``pgu.gds``                           182 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             278,433 instances, 153,851 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        133,760 nets at each corner
+Netlist              ``pgu.v``                             280,314 instances, 153,070 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        135,913 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================
@@ -364,8 +370,15 @@ in rounding, and the corners differ in their cells alone.
 Estimates
 ---------
 
-The SRAM's Liberty view is typical only. The constraints derate it by 10% at
-every corner, so every timing figure that involves an SRAM is an estimate. The
-power figure and the drop analysis add 2 mW of internal power for each active
-SRAM, which is also an estimate. With every SRAM clock gated, each access
-costs the SRAM clock pin 2.69 pJ by the Liberty view.
+The SRAM's Liberty view is typical only. The constraints scale its arcs at
+each corner by the spread that the kit's own cells show between TT and that
+corner (specification, SRAM corners). Its delays are scaled by 1.71 late at SS
+and by 0.62 early at FF, and its setup and hold checks by 2.02 and 2.25 at SS
+and by 1.53 and 1.40 at FF. At TT each side takes a 10% margin (1.10, or 0.90
+for early delays), as do the early delays at SS and the late delays at FF.
+Each hand-off SDC holds the row of its own corner. The scales rest on the
+kit's cells and not on the SRAM, so every timing figure that involves an SRAM
+is still an estimate. The power figure and the drop analysis add 2 mW of
+internal power for each active SRAM, which is also an estimate. With every
+SRAM clock gated, each access costs the SRAM clock pin 2.69 pJ by the Liberty
+view.

@@ -26,6 +26,7 @@ units = [
     ("egress", "egress", 0x00A8B8),
     ("control", "control", 0xFF1493),
     ("clock_tree", "clock tree", 0xA0A0A0),
+    ("spare_cells", "spare cells", 0xE8C000),
 ]
 sram_colours = {
     "lane_0": 0xBCD0F0,
@@ -67,16 +68,17 @@ with open(map_file) as boxes:
             continue
         column = (box.center().x - left) // pixel
         row = (box.center().y - bottom) // pixel
-        spread = 1 if unit == "control" else 0
+        spread = 1 if unit in ("control", "spare_cells") else 0
         for near_column in range(column - spread, column + spread + 1):
             for near_row in range(row - spread, row + spread + 1):
                 shares = area.setdefault((near_column, near_row), {})
-                shares[unit] = shares.get(unit, 0) + box.area() * (100 if unit == "control" else 1)
+                shares[unit] = shares.get(unit, 0) + box.area() * (100 if unit in ("control", "spare_cells") else 1)
         drawn += 1
 print(f"image units: {drawn} boxes from {map_file}")
 
 # Fill each pixel with the unit that has most cell area in it
-# The control unit is weighted up and spread over its neighbours, because its 51 cells would not show otherwise.
+# The control unit and the spare cells are weighted up and spread over their neighbours, because their few
+# cells would not show otherwise.
 for (column, row), shares in area.items():
     unit = max(shares, key=shares.get)
     if shares[unit] < pixel * pixel // 10:

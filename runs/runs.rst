@@ -311,6 +311,26 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 44,336, 64%
      - :doc:`closure-2`
+   * - scale-1
+     - as closure-2, SRAM scaled at its corners
+     - ECO route
+     - +29.1
+     - 0
+     - +7.4
+     - 0 at SRAM columns, 6 elsewhere
+     - 0, 0 after ECO route
+     - 44,121, 63%
+     - :doc:`closure-3`
+   * - closure-3
+     - as scale-1, 85 spare groups
+     - GDS, full sign-off, whole-die DRC
+     - +31.7
+     - 0
+     - +6.2
+     - 1 at SRAM columns, 0 elsewhere
+     - 0, 0 after ECO route
+     - 44,453, 64%
+     - :doc:`closure-3`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -344,3 +364,8 @@ cell from outside, and serial-2 stopped in the same way. Cells of closure-1:
 106,830 synthesized, 114,669 placed; of pins-1, 106,830 and 114,015; of
 closure-2, 106,740 and 113,540.
 
+Scale-1 and closure-3 come from the same netlist, synthesized with the SRAM
+scaled at its corners (105,661 cells), and differ only in the spare cells.
+They placed at +16.3 and +12.0 ps with ideal clocks and reached +2.4 and
++5.3 ps after the tree. Placed cells: 113,755 and 115,463, the 1,360 spares
+included in the second.

@@ -1,14 +1,14 @@
 name,figure,value
 pgu,bench_cycles_per_tuple,10
-pgu,cell_area_um2,19220.6
+pgu,cell_area_um2,19337.5
 pgu,core_area_um2,69727.4
 pgu,die_area_um2,72811.4
 pgu,excepted_endpoints,0
 pgu,exceptions,2
-pgu,hold_slack_ns,0.004562
+pgu,hold_slack_ns,0.006153
 pgu,period_ns,0.709
-pgu,power_mw,113.274
-pgu,setup_slack_ns,0.023206
-pgu,synth_cells,106724
+pgu,power_mw,112.459
+pgu,setup_slack_ns,0.03524
+pgu,synth_cells,105645
 pgu,timed_endpoints,100636
-pgu,wire_length_um,1.27869e+06
+pgu,wire_length_um,1.29489e+06
