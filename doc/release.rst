@@ -4,6 +4,156 @@ Releases
 Each release of the permutation grand-product unit is one routed layout,
 built from one commit and signed off there. The newest comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of run closure-3, built from commit 022a31b. It is
+release 1.1's RTL, outline, pins and pin plan, with the SRAM timed at each
+corner by a scale derived from the kit's own cells, and with 85 groups of
+spare cells in the base layers. The later commits add the view readback's
+handling of the SRAM's check scales and its test (read by ``make views``
+only), the spare cells' colour in the picture, the records and documents of
+that build, the spare map and the figures that it recorded in
+``runs/signoff.csv``. They change no step that ``make signoff`` runs and no
+file that sign-off reads. You rebuild every result from a clean checkout of
+the release commit with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_JOBS=6
+   signoff run signoff/pgu.toml --release
+   make views
+
+``SIGNOFF_JOBS`` only sets how many checks sign-off runs at once.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM is now timed at its corners. Its Liberty view is typical only, and
+release 1.1 derated it by 10% at SS and FF, while the kit's own cells take
+1.58 to 1.63 times their TT delay at SS and 0.66 to 0.69 times it at FF at
+their worst table points. ``scripts/sram_scale.py`` derives a factor for each
+corner from the kit's cell libraries, and both SDCs hold it in a table: the
+SRAM's delays late at SS (1.71) and early at FF (0.62), and its setup and hold
+checks on their pessimistic side (2.02 and 2.25 at SS, 1.53 and 1.40 at FF).
+``make check_sram_scale`` holds the SDCs to the derivation. The layout flow,
+sign-off, the project's reports and the views all read it, each at its own
+corner. Under the scale closure-2 failed setup at SS by 36.3 ps on an SRAM read
+path and hold at FF by 15.4 ps at an SRAM write data input. On closure-3,
+whose repair saw the scale, the worst SRAM paths are +58.9 ps (read at SS)
+and +8.8 ps (hold into an SRAM at FF). ``make sram_paths`` reports the SRAM
+paths at SS and FF and fails on a negative one.
+
+The block now holds spare cells. Groups of 14 logic cells from the design's
+own mix (inverters, buffers, NAND2, NOR2, AND2, AOI21, OAI21, AO32, XOR2, a
+scan flop and a clock gate) and two tie cells stand on a grid of five rows in
+every unit's region, 1,360 cells in all, 1.1% of the placed cells. Every
+logic cell is within 15.78 µm of a group. Their inputs are tied low, their
+outputs are open, and they are fixed and kept from repair and fill, so that a
+later change can be made in metal alone. ``doc/spare_map.csv`` lists them,
+the integration guide gives the count per unit, and ``make check_spares``
+holds the layout to the plan. Sign-off's logic checks passed with the spares
+in place and needed no entry for them.
+
+A fresh review of both changes found six faults (R20 to R25 in the design
+review). The most serious was that the first derivation scaled only setup at
+SS and hold at FF, which left hold at SS and setup at FF at 10%. Both checks
+are now derived at both corners.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` ran on a clean checkout of commit 022a31b with
+an empty build folder, and rebuilt the closure-3 DEF byte for byte as the
+working build (the GDS differs only in its time stamps). It ran the project's
+own checks, each with its failing case, and the whole sign-off, which ended
+with::
+
+   SIGNOFF PASS pgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+After the sign-off run, ``make signoff`` ran the whole-die DRC in 40.1 min
+at 10 windows at once and 4.8 GB, which passed on all 804 windows with
+387,179 markers, every one in the 12 rules that sign-off's report shows but
+does not judge, and its test on a planted spacing fault over an SRAM, which
+the check refused. ``make signoff`` took 1 h 52 min in all, held at most
+15.1 GB in one process, and ended with exit 0.
+
+The release run then judged the same build against the release bars, on
+five jobs and with an output folder of its own, while the whole-die DRC of
+``make signoff`` was still running::
+
+   signoff run signoff/pgu.toml --release -j 5 --out build/signoff/release
+   SIGNOFF PASS pgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the locked limits beside the checkout, the lock check passed, and the
+record check found every figure within 2% of ``runs/signoff.csv`` as
+``make signoff`` had written it. The run took 58 min and held at most
+14.6 GB in one process.
+
+The figures below are those of these runs on the closure-3 layout, against
+release 1.1's on closure-2.
+
+==========================================  ===================  ===================
+Figure                                      1.1 (closure-2)      1.2 (closure-3)
+==========================================  ===================  ===================
+setup slack, func SS (ps)                   +23.2                +35.2
+hold slack, FF, both modes (ps)             +4.6                 +6.2
+TNS (ps)                                    0                    0
+SRAM read at SS, hold into an SRAM at FF    −36.3, −15.4         +58.9, +8.8
+(ps, under the scale)
+global-route overflow, columns and else     0 and 5              1 and 0
+global-route WNS (ps)                       +21.7                +27.5
+wire length, routed (m)                     1.28                 1.29
+clock skew (ps)                             24.8                 30.2
+port registers from the mean, SS/TT/FF      12.8, 9.1, 7.6       13.7, 9.9, 8.8
+IR drop, VDD and VSS                        0.65%, 0.65%         0.62%, 0.64%
+power at TT on the workload (mW)            113.3                112.5
+SLVT share                                  18.1%                19.3%
+placed cells (sign-off's count)             124,566              127,228
+spare cells                                 0                    1,360 in 85 groups
+enable and broadcast group, setup and hold  +101.3, +7.9         +89.8, +10.1
+==========================================  ===================  ===================
+
+The power and drop figures rest on the typical-only SRAM view and on 2 mW
+per active SRAM, and the SRAM path figures on the scaled typical view, so
+they are estimates. Throughput, coverage and mutants did not move: 10.000
+cycles per tuple, 100% of lines and branches, 28 of 30 and 19 of 20 mutants
+caught. The record of closure-3 gives the worst paths, and the integration
+guide gives the views and port delays of this release.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds the same four rows as release 1.1: the three
+surviving mutants and ``drc_coverage``, whose reason starts with 'tool:'.
+Sign-off's drc check drew 161 of the 804 windows again on closure-3, so the
+row stays, and the project's own whole-die run stands in for it.
+
+Global route of closure-3 leaves one overflowed cell, one track over its
+capacity, at the pin edge of lane 2's west SRAM column, where the design
+review (R7) asks for none. Its nets include scan-unit total-queue flops that
+the timing-driven passes moved into lane 2's logic column. Detailed routing
+left no violation there.
+
+Not run
+~~~~~~~
+
+The SRAM scale is a ratio taken from the kit's standard cells, not from a
+characterization of the macro, so it is an estimate of the macro's own
+spread. The check scales rest on constraint-table points of 10 ps and more,
+where a few picoseconds of change give large ratios. The layout flow and the
+path-group report, with SS and FF loaded together, time setup at SS and hold
+at FF; hold at SS and setup at FF are judged by sign-off and
+``make sram_paths`` only. No metal-only change was made with the spare cells,
+so their use is shown by the check's rules (tied inputs, open outputs, fixed
+places), not by an ECO. The whole-die DRC keeps the limits of release 1.1:
+two rules reach past its 1 µm margin, the latch-up rule is judged per window,
+and the unjudged-rule list comes from one sign-off draw. The rtl check rests
+2,249 of 73,325 compare points on 20,000 random cycles rather than a proof,
+and the project's own equivalence run of the routed netlist passed. The
+views were built from the working build of closure-3, which holds the same
+DEF as the release build.
+
 Release 1.1
 -----------
 
@@ -13,13 +163,23 @@ barred, and it adds a DRC run of the whole die, a view SDC for each mode and
 corner, and a run that aims resets at the word groups on the tuple bus. The
 later commits add the records and documents of that build and the figures
 that it recorded in ``runs/signoff.csv``, and change no other file that the
-build or sign-off reads. You rebuild every result from a clean checkout with:
+build or sign-off reads.
+
+Release 1.1 stays buildable from its release commit, d414692. Check it out
+into a folder of its own, so that its build folder starts empty, and run the
+release's commands there:
 
 .. code-block:: sh
 
+   git clone REPOSITORY pgu-1.1
+   cd pgu-1.1
+   git checkout d414692
    make signoff
    signoff run signoff/pgu.toml --release
    make views
+
+The flow is deterministic at the thread count that the Makefile sets, so this
+rebuilds the closure-2 layout.
 
 What changed from 1.0
 ~~~~~~~~~~~~~~~~~~~~~
