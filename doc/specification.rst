@@ -861,7 +861,8 @@ and the clock gate are on the clock, and every output is left open. A fix
 then cuts a pin from its group's tie and connects it, and no net of the
 design is touched except those that the fix needs.
 
-The spares are placed FIXED, so placement, legalization and repair leave
+The floorplan adds the spares to the synthesized netlist, so synthesis never
+sees them. They are placed FIXED, so placement, legalization and repair leave
 them where they are. The logic cells, the ties and the tie nets are
 ``dont_touch``, so repair neither resizes nor removes them and puts no buffer
 on a tie net. The flop and the clock gate are not, because the tree builder
