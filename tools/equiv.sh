@@ -10,7 +10,7 @@ wall=${EQUIV_WALL_S:-900}
 flow_dir=${FLOW_DIR:-build/flow}
 platform_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 lanes=${LANES:-4}
-rtl_files=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+rtl_files=${EQUIV_RTL_FILES:-${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}}
 synth=${SYNTH:-gatesyn}
 equiv=${EQUIV:-eqcheck}
 
@@ -22,7 +22,7 @@ fail() {
 # Check the inputs
 [ -n "$layout" ] || fail "no layout given"
 [ -f "$layout" ] || fail "no layout at $layout"
-stages=$flow_dir/synth_stages
+stages=${EQUIV_STAGES:-$flow_dir/synth_stages}
 [ -f "$stages/hints.lec" ] || fail "no synthesis stages at $stages (synthesize -stages)"
 for file in $rtl_files; do
   [ -f "$file" ] || fail "no RTL file $file"

@@ -10,6 +10,9 @@ EQUIV := eqcheck
 synth_run = $(SYNTH) tools/synth.tcl
 pnr_run = $(PNR) -exit $(1)
 
+# Map an ECO cone onto the spare masters
+eco_map_run = $(SYNTH) tools/eco_map.tcl
+
 # Versions for the record
 tool_versions = $(SYNTH) --version; $(PNR) -version
 
