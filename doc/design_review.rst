@@ -365,3 +365,78 @@ constraints and the flow, with the layout of run closure-3 to measure on.
      - The core's top is the top row's origin plus the row pitch.
      - ``make check_spares`` on closure-3.
      - passes on closure-3
+   * - R26
+     - Release 1.3 makes ``egress_tuser`` mark the first result of each
+       product. The testbench, the unit and reset benches, the model and every
+       beat file still expect TUSER on the total, so each fails on the first
+       result of any product. The tick-grid check took TUSER low as a result
+       beat and would judge every total as a result off the grid.
+     - high
+     - The ECO patch carries the model, the case generator and the beat
+       files, and every bench that reads ``egress_tuser``. Results and totals
+       are told apart by TLAST, and after every reset the next result is
+       expected as a first result.
+     - The testbench's runs, ``make test_units``, ``make test_word_groups``
+       and ``make test_model`` on the patched sources.
+     - planned
+   * - R27
+     - The plan gave the path from ``egress_tready`` into the new flag 330 ps,
+       from the port budget alone. Release 1.2's own reports leave 225 to
+       247 ps once the clock derate, the earlier capture clock and setup are
+       counted, and the reset register that the cone reads stands 110 µm west
+       of the egress spares.
+     - medium
+     - The cone is bound to the egress's own groups, and each input of a
+       patch cell takes the copy of its net (behind buffers or inverter pairs)
+       driven nearest the cell, so reset is taken from a copy beside the
+       egress FIFO.
+     - Run eco-1: flow timing after the ECO and sign-off's slack check.
+     - planned
+   * - R28
+     - Stitching the new flop's QN to a scan_out port buffer would bypass the
+       scan_en gate at the end of the chain, so ``scan_out`` would follow the
+       flag in functional mode.
+     - medium
+     - The flop takes the chain's last bit on SI and drives the chain's
+       scan_en gate.
+     - ``make check_eco_spares`` (a used flop's QN must reach a flop's SI or
+       a scan_en gate) and the scan flush on eco-1.
+     - planned
+   * - R29
+     - All eight scan_out pins lie within 1.35 µm of each other, so the
+       nearest pin picks no chain. Three chains already hold 2,873 flops, and
+       two of them end at egress FIFO flops, so the nearest end could make a
+       chain two flops longer than another.
+     - medium
+     - The new flop joins the shortest chain, the nearest of those.
+     - Scan flush on eco-1, which gives the chain lengths.
+     - planned
+   * - R30
+     - The spare check and map failed on any layout with a used spare, and
+       the map would have listed used cells as free.
+     - low
+     - The check takes the patch, holds used spares to it and free spares to
+       the old rules, and counts both by unit. The map gains the use and what
+       each spare became.
+     - ``make check_eco_spares`` and ``tests/floorplan/bad_used_spares.sh``
+       (seven bad copies).
+     - planned
+   * - R31
+     - With ``egress_tuser`` as ``head_valid && !head_data[124] &&
+       product_start``, the middle term never changes the port, because the
+       flag is always 0 with a total at the head. A mutant of it would
+       survive.
+     - low
+     - ``egress_tuser`` is ``head_valid && product_start``, and an assertion
+       holds the flag at 0 while a total is at the head.
+     - The assertion ``start_before_total`` in every RTL run, and the mutants.
+     - planned
+   * - R32
+     - The ECO's sign-off configuration had a frozen table but no targets of
+       its own, and the equivalence run had no way to take the patched RTL and
+       its synthesis.
+     - low
+     - Goals bound the frozen figures, and the project's equivalence run
+       takes the patched RTL and the stages of its synthesis.
+     - Sign-off's goals and ``make equiv`` on eco-1.
+     - planned
