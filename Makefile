@@ -120,6 +120,99 @@ $(FLOW_DIR)/pgu.gds: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/gds_merge.py
 	klayout -zz -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 	@grep "gds merge:" $(LOGS)/gds.log
 
+# Metal-only ECO on the frozen layout
+# The frozen RTL and flow above rebuild release 1.2's routed layout, whose DEF must match eco/base_def.sha256.
+# Each patch in eco/ is applied to a copy of the sources, the copy is synthesized, and the changed cones are
+# mapped onto the spare cells and wired into the routed layout.
+BASE_FLOW_DIR ?= build/flow
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_UNIT ?= egress
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_LIBS := "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" "$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib"
+ECO_SPARE_MASTERS = $(shell tclsh <<< 'source flow/settings.tcl; foreach {m n} $$spare_cells {if {![string match SDF* $$m] && ![string match ICG* $$m]} {puts $$m}}')
+ECO_SOURCE_FILES := $(shell find rtl tb model tests scripts tools -type f | sort) design.json $(ECO_PATCHES)
+ECO_SOURCE_KEY := $(call key,,$(ECO_SOURCE_FILES))
+ECO_SYNTH_KEY := $(call key,$(ECO_SOURCE_KEY),$(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+ECO_PATCH_KEY := $(call key,$(ECO_SYNTH_KEY) $(ECO_ROUTE_KEY) $(ECO_UNIT),scripts/eco_patch.py tools/eco_map.tcl flow/settings.tcl)
+ECO_SPARE_KEY := $(call key,$(ECO_PATCH_KEY),flow/eco_spare.tcl $(SETUP_FILES))
+ECO_STAMPS := $(ECO_DIR)/stamps
+BASE_ROUTED := $(BASE_FLOW_DIR)/stamps/eco_route-$(ECO_ROUTE_KEY)
+
+.PHONY: eco eco_source eco_synth eco_patch eco_spare eco_gds base_check
+
+eco: eco_spare eco_gds base_check
+eco_source: $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY)
+eco_synth: $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY)
+eco_patch: $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
+eco_spare: $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY)
+eco_gds: $(ECO_FLOW_DIR)/pgu.gds
+
+# Show that the frozen sources rebuilt release 1.2's routed layout
+base_check: $(BASE_ROUTED)
+	@expected=$$(cut -d' ' -f1 eco/base_def.sha256); actual=$$(sha256sum $(BASE_FLOW_DIR)/eco_route.def | cut -d' ' -f1); \
+	  if [ "$$expected" = "$$actual" ]; then echo "base check: PASS, $(BASE_FLOW_DIR)/eco_route.def equals release 1.2's DEF ($$actual)"; \
+	  else echo "base check: FAIL, $(BASE_FLOW_DIR)/eco_route.def is $$actual, release 1.2's is $$expected"; exit 1; fi
+
+# Copy the sources and apply the patches
+$(ECO_STAMPS)/source-$(ECO_SOURCE_KEY): $(ECO_SOURCE_FILES)
+	@echo "eco source: copying the sources to $(ECO_SOURCE) and applying $(ECO_PATCHES)"
+	@rm -rf $(ECO_SOURCE) $(ECO_STAMPS)/source-*
+	@mkdir -p $(ECO_SOURCE) $(ECO_STAMPS)
+	@tar -cf - $$(find rtl tb model tests scripts tools constraints -type f) design.json | tar -xf - -C $(ECO_SOURCE)
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "eco source: FAIL, $$patch does not apply"; exit 1; }; \
+	  echo "eco source: applied $$patch"; \
+	done
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["model"] = p + d["model"]; \
+	  d["bench"]["plusargs"] = [a + " +case_dir=" + p + "tests/cases" if a == "+test=cases" else a for a in d["bench"]["plusargs"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $(ECO_DIR)/design.json
+	@touch $@
+
+# Synthesize the patched RTL as the frozen RTL was
+$(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY)
+	@mkdir -p $(ECO_SYNTH_DIR) $(ECO_STAMPS)
+	@echo "eco synth: started"
+	@rm -f $(ECO_STAMPS)/synth-*
+	@FLOW_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(synth_run) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; echo "eco synth: failed"; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/synth_counts.txt
+	@touch $@
+
+# Find the changed cones, map them onto the spare masters and bind them to spares
+$(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(BASE_ROUTED)
+	@rm -f $(ECO_STAMPS)/patch-*
+	python3 scripts/eco_patch.py diff $(BASE_FLOW_DIR)/synth.v $(ECO_SYNTH_DIR)/synth.v --libs $(ECO_LIBS) \
+	  --cone $(ECO_DIR)/cone.v --info $(ECO_DIR)/cone.json
+	@ECO_SPARE_MASTERS="$(ECO_SPARE_MASTERS)" ECO_CONE=$(ECO_DIR)/cone.v ECO_MAPPED=$(ECO_DIR)/cone_mapped.v \
+	  $(eco_map_run) > $(ECO_DIR)/map.log 2>&1 || { tail $(ECO_DIR)/map.log; echo "eco patch: mapping failed"; exit 1; }
+	python3 scripts/eco_patch.py bind $(ECO_DIR)/cone_mapped.v --libs $(ECO_LIBS) --info $(ECO_DIR)/cone.json \
+	  --def $(BASE_FLOW_DIR)/eco_route.def --unit $(ECO_UNIT) --patch $(ECO_DIR)/patch.txt
+	@touch $@
+
+# Wire the patch into the routed layout and route the touched nets
+$(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY): $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_STAMPS)
+	@echo "stage eco_spare: started"
+	@rm -f $(ECO_STAMPS)/eco_spare-*
+	@start=$$SECONDS; FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(BASE_FLOW_DIR) ECO_PATCH_FILE=$(ECO_DIR)/patch.txt \
+	  $(call pnr_run,flow/eco_spare.tcl) > $(ECO_FLOW_DIR)/logs/eco_spare.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/logs/eco_spare.log; echo "stage eco_spare: failed, see $(ECO_FLOW_DIR)/logs/eco_spare.log"; exit 1; }; \
+	  echo "stage eco_spare: done in $$((SECONDS - start)) s"
+	@grep "eco spare: .*\(joins\|renamed\|nets to\|violations\|slack\|tns\)" $(ECO_FLOW_DIR)/logs/eco_spare.log | cut -c1-200
+	@touch $@
+
+$(ECO_FLOW_DIR)/pgu.gds: $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY) flow/gds_merge.py
+	@echo "stage eco gds: started"
+	FLOW_DIR=$(ECO_FLOW_DIR) GDS_STAGE=eco_spare klayout -zz -r flow/gds_merge.py > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail $(ECO_FLOW_DIR)/logs/gds.log; exit 1; }
+	@grep "gds merge:" $(ECO_FLOW_DIR)/logs/gds.log
+
 # Layout pictures, placed and routed
 image: runs/layout_placed.png runs/layout_routed.png
 
@@ -133,14 +226,14 @@ runs/layout_routed.png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 
-# Routed layout with the cells coloured by unit
+# ECO layout with the cells coloured by unit
 picture: runs/layout_units.png
 
-runs/layout_units.png: $(call stamp,eco_route,ECO_ROUTE_KEY) scripts/unit_sizes.py flow/image_units.py
+runs/layout_units.png: $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY) scripts/unit_sizes.py flow/image_units.py
 	@mkdir -p runs $(LOGS)
-	python3 scripts/unit_sizes.py $(FLOW_DIR)/eco_route.def --map $(FLOW_DIR)/units.map > $(LOGS)/unit_sizes_routed.log \
+	python3 scripts/unit_sizes.py $(ECO_FLOW_DIR)/eco_spare.def --map $(ECO_FLOW_DIR)/units.map > $(LOGS)/unit_sizes_routed.log \
 	  || { tail $(LOGS)/unit_sizes_routed.log; exit 1; }
-	IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_MAP=$(FLOW_DIR)/units.map IMAGE_FILE=$@ klayout -zz -r flow/image_units.py > $(LOGS)/image_units.log 2>&1 \
+	IMAGE_DEF=$(ECO_FLOW_DIR)/eco_spare.def IMAGE_MAP=$(ECO_FLOW_DIR)/units.map IMAGE_FILE=$@ klayout -zz -r flow/image_units.py > $(LOGS)/image_units.log 2>&1 \
 	  || { tail $(LOGS)/image_units.log; exit 1; }
 	@cat $(LOGS)/image_units.log
 
@@ -169,9 +262,18 @@ test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	tests/floorplan/bad_plan.sh
 	tests/floorplan/bad_spares.sh $(FLOW_DIR)/detail_place.def
 
-# Spare cell map of the routed layout, for metal-only changes
-spare_map: $(call stamp,eco_route,ECO_ROUTE_KEY)
-	python3 scripts/spare_map.py $(FLOW_DIR)/eco_route.def --map doc/spare_map.csv
+# Spare cell map of the ECO layout, with the spares that the patch used and what each became
+spare_map: eco_spare
+	python3 scripts/spare_map.py $(ECO_FLOW_DIR)/eco_spare.def --used $(ECO_DIR)/patch.txt --base $(BASE_FLOW_DIR)/eco_route.def \
+	  --map doc/spare_map.csv
+
+# Free and used spares of the ECO layout against its patch, and the check on seven bad copies
+.PHONY: check_eco_spares test_eco_spares
+check_eco_spares: eco_spare
+	python3 scripts/spare_map.py $(ECO_FLOW_DIR)/eco_spare.def --used $(ECO_DIR)/patch.txt --base $(BASE_FLOW_DIR)/eco_route.def
+
+test_eco_spares: eco_spare
+	ECO_DIR=$(ECO_DIR) tests/floorplan/bad_used_spares.sh $(ECO_FLOW_DIR)/eco_spare.def $(ECO_DIR)/patch.txt $(BASE_FLOW_DIR)/eco_route.def
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)
@@ -187,35 +289,43 @@ SIGNOFF_THREADS ?= 8
 
 test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_function test_flow
 
+# The model, unit, lane and word-group tests run on the patched copy of the sources, which is the design that
+# the ECO layout implements. The frozen sources passed them at release 1.2.
+
 # Model against the hand-worked and generated cases
-test_model:
-	python3 tests/model/test_model.py
+test_model: eco_source
+	cd $(ECO_SOURCE) && python3 tests/model/test_model.py
 
 # Unit tests of the multiplier, scan unit, lane and ports
-test_units:
-	tests/unit/arith/run.sh
-	tests/unit/lane/run.sh
-	tests/unit/ports/run.sh
+test_units: eco_source
+	$(ECO_SOURCE)/tests/unit/arith/run.sh
+	$(ECO_SOURCE)/tests/unit/lane/run.sh
+	$(ECO_SOURCE)/tests/unit/ports/run.sh
 
 # Testbench runs at the other lane counts, four at once
 BENCH_LANES ?= 2 3 5
 BENCH_JOBS ?= 4
 
-test_lanes:
-	BENCH_JOBS=$(BENCH_JOBS) tests/lanes/run.sh $(BENCH_LANES)
+test_lanes: eco_source
+	BENCH_JOBS=$(BENCH_JOBS) $(ECO_SOURCE)/tests/lanes/run.sh $(BENCH_LANES)
 
 # Resets aimed at the word groups on the tuple bus, on the RTL
-test_word_groups:
-	tests/reset/word_groups.sh
+test_word_groups: eco_source
+	$(ECO_SOURCE)/tests/reset/word_groups.sh
 
 # Sign-off's function checks on the RTL and testbench
-test_function:
+test_function: eco_source
 	signoff run signoff/pgu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
-# Layout flow at full size and the checks on its results
-test_flow: eco_route gds check_floorplan test_check_floorplan early equiv vt_share path_group_report
+# Layout flow at full size, the ECO, and the checks on its results
+ECO_CHECKS = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=eco_spare EQUIV_STAGES=$(ECO_SYNTH_DIR)/synth_stages \
+  EQUIV_RTL_FILES="$(ECO_RTL_FILES)"
+
+test_flow: eco_route gds check_floorplan test_check_floorplan early eco check_eco_spares
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports signoff/pending eco_route
+	python3 scripts/flow_gate.py $(ECO_FLOW_DIR)/reports signoff/pending eco_spare
 	tests/flow_gate/negative_slack.sh
+	$(ECO_CHECKS) equiv vt_share path_group_report
 
 # Full sign-off from a clean build: the layout, the command's every check and the project's own checks
 # The whole run holds about 36 GB at three jobs, so it takes fewer than the function checks. It records its
@@ -223,36 +333,45 @@ test_flow: eco_route gds check_floorplan test_check_floorplan early equiv vt_sha
 SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff own_checks
-signoff: route gds own_checks
-	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) drc_full test_drc_full
 
-own_checks: route check_floorplan test_check_floorplan
-	tests/reset/run.sh $(FLOW_DIR)/eco_route.v
-	tests/stall/run.sh
-	tests/stall/run.sh $(FLOW_DIR)/eco_route.v
-	tests/reset/word_groups.sh $(FLOW_DIR)/eco_route.v
-	$(MAKE) checks test_checks
+signoff: eco gds own_checks
+	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) drc_full test_drc_full DRC_GDS=$(ECO_FLOW_DIR)/pgu.gds DRC_DEF=$(ECO_FLOW_DIR)/eco_spare.def
+
+# The floorplan checks read the frozen placement, and the rest the ECO layout with the patched bench
+own_checks: eco check_floorplan test_check_floorplan check_eco_spares test_eco_spares
+	$(ECO_SOURCE)/tests/reset/run.sh $(ECO_FLOW_DIR)/eco_spare.v
+	$(ECO_SOURCE)/tests/stall/run.sh
+	$(ECO_SOURCE)/tests/stall/run.sh $(ECO_FLOW_DIR)/eco_spare.v
+	$(ECO_SOURCE)/tests/reset/word_groups.sh $(ECO_FLOW_DIR)/eco_spare.v
+	$(ECO_CHECKS) checks test_checks
 
 # Hand-off views, one corner a session
 VIEW_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
+VIEW_TEST_DEF ?= $(FLOW_DIR)/eco_route.def
 export VIEW_DIR
 
 .PHONY: views test_views
-views: route gds
-	@mkdir -p $(VIEW_DIR) $(LOGS)
+
+# The views are those of the ECO layout, and its abstract must equal release 1.2's (eco/base_lef.sha256),
+# because a metal-only change moves no pin.
+views: eco
+	@mkdir -p $(VIEW_DIR) $(ECO_FLOW_DIR)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views $$corner: started"; start=$$SECONDS; \
-	  VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; echo "views $$corner: failed, see $(LOGS)/views_$$corner.log"; exit 1; }; \
+	  FLOW_DIR=$(ECO_FLOW_DIR) VIEW_STAGE=eco_spare VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl) > $(ECO_FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/logs/views_$$corner.log; echo "views $$corner: failed, see $(ECO_FLOW_DIR)/logs/views_$$corner.log"; exit 1; }; \
 	  echo "views $$corner: done in $$((SECONDS - start)) s"; \
 	done
-	cp $(FLOW_DIR)/pgu.gds $(VIEW_DIR)
-	scripts/view_sdc.sh $(FLOW_DIR)/eco_route.def
-	VIEW_DEF=$(FLOW_DIR)/eco_route.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
+	cp $(ECO_FLOW_DIR)/pgu.gds $(VIEW_DIR)
+	FLOW_DIR=$(ECO_FLOW_DIR) scripts/view_sdc.sh $(ECO_FLOW_DIR)/eco_spare.def
+	VIEW_DEF=$(ECO_FLOW_DIR)/eco_spare.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl 2>&1 | grep "^check_views"
-	$(MAKE) --no-print-directory test_views
+	@expected=$$(cut -d' ' -f1 eco/base_lef.sha256); actual=$$(sha256sum $(VIEW_DIR)/pgu.lef | cut -d' ' -f1); \
+	  if [ "$$expected" = "$$actual" ]; then echo "views: PASS, pgu.lef equals release 1.2's abstract ($$actual)"; \
+	  else echo "views: FAIL, pgu.lef is $$actual, release 1.2's is $$expected"; exit 1; fi
+	$(MAKE) --no-print-directory test_views FLOW_DIR=$(ECO_FLOW_DIR) VIEW_TEST_DEF=$(ECO_FLOW_DIR)/eco_spare.def
 	scripts/view_summary.sh $(VIEW_DIR)
 
 # Readbacks of bad copies of the SDC (a missing port, hold delays of the wrong corner, a derate above 2 on every cell) and the abstract check on a pin off the plan
@@ -260,4 +379,4 @@ test_views:
 	tests/views/bad_sdc.sh
 	tests/views/bad_corner.sh
 	tests/views/bad_derate.sh
-	tests/views/bad_pins.sh $(FLOW_DIR)/eco_route.def
+	tests/views/bad_pins.sh $(VIEW_TEST_DEF)

@@ -8,6 +8,7 @@ import pya
 
 platform_dir = os.environ["PLATFORM_DIR"]
 flow_dir = os.environ["FLOW_DIR"]
+stage = os.environ.get("GDS_STAGE", "eco_route")
 top_name = "pgu"
 
 # Read the routed DEF against the kit's LEFs, with absolute paths so that vias are kept
@@ -21,8 +22,8 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
-layout.read(os.path.join(flow_dir, "eco_route.def"), options)
-print(f"gds merge: read {flow_dir}/eco_route.def")
+layout.read(os.path.join(flow_dir, f"{stage}.def"), options)
+print(f"gds merge: read {flow_dir}/{stage}.def")
 
 # Empty the cell views, then take the cells' drawn layout from the kit
 top = layout.cell(top_name)

@@ -28,8 +28,8 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
 
-# Load the routed design
-read_db $flow_dir/eco_route.odb
+# Load the routed design, after the ECO where there is one
+read_db $flow_dir/[expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "eco_route"}].odb
 
 # Extract the routed wires
 # The kit's rules hold a single model, so every corner gets the same RC and only the cells differ.

@@ -69,11 +69,12 @@ test_checks: $(CHECK_STAGE)
 # memory go to $(DRC_DIR)/record.txt.
 SIGNOFF_DIR ?= build/signoff/pgu
 DRC_GDS ?= $(FLOW_DIR)/pgu.gds
+DRC_DEF ?= $(FLOW_DIR)/eco_route.def
 DRC_THREADS ?= 10
 DRC_DIR := $(CHECK_DIR)/drc_full
 export SIGNOFF_DIR
 
-drc_full: gds
+drc_full: $(DRC_GDS)
 	@mkdir -p $(DRC_DIR)
 	@/usr/bin/time -v -o $(DRC_DIR)/time.txt python3 scripts/drc_full.py $(DRC_GDS) --signoff $(SIGNOFF_DIR) \
 	  --out $(DRC_DIR) --threads $(DRC_THREADS) --flow-home $(FLOW_HOME); \
@@ -84,5 +85,5 @@ drc_full: gds
 	  cat $(DRC_DIR)/record.txt; exit $$status
 
 # DRC check on an M5 wire planted beside a grid strap over an SRAM
-test_drc_full: gds
-	tests/drc/bad_spacing.sh $(DRC_GDS) $(FLOW_DIR)/eco_route.def
+test_drc_full: $(DRC_GDS)
+	tests/drc/bad_spacing.sh $(DRC_GDS) $(DRC_DEF)

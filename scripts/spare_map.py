@@ -145,6 +145,69 @@ def read_def(path):
     return dbu, rows, components, nets
 
 
+def read_places(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no base DEF at {path}")
+    places = {}
+    pending = ""
+    inside = False
+    with open(path) as def_file:
+        for line in def_file:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                return places
+            pending = f"{pending} {line.strip()}" if pending else line.strip()
+            if not pending.endswith(";"):
+                continue
+            words = pending.split()
+            pending = ""
+            name = re.sub(r"\\(.)", r"\1", words[1])
+            status = next((word for word in words if word in ("PLACED", "FIXED", "COVER")), "UNPLACED")
+            place = None
+            if status != "UNPLACED":
+                at = words.index(status)
+                place = (int(words[at + 2]), int(words[at + 3]), words[at + 5])
+            places[name] = (words[2], status, place)
+    raise CheckError(f"{path} has no complete COMPONENTS section")
+
+
+def read_patch(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no patch at {path}")
+    masters = {}
+    registers = {}
+    connections = defaultdict(dict)
+    outputs = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "register" and len(words) == 4:
+            register, spare, master = words[1:]
+            registers[spare] = register
+        elif words[0] == "cell" and len(words) == 3:
+            spare, master = words[1:]
+        elif words[0] == "connect" and len(words) == 4:
+            connections[words[1]][words[2]] = words[3]
+            continue
+        elif words[0] == "output" and len(words) == 3:
+            outputs[words[1]] = words[2]
+            continue
+        else:
+            raise CheckError(f"{path} line {number}: unreadable patch line")
+        if spare in masters:
+            raise CheckError(f"{path} line {number}: {spare} is named twice")
+        masters[spare] = master
+    strangers = sorted(set(connections) - set(masters))
+    if strangers:
+        raise CheckError(f"{path} connects {strangers[0]}, which no cell or register line names")
+    if not masters:
+        raise CheckError(f"{path} names no spare cell")
+    return masters, registers, connections, outputs
+
+
 def box_of(component, sizes, dbu):
     master, _, place = component
     x, y, orientation = place
@@ -195,13 +258,60 @@ def planned_groups(spans, dbu, pitch, grid_rows):
     return groups, columns_of
 
 
+def on_chain(flop, nets, components, pins_of, driver, repeater_input):
+    outputs = defaultdict(list)
+    for net, (owner, _) in driver.items():
+        outputs[owner].append(net)
+
+    # Follow a net back through repeaters, counting inversions
+    def source(net):
+        inversions = 0
+        for _ in range(64):
+            owner, pin = driver.get(net, (None, None))
+            if owner not in repeater_input:
+                return net, owner, pin, inversions
+            inversions += components[owner][0].startswith(("INV", "CKINV"))
+            net = repeater_input[owner]
+        return net, None, None, inversions
+
+    def from_scan_enable(net):
+        net, _, _, inversions = source(net)
+        return net is not None and ("PIN", "scan_en") in nets.get(net, []) and inversions % 2 == 0
+
+    # Expect the chain bit from a flop or a scan_in port
+    net, owner, pin, _ = source(pins_of[flop].get("SI"))
+    from_chain = net is not None and (any(owner == "PIN" and pin.startswith("scan_in") for owner, pin in nets[net])
+                                      or (owner in components and components[owner][0].startswith("SDF")))
+
+    # Expect it passed on to a flop, or to the scan_out gate that scan_en holds
+    to_chain = False
+    pending = [pins_of[flop].get("QN")]
+    for _ in range(64):
+        if not pending or to_chain:
+            break
+        net = pending.pop()
+        for owner, pin in nets.get(net, []):
+            master = components[owner][0] if owner in components else ""
+            if master.startswith("SDF") and pin == "SI":
+                to_chain = True
+            elif master.startswith("AND"):
+                to_chain |= any(from_scan_enable(other_net) for other, other_net in pins_of[owner].items() if other != pin)
+            elif owner in repeater_input and pin == "A":
+                pending += outputs[owner]
+    return from_chain and to_chain and from_scan_enable(pins_of[flop].get("SE"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="placed or routed DEF")
     parser.add_argument("--map", help="write the spare map CSV here")
+    parser.add_argument("--used", help="ECO patch whose spare cells the layout uses")
+    parser.add_argument("--base", help="DEF before the ECO, to compare the spares' places with")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
+    if bool(args.used) != bool(args.base):
+        parser.error("--used and --base go together")
     try:
         return check(args)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
@@ -241,6 +351,25 @@ def check(args):
     unknown = sorted({master for master, _, _ in components.values() if master not in sizes})
     if unknown:
         raise CheckError(f"masters without a LEF size: {' '.join(unknown[:5])}")
+
+    # Take each renamed register back under its spare name
+    used = {}
+    registers = {}
+    connections = {}
+    outputs = {}
+    if args.used:
+        print(f"check_spares: reading {args.used}")
+        used, registers, connections, outputs = read_patch(args.used)
+        aliases = {}
+        for spare, register in registers.items():
+            if spare in components:
+                failures.append(f"used: {spare} is still in the layout, not renamed {register}")
+            elif register in components:
+                components[spare] = components.pop(register)
+                aliases[register] = spare
+        for net, pins in nets.items():
+            if any(owner in aliases for owner, _ in pins):
+                nets[net] = [(aliases.get(owner, owner), pin) for owner, pin in pins]
     spares = {name: value for name, value in components.items() if name.startswith("spare_")}
     print(f"check_spares: {len(components)} components, {len(nets)} nets, {len(spares)} spare cells")
     if not spares:
@@ -252,6 +381,30 @@ def check(args):
     groups, columns_of = planned_groups(spans, dbu, pitch, grid_rows)
     for unit, (west, east) in spans.items():
         print(f"check_spares: region {unit} {west / dbu:.2f} to {east / dbu:.2f} um, {columns_of[unit]} columns")
+
+    # Check the patch cells and compare every spare with the base
+    if used:
+        for spare, master in used.items():
+            match = GROUP_NAME.match(spare)
+            if spare not in components:
+                renamed = f" or as {registers[spare]}" if spare in registers else ""
+                failures.append(f"used: {spare} is missing from the layout{renamed}")
+            elif not match or match.group(1) not in groups or components[spare][0] == tie_cell:
+                failures.append(f"used: {spare} is no spare gate or flop of a planned group")
+            elif components[spare][0] != master:
+                failures.append(f"used: {spare} is {components[spare][0]}, not {master} as in the patch")
+        print(f"check_spares: reading the base {args.base}")
+        base = {name: value for name, value in read_places(args.base).items() if name.startswith("spare_")}
+        for spare in sorted(set(used) - set(base)):
+            failures.append(f"used: {spare} is not in the base layout")
+        def where(value):
+            master, status, place = value
+            return f"{master} {status} at {place[0] / dbu:.3f} {place[1] / dbu:.3f} {place[2]}" if place else f"{master} {status}"
+
+        for name, value in sorted(base.items()):
+            if name in spares and spares[name] != value:
+                failures.append(f"place: {name} is {where(spares[name])}, in the base {where(value)}")
+        print(f"check_spares: {len(base)} spare cells in the base, {len(used)} used by the patch")
 
     # Sort the spares into groups
     members = defaultdict(dict)
@@ -330,7 +483,7 @@ def check(args):
     wiring = []
     for name, (master, _, _) in spares.items():
         match = GROUP_NAME.match(name)
-        if not match:
+        if not match or name in used:
             continue
         group = match.group(1)
         tie_nets = {f"{group}_low0", f"{group}_low1"}
@@ -357,12 +510,53 @@ def check(args):
                 wiring.append(f"{net} also reaches {' '.join(strangers[:3])}")
     failures += [f"wiring: {text}" for text in wiring]
 
+    # Check the used spares' pins and the patch's own nets
+    all_tie_nets = {f"{group}_low{tie}" for group in groups for tie in (0, 1)}
+    pins_of = defaultdict(dict)
+    if used:
+        for net, pins in nets.items():
+            for owner, pin in pins:
+                pins_of[owner][pin] = net
+    for name in sorted(set(used) & set(spares)):
+        master = spares[name][0]
+        for pin, direction in directions[master].items():
+            net = pin_net.get((name, pin))
+            if pin in ("VDD", "VSS"):
+                continue
+            if net in all_tie_nets:
+                failures.append(f"used: {name} {pin} is still on the tie net {net}")
+            elif pin == "CLK" and master.startswith(("SDF", "ICG")):
+                if net is None or not on_clock(net):
+                    failures.append(f"used: {name} CLK is on {net}, not on the clock")
+            elif direction == "OUTPUT" and (net is None or len(nets[net]) < 2):
+                failures.append(f"used: {name} {pin} drives no load")
+            elif net is None:
+                failures.append(f"used: {name} {pin} is open")
+        for pin, spec in connections.get(name, {}).items():
+            if spec.startswith("new:") and pin_net.get((name, pin)) != spec[4:]:
+                failures.append(f"patch: {name} {pin} is on {pin_net.get((name, pin))}, not on {spec[4:]}")
+    for port, spec in outputs.items():
+        buffer = driver.get(pins_of["PIN"].get(port), (None,))[0]
+        if port not in pins_of["PIN"]:
+            failures.append(f"patch: no port {port} in the layout")
+        elif spec.startswith("new:") and pins_of[buffer].get("A") != spec[4:]:
+            failures.append(f"patch: {port} is not driven from {spec[4:]} through its output buffer")
+
     # Keep the spare flops off the chains
-    flops = [name for name, value in spares.items() if value[0].startswith("SDF")]
+    flops = [name for name, value in spares.items() if value[0].startswith("SDF") and name not in used]
     chained = [name for name in flops if pin_net.get((name, "QN")) is not None
                or not str(pin_net.get((name, "SI"))).startswith("spare_")]
     failures += [f"scan: {name} is on a scan chain" for name in chained]
-    print(f"check_spares: {len(flops)} spare flops, {len(chained)} on a scan chain")
+    if not used:
+        print(f"check_spares: {len(flops)} spare flops, {len(chained)} on a scan chain")
+
+    # Find each used flop on a chain
+    if used:
+        used_flops = sorted(name for name in used if name in spares and spares[name][0].startswith("SDF"))
+        stitched = [name for name in used_flops if on_chain(name, nets, components, pins_of, driver, repeater_input)]
+        failures += [f"scan: {name} is not on a scan chain" for name in used_flops if name not in stitched]
+        print(f"check_spares: {len(flops)} free spare flops, {len(chained)} of them on a scan chain, "
+              f"{len(used_flops)} used, {len(stitched)} of them on a scan chain")
 
     # Count groups and cells by unit
     units = ["ingress"] + [unit for unit in spans if unit.startswith("lane")] + list(CENTRE_UNITS) + ["egress"]
@@ -377,6 +571,33 @@ def check(args):
         print(f"{unit:<10}{planned[unit]:>8}{complete[unit]:>10}{cells[unit]:>8}{planned[unit] * group_size:>9}")
     print(f"{'total':<10}{len(groups):>8}{sum(complete.values()):>10}{sum(cells.values()):>8}{len(groups) * group_size:>9}")
     print()
+
+    # Count free and used spares by unit
+    roles = {}
+    if used:
+        for name in sorted(set(used) & set(spares)):
+            driven = sorted(net for (owner, pin), net in pin_net.items()
+                            if owner == name and directions[spares[name][0]].get(pin) == "OUTPUT")
+            roles[name] = registers.get(name) or f"{spares[name][0]} driving {' '.join(driven) or 'nothing'}"
+            print(f"check_spares: used {name} as {roles[name]}")
+        free = Counter()
+        taken = defaultdict(Counter)
+        for name, (master, _, _) in spares.items():
+            match = GROUP_NAME.match(name)
+            if master == tie_cell or not match or match.group(1) not in groups:
+                continue
+            label = groups[match.group(1)][0]
+            if name in roles:
+                taken[label][master.split("_")[0]] += 1
+            else:
+                free[label] += 1
+        print()
+        print(f"{'unit':<10}{'free':>6}{'used':>6}  used by master")
+        for unit in units:
+            masters = ", ".join(f"{master} {count}" for master, count in sorted(taken[unit].items()))
+            print(f"{unit:<10}{free[unit]:>6}{sum(taken[unit].values()):>6}  {masters}".rstrip())
+        print(f"{'total':<10}{sum(free.values()):>6}{len(roles):>6}")
+        print()
 
     # Measure from every logic cell to the nearest group
     centres = []
@@ -417,15 +638,17 @@ def check(args):
     # Write the map
     if args.map:
         with open(args.map, "w") as map_file:
-            map_file.write(f"# Generated by scripts/spare_map.py from {os.path.basename(args.design)}\n")
-            map_file.write("instance,master,unit,group,x,y\n")
+            source = f" with {os.path.basename(args.used)}" if used else ""
+            map_file.write(f"# Generated by scripts/spare_map.py from {os.path.basename(args.design)}{source}\n")
+            map_file.write("instance,master,unit,group,x,y,use,became\n" if used else "instance,master,unit,group,x,y\n")
             for name in sorted(spares):
                 match = GROUP_NAME.match(name)
                 master, _, place = spares[name]
                 label = groups[match.group(1)][0] if match and match.group(1) in groups else ""
                 group = match.group(1) if match else ""
                 x, y = (f"{place[0] / dbu:.3f}", f"{place[1] / dbu:.3f}") if place else ("", "")
-                map_file.write(f"{name},{master},{label},{group},{x},{y}\n")
+                extra = f",{'used' if name in roles else 'free'},{roles.get(name, '')}" if used else ""
+                map_file.write(f"{name},{master},{label},{group},{x},{y}{extra}\n")
         print(f"check_spares: wrote {len(spares)} spare cells to {args.map}")
 
     # Give the verdict
@@ -435,7 +658,8 @@ def check(args):
         kinds = Counter(text.split(":")[0] for text in failures)
         print(f"check_spares: FAIL {len(failures)} faults ({', '.join(f'{kind} {count}' for kind, count in kinds.items())})")
         return 1
-    print(f"check_spares: PASS {len(groups)} groups of {group_size} cells, {len(spares)} spare cells, "
+    share = f" ({len(roles)} used by {os.path.basename(args.used)})" if used else ""
+    print(f"check_spares: PASS {len(groups)} groups of {group_size} cells, {len(spares)} spare cells{share}, "
           f"largest distance {distance:.2f} um (at most {max_distance:g} um)")
     return 0
 
