@@ -7,9 +7,10 @@ fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
-The pin positions come from the block's pin plan. Every other figure on this
-page comes from run closure-3, the layout of release 1.2, and names that run
-and where it was read (sign-off, the views or their readback).
+Release 1.3 is the layout of release 1.2 (run closure-3) with a metal-only
+change to ``egress_tuser`` (run eco-1). The pin positions come from the
+block's pin plan. Every other figure on this page names its run, closure-3
+or eco-1, and where it was read (sign-off, the views or their readback).
 
 
 Placement and abutment
@@ -215,6 +216,22 @@ sign-off against the readback). At FF sign-off's worst hold from an input is
 worst hold agrees with sign-off's within 0.1 ps at SS, TT and FF.
 
 
+Egress beats
+------------
+
+The egress sends one result beat per tuple, in tuple order, and one total
+beat after the last result of each product. From release 1.3,
+``egress_tuser`` is 1 on the first result beat of each product, the single
+result of a product of one tuple included, and 0 on every other result and on
+the total. ``egress_tlast`` alone marks the total, as before. Release 1.2 set
+``egress_tuser`` on the total together with ``egress_tlast``, so a consumer
+that took TUSER as the end of a product must take TLAST instead. The data, the
+order, the handshake, the stalls, the throughput and the latency are as in
+release 1.2, and TUSER is held with TDATA and TLAST while a beat waits for
+``egress_tready``. The interface specification (Beat formats) gives the rule
+in full.
+
+
 Reset
 -----
 
@@ -226,7 +243,11 @@ first edge that samples ``rst_n`` low as edge 1, ``ingress_tready`` and
 as edge 1, ``ingress_tready`` rises at edge 3 and the first beat is taken at
 edge 4. Beats offered before then are not taken, and beats taken at edges 1 to
 3 of a reset are discarded. Everything held in the block is lost, so you must
-resend any product that had not fully left the egress.
+resend any product that had not fully left the egress. ``egress_tuser`` stays
+low with ``egress_tvalid`` through the reset, and the first result after it
+has ``egress_tuser`` 1 even if the reset cut a product. A result with TUSER 1
+right behind a result, with no total between them, therefore shows you that
+a reset cut the product before it.
 
 If a neighbour shares ``rst_n``, allow for the block's three-edge delay at
 both ends of the reset.
@@ -258,6 +279,21 @@ register shifts. The scan flops have an inverted output only, so a chain
 inverts once per flop, and a chain of odd length returns the complement of
 what was shifted in.
 
+==================  ===================  ===================
+Chains              Flops, release 1.3   Flops, release 1.2
+                    (eco-1)              (closure-3)
+==================  ===================  ===================
+0, 1, 3, 6          2,872                2,872
+2, 5, 7             2,873                2,873
+4                   2,873                2,872
+total               22,980               22,979
+==================  ===================  ===================
+
+The register that release 1.3 adds (``u_egress.product_start``) joins chain 4
+after its last flop, ``u_egress.u_fifo.entry[107]``, and ahead of its
+``scan_en`` gate. Chain 4 therefore now returns the complement of what was
+shifted in, where on release 1.2 it returned the pattern itself.
+
 Each ``scan_out`` is gated with ``scan_en``, so it stays at 0 in functional
 mode. In functional mode ``scan_en`` must be held at 0. Connect the chains to
 the chip's test controller directly, or in series with other blocks' chains.
@@ -286,9 +322,33 @@ egress     5       80
 total      85      1,360
 =========  ======  =====
 
-``doc/spare_map.csv`` lists every spare cell of run closure-3 with its
-master, unit, group and lower-left corner in µm. ``make spare_map`` writes it
-again from a routed layout.
+Release 1.3 uses eight spare cells of the egress for the first-result flag of
+``egress_tuser``. The scan flop of group ``spare_egress_0_2`` became the
+register ``u_egress.product_start``, and seven gates from groups
+``spare_egress_0_1`` to ``spare_egress_0_3`` (three AND2x2, two INVx1, a
+NOR2x1 and an OAI21x1) make its logic. No other unit's spares were touched.
+Counted without the tie cells, the logic spares on run eco-1 are:
+
+=========  ============  ====  ====
+Unit       Logic spares  Used  Free
+=========  ============  ====  ====
+ingress    70            0     70
+lane 0     210           0     210
+lane 1     210           0     210
+lane 2     210           0     210
+lane 3     210           0     210
+scan unit  196           0     196
+control    14            0     14
+egress     70            8     62
+total      1,190         8     1,182
+=========  ============  ====  ====
+
+``doc/spare_map.csv`` lists every spare cell of release 1.3 (run eco-1) with
+its master, unit, group and lower-left corner in µm, which are those of
+release 1.2. The column ``use`` is ``used`` or ``free``, and for a used cell
+the column ``became`` gives the register that it became, or its master and
+the net that it drives. ``make spare_map`` writes the map again from the ECO
+layout and its patch.
 
 Every input of a spare is tied low by one of the two tie cells of its group,
 on the nets ``<group>_low0`` and ``<group>_low1``, and every output is open.
@@ -296,8 +356,9 @@ The clock pins of the flop and the clock gate are on a leaf of the clock
 tree. To use a spare, you choose a group near the logic to be changed, cut
 the inputs that the fix needs from the tie net and connect them, and connect
 the output to its loads. The inputs that the fix does not use stay tied. A
-spare flop is on no scan chain, and its SI and SE are tied low. A fix that
-needs the flop in a chain must connect SI, SE and QN as well.
+free spare flop is on no scan chain, and its SI and SE are tied low. A fix
+that needs the flop in a chain must connect SI, SE and QN as well, as
+release 1.3 did for its flop. Take only spares whose map row says ``free``.
 
 
 Reference model
@@ -320,13 +381,16 @@ project's cases, run ``python3 tests/model/test_model.py``.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed layout into ``build/views``.
-The router writes the abstract, the netlist, the parasitics and one timing
-view per corner, each corner in a session of its own, because with several
-corners loaded the fast view gets the slow clock-to-output. The timing views
-are written from the functional constraints with the SRAM scales of their own
-corner and without the port driving cell, which would otherwise be counted
-into every arc.
+``make views`` builds the views from the routed layout into ``build/views``,
+on release 1.3 from the layout after the metal-only change. That change
+leaves the abstract as it was, and ``make views`` fails unless ``pgu.lef``
+equals release 1.2's byte for byte, so you can keep release 1.2's LEF in
+the chip's floorplan. The router writes the abstract, the netlist, the
+parasitics and one timing view per corner, each corner in a session of its
+own, because with several corners loaded the fast view gets the slow
+clock-to-output. The timing views are written from the functional
+constraints with the SRAM scales of their own corner and without the port
+driving cell, which would otherwise be counted into every arc.
 
 The target then writes the six SDC files. It measures the mean clock arrival
 of each mode at SS, TT and FF in OpenROAD, on the routed layout with the

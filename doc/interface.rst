@@ -23,7 +23,7 @@ Port                      Dir   Width  Edge   Description
 ``ingress_tvalid``        in    1      west   beat valid
 ``ingress_tready``        out   1      west   beat taken, registered
 ``egress_tdata``          out   128    east   result or total, registered
-``egress_tuser``          out   1      east   1 on a total beat, registered
+``egress_tuser``          out   1      east   1 on the first result beat of a product, registered
 ``egress_tlast``          out   1      east   1 on a total beat, registered
 ``egress_tvalid``         out   1      east   beat valid, registered
 ``egress_tready``         in    1      east   beat taken
@@ -61,17 +61,25 @@ unit runs at full rate when the length is a multiple of 64.
 Egress
 ~~~~~~
 
-======  ======================  ======================  =============================================
-Beat    ``egress_tuser``        ``egress_tlast``        ``egress_tdata``
-======  ======================  ======================  =============================================
-result  0                       0                       c0 [31:0], c1 [63:32], c2 [95:64], c3 [127:96]
-total   1                       1                       c0 [31:0], c1 [63:32], c2 [95:64], c3 [127:96]
-======  ======================  ======================  =============================================
+============  ================  ================  =============================================
+Beat          ``egress_tuser``  ``egress_tlast``  ``egress_tdata``
+============  ================  ================  =============================================
+first result  1                 0                 c0 [31:0], c1 [63:32], c2 [95:64], c3 [127:96]
+other result  0                 0                 c0 [31:0], c1 [63:32], c2 [95:64], c3 [127:96]
+total         0                 1                 c0 [31:0], c1 [63:32], c2 [95:64], c3 [127:96]
+============  ================  ================  =============================================
 
 Every word is canonical (below p), so bits 31, 63, 95 and 127 are 0. A product
-of m tuples gives m result beats in tuple order, the first of which is 1,
-followed by one total beat. Products leave in the order in which they came in,
-and beats of two products never interleave.
+of m tuples gives m result beats in tuple order, the first of which has the
+value 1, followed by one total beat. Products leave in the order in which they
+came in, and beats of two products never interleave.
+
+``egress_tuser`` is 1 on a result beat when no beat has been transferred at
+the egress since reset, or when the beat transferred before it was a total.
+It is 0 on every other beat, totals included. Because every product has at
+least one result, this marks the first result of each product, the single
+result of a product of one tuple included. ``egress_tlast`` alone marks the
+total beat. Both are 0 while ``egress_tvalid`` is low.
 
 
 Handshake
@@ -93,12 +101,13 @@ per tick (40/``LANES`` cycles), so a source that sends tuples faster sees
 ``ingress_tready`` low once two beats are queued.
 
 ``egress_tvalid``, ``egress_tdata``, ``egress_tuser`` and ``egress_tlast`` are
-driven from the head of the output FIFO (three entries) and do not depend on
-``egress_tready``. The consumer can hold ``egress_tready`` low for as long as it
-likes. The block freezes three edges after the first cycle in which
-``egress_tvalid`` is high and ``egress_tready`` low, and no result is lost,
-duplicated or reordered. ``egress_tready`` low while ``egress_tvalid`` is low
-has no effect.
+driven from the head of the output FIFO (three entries), and ``egress_tuser``
+also from the first-result flag, which changes only when a beat is
+transferred. None of them depends on ``egress_tready`` in the same cycle. The
+consumer can hold ``egress_tready`` low for as long as it likes. The block
+freezes three edges after the first cycle in which ``egress_tvalid`` is high
+and ``egress_tready`` low, and no result is lost, duplicated or reordered.
+``egress_tready`` low while ``egress_tvalid`` is low has no effect.
 
 
 Throughput and latency
@@ -144,6 +153,9 @@ next β             0            written by every β beat
 next γ             0            written by every γ beat
 active β, γ        0            copied from next β and γ when a product's first tuple is taken
 product open       0            set by the first tuple of a product, cleared by a tuple with TLAST
+first result       1            set when a total beat is transferred at the egress, cleared
+                                when a result beat is transferred. ``egress_tuser`` shows it
+                                while ``egress_tvalid`` is high.
 =================  ===========  ==============================================================
 
 
@@ -188,11 +200,18 @@ Egress and stalls
 =============================================  ================================================================
 Case                                           Outcome
 =============================================  ================================================================
-``egress_tready`` low during a total beat      the total is held with ``egress_tuser`` and ``egress_tlast`` high
-                                               until it is taken, and it is sent once. The block freezes as
-                                               for any other beat.
-``egress_tready`` low during a result beat     the result is held until it is taken. The block freezes three
-                                               edges later and loses nothing.
+``egress_tready`` low during a total beat      the total is held with ``egress_tlast`` high and ``egress_tuser``
+                                               low until it is taken, and it is sent once. The block freezes
+                                               as for any other beat.
+``egress_tready`` low during a result beat     the result is held with its ``egress_tuser`` until it is taken.
+                                               The block freezes three edges later and loses nothing.
+a product of one tuple                         one result with ``egress_tuser`` 1 and ``egress_tlast`` 0, then
+                                               the total with ``egress_tuser`` 0 and ``egress_tlast`` 1
+back-to-back products (the next product's      the total leaves with ``egress_tuser`` 0 and the next result
+first result behind a total in the output      with 1, whether they leave on consecutive edges or with gaps.
+FIFO)                                          The flag follows the beats in the order in which they leave.
+beats in the output FIFO while the block is    the FIFO keeps sending, and ``egress_tuser`` follows the beats
+frozen by the ingress                          that leave, as without a freeze
 egress stall and ingress stall together        the block stays frozen while either lasts. It runs again two
                                                edges after the later of the two ends, in whichever order they end.
 stall released and raised again in             every freeze and release takes effect on the third edge. The
@@ -213,6 +232,10 @@ reset asserted during a transfer at either     beats can still be transferred at
 port                                           taken are discarded. Egress beats so sent are results of the
                                                stream before reset. From edge 3 on, ``ingress_tready`` and
                                                ``egress_tvalid`` are low.
+reset in the middle of a product (some of its  the product is discarded and no total is sent for it. The first
+results sent, no total)                        result after the reset has ``egress_tuser`` 1, although the last
+                                               beat before the reset was a result. ``egress_tuser`` is low
+                                               with ``egress_tvalid`` from edge 3 until then.
 reset asserted during a freeze                 the reset wins. The enable registers are set, every clock gate
                                                opens, and the freeze ends with the reset.
 reset shorter than 8 edges                     not allowed. The state after it is not specified.

@@ -131,8 +131,9 @@ Lane (``LANES``)       ``pgu_lane``         four chunk slots, two modular multip
                                             backward sequencers
 Scan unit              ``pgu_carry``        batch inversion of chunk totals, carry chain, starting
                                             factors, product total queue
-Egress                 ``pgu_egress``       result capture, output FIFO, total beat, AXI4-Stream
-                                            master, its own enable and reset copies
+Egress                 ``pgu_egress``       result capture, output FIFO, total beat, first-result
+                                            flag, AXI4-Stream master, its own enable and reset
+                                            copies
 Enable and reset       ``pgu_control``      enable registers of the lanes and the centre, reset
                                             pipeline
 Multiplier             ``pgu_modmul``       31-bit modular multiplier, one product per cycle
@@ -144,6 +145,27 @@ The multiplier returns a·b (or 11·a·b when its scale input is set) modulo p,
 canonical. Its operands are sampled at one edge and the product is valid
 after the seventh edge counting that one (``MUL_LATENCY`` = 7). It reduces by
 folding with 2^31 ≡ 2^27 − 1 (mod p).
+
+The egress marks the first result of each product on ``egress_tuser`` with
+one register, ``product_start``. It was added in release 1.3 by a metal-only
+change (see `Metal-only changes`_). The register is clocked by ``clk``
+directly, like the output FIFO, and not through the egress clock gate,
+because it must follow the beats that leave the FIFO during an ingress
+freeze.
+
+=================  ===========  ==================================================
+Register           Reset value  Update
+=================  ===========  ==================================================
+``product_start``  1            at each transfer at the egress (``egress_tvalid``
+                                and ``egress_tready`` high), loads the total bit
+                                of the beat that leaves (FIFO head bit 124)
+=================  ===========  ==================================================
+
+A total leaving sets the flag and a result leaving clears it, and
+``egress_tuser`` is the FIFO head's valid AND ``product_start``. The assertion
+``start_before_total`` holds the flag at 0 whenever a total is at the FIFO
+head, because a product has at least one result and the FIFO keeps stream
+order. The rule seen at the port is given in the interface specification.
 
 
 Schedule
@@ -597,7 +619,8 @@ strip (about 600 µm) in one cycle and drives only its own region.
 
 These keep running during a freeze:
 
-* the input and output FIFOs and the port handshakes,
+* the input and output FIFOs, the egress's first-result flag and the port
+  handshakes,
 * the stall flags, the enable registers and the reset pipeline,
 * the logic that takes β, γ and dropped beats from the input FIFO head, and
   the next-product β and γ registers.
@@ -607,6 +630,10 @@ most one per cycle, whether or not the block is frozen. A tuple leaves the
 head only at a pop slot, which is frozen with the schedule. A β or γ beat that
 arrives during a freeze is therefore never lost and never holds up the tuple
 behind it.
+
+The first-result flag changes only when a beat is transferred at the egress,
+so it holds through an egress stall. During an ingress freeze the output FIFO
+keeps draining, and the flag follows the beats that leave.
 
 FIFO depths
 ~~~~~~~~~~~
@@ -654,6 +681,8 @@ register would otherwise miss a synchronous reset. A reset does the following:
   from before the reset.
 * The scan unit's round, carry and total queue are cleared.
 * The stall flags are cleared and the enable registers are set.
+* The egress's first-result flag is set, so the next result to leave is
+  marked as the first of a product, even when the reset cut a product.
 
 The SRAMs, the multiplier pipelines and the data registers are not reset.
 Every SRAM word is written before it is read in a chunk's life, and no data
@@ -691,6 +720,10 @@ Every register is a scan flop (SDFH, which has QN only, so the chains invert).
 Eight chains run from ``scan_in`` on the west edge to ``scan_out`` on the east.
 They are stitched by location after the first global placement and balanced to
 within one flop. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+A register that a metal-only change adds on a spare flop is stitched to the end
+of the nearest of the shortest chains, in front of its ``scan_en`` gate, so the
+balance holds. On release 1.3 (run eco-1) ``product_start`` made chain 4 one
+flop longer. The chain lengths are given in the integration guide (Scan).
 
 Clock gates are ICG cells behind ``pgu_clock_gate``, with the test enable on
 ``scan_en``. Each region gates its pipeline registers with its enable copy
@@ -867,9 +900,10 @@ them where they are. The logic cells, the ties and the tie nets are
 ``dont_touch``, so repair neither resizes nor removes them and puts no buffer
 on a tie net. The flop and the clock gate are not, because the tree builder
 must move their clock pins from the clock root to a leaf of the tree, and
-sign-off times every register clock pin. The spare flop is stitched into no
-chain, and its SI and SE are tied low, so the scan checks leave the spare
-flops out of their counts.
+sign-off times every register clock pin. A free spare flop is stitched into no
+chain, and its SI and SE are tied low, so the scan checks leave the free spare
+flops out of their counts. A spare flop that a fix turns into a register is
+stitched into a chain and counted like every other register.
 
 ``make check_floorplan`` runs ``make check_spares``, which holds the placed
 layout to this plan. It computes the grid from the SRAM placement and the
@@ -884,6 +918,72 @@ closure-3 the farthest is ``rebuffer2561``, in the south-west corner of
 lane 1, 15.78 µm from ``spare_lane1_0_0``.
 ``tests/floorplan/bad_spares.sh`` removes one group from a placed layout and
 expects the check to fail on that group.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change after a release can be made on the release's routed layout in the
+metal layers alone, on the spare cells. The frozen RTL and flow stay as they
+are, so that make still rebuilds the release's routed layout, and the RTL
+change is kept as a patch in ``eco/``, which ``make eco_source`` applies to a
+copy in ``build/eco/source``. ``make eco`` then runs these steps:
+
+#. The patched RTL is synthesized as the frozen RTL was.
+#. ``scripts/eco_patch.py`` compares the new netlist with the frozen one by
+   random simulation over the registers and ports that both share. It finds
+   the new registers and the outputs whose function changed, and writes their
+   logic cones.
+#. Synthesis maps the cones onto the spare masters alone, with every other
+   cell barred.
+#. ``scripts/eco_patch.py`` binds each mapped cell, and each new register, to
+   the nearest free spare of its master in the unit.
+#. ``flow/eco_spare.tcl`` cuts the used pins from their ties, wires the patch
+   into the routed layout, stitches each new flop into a chain, gives it the
+   name of its RTL register and reroutes only the nets that it touched.
+
+The rebuilt base must equal the release's routed DEF byte for byte
+(``eco/base_def.sha256``), and ``make views`` fails unless the new abstract
+equals the release's LEF (``eco/base_lef.sha256``). Sign-off checks the ECO
+layout with the same limits, and its configuration holds a ``[frozen]`` table
+that starts from the rebuilt base and keeps its base layers, pins, outline,
+clock tree and M8 and M9 wires.
+
+``make check_eco_spares`` holds the ECO layout to the patch. It fails unless
+every spare is placed exactly as in the base, every spare that the patch names
+has the patch's master, is off its ties and is wired as the patch says, every
+used flop is on a chain, and every free spare is tied as in the base. It
+counts the free and used spares of each unit. ``tests/floorplan/bad_used_spares.sh`` gives it
+seven faulty copies and expects each to be refused: a used input put back on
+its tie, a free input taken off its tie, the used flop's scan input left
+open, a used cell moved by one site, a patch that names a spare left on its
+ties, a patch with a wrong master and one with a wrong register name.
+
+Release 1.3 (run eco-1) adds ``product_start`` and its logic to release 1.2's
+layout this way. They take eight spare cells from three groups of the egress:
+
+==============================  =========  ===================================
+Spare                           Master     Becomes
+==============================  =========  ===================================
+``spare_egress_0_2_sdfhx1_0``   SDFHx1     ``u_egress.product_start``, under
+                                           that name
+``spare_egress_0_2_nor2x1_0``   NOR2x1     ``egress_tuser``, into its output
+                                           buffer
+``spare_egress_0_1_and2x2_0``   AND2x2     next state of the flag
+``spare_egress_0_2_and2x2_0``   AND2x2     next state of the flag
+``spare_egress_0_3_and2x2_0``   AND2x2     next state of the flag
+``spare_egress_0_2_invx1_0``    INVx1      next state of the flag
+``spare_egress_0_2_invx1_1``    INVx1      next state of the flag
+``spare_egress_0_2_oai21x1_0``  OAI21x1    next state of the flag
+==============================  =========  ===================================
+
+No cell was added, removed, moved or resized. Only wires changed, on 21 nets
+rerouted on M1 to M7, and M8 and M9 are as in release 1.2. The output buffer
+of ``egress_tuser`` now takes the new logic, and the old TUSER net still
+drives the path of ``egress_tlast``. The flop joins the chain of
+``scan_out[4]`` after its last flop (``u_egress.u_fifo.entry[107]``) and
+before that chain's ``scan_en`` gate (``scan_out_gate_4``), so ``scan_out``
+stays 0 in functional mode. The other 1,352 spare cells stay as release 1.2
+placed and tied them, and the egress keeps 62 of its 70 logic spares free.
 
 Channels
 ~~~~~~~~
