@@ -354,10 +354,19 @@ export VIEW_DIR
 
 .PHONY: views test_views
 
-# The views are those of the ECO layout, and its abstract must equal release 1.2's (eco/base_lef.sha256),
-# because a metal-only change moves no pin.
+# The views are those of the ECO layout. The base's abstract is written too and must equal release 1.2's
+# (eco/base_lef.sha256). A metal-only change may change the abstract's obstructions on the signal layers,
+# which are drawn from the routed shapes, and nothing else.
+BASE_VIEW_DIR := $(ECO_DIR)/base_views
+
 views: eco
-	@mkdir -p $(VIEW_DIR) $(ECO_FLOW_DIR)/logs
+	@mkdir -p $(VIEW_DIR) $(BASE_VIEW_DIR) $(ECO_FLOW_DIR)/logs
+	@echo "views base: started"
+	@FLOW_DIR=$(BASE_FLOW_DIR) VIEW_DIR=$(BASE_VIEW_DIR) VIEW_STAGE=eco_route VIEW_CORNER=SS $(call pnr_run,flow/views.tcl) \
+	  > $(ECO_FLOW_DIR)/logs/views_base.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/views_base.log; echo "views base: failed"; exit 1; }
+	@expected=$$(cut -d' ' -f1 eco/base_lef.sha256); actual=$$(sha256sum $(BASE_VIEW_DIR)/pgu.lef | cut -d' ' -f1); \
+	  if [ "$$expected" = "$$actual" ]; then echo "views base: PASS, the base abstract equals release 1.2's ($$actual)"; \
+	  else echo "views base: FAIL, the base abstract is $$actual, release 1.2's is $$expected"; exit 1; fi
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views $$corner: started"; start=$$SECONDS; \
 	  FLOW_DIR=$(ECO_FLOW_DIR) VIEW_STAGE=eco_spare VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl) > $(ECO_FLOW_DIR)/logs/views_$$corner.log 2>&1 \
@@ -368,10 +377,9 @@ views: eco
 	FLOW_DIR=$(ECO_FLOW_DIR) scripts/view_sdc.sh $(ECO_FLOW_DIR)/eco_spare.def
 	VIEW_DEF=$(ECO_FLOW_DIR)/eco_spare.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl 2>&1 | grep "^check_views"
-	@expected=$$(cut -d' ' -f1 eco/base_lef.sha256); actual=$$(sha256sum $(VIEW_DIR)/pgu.lef | cut -d' ' -f1); \
-	  if [ "$$expected" = "$$actual" ]; then echo "views: PASS, pgu.lef equals release 1.2's abstract ($$actual)"; \
-	  else echo "views: FAIL, pgu.lef is $$actual, release 1.2's is $$expected"; exit 1; fi
+	python3 scripts/lef_compare.py $(BASE_VIEW_DIR)/pgu.lef $(VIEW_DIR)/pgu.lef
 	$(MAKE) --no-print-directory test_views FLOW_DIR=$(ECO_FLOW_DIR) VIEW_TEST_DEF=$(ECO_FLOW_DIR)/eco_spare.def
+	tests/views/bad_lef.sh $(BASE_VIEW_DIR)/pgu.lef $(VIEW_DIR)/pgu.lef
 	scripts/view_summary.sh $(VIEW_DIR)
 
 # Readbacks of bad copies of the SDC (a missing port, hold delays of the wrong corner, a derate above 2 on every cell) and the abstract check on a pin off the plan

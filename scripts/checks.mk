@@ -87,3 +87,13 @@ drc_full: $(DRC_GDS)
 # DRC check on an M5 wire planted beside a grid strap over an SRAM
 test_drc_full: $(DRC_GDS)
 	tests/drc/bad_spacing.sh $(DRC_GDS) $(DRC_DEF)
+
+# Egress port paths and the first-result flag at SS and FF, on sign-off's extracted wires
+.PHONY: egress_paths
+egress_paths: $(CHECK_STAGE)
+	@status=0; for corner in SS FF; do \
+	  SIGNOFF_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef $(CHECK_TIMEOUT) \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/egress_paths.tcl > $(CHECK_DIR)/egress_paths_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep "^egress_paths:" $(CHECK_DIR)/egress_paths_$$corner.log; \
+	done; exit $$status
