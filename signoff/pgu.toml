@@ -59,13 +59,14 @@ names = ["egress_tdata[31]", "egress_tdata[63]", "egress_tdata[95]", "egress_tda
 reason = "every egress word is a canonical field element below p < 2^31, so its top bit is always 0"
 
 # The ECO's own targets: a change in metal alone, on few nets
+# The spare flop that takes the new register's name counts once as removed and once as added.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_resized"
