@@ -378,7 +378,7 @@ constraints and the flow, with the layout of run closure-3 to measure on.
        expected as a first result.
      - The testbench's runs, ``make test_units``, ``make test_word_groups``
        and ``make test_model`` on the patched sources.
-     - planned
+     - passes on the patched sources: the 12 testbench runs, the unit and word-group benches and 48 model checks (eco-1, ``make signoff``)
    * - R27
      - The plan gave the path from ``egress_tready`` into the new flag 330 ps,
        from the port budget alone. Release 1.2's own reports leave 225 to
@@ -391,7 +391,7 @@ constraints and the flow, with the layout of run closure-3 to measure on.
        driven nearest the cell, so reset is taken from a copy beside the
        egress FIFO.
      - Run eco-1: flow timing after the ECO and sign-off's slack check.
-     - planned
+     - passes on eco-1: +69.8 ps setup at SS into the flag, reset taken from the copy ``net8425`` beside the egress FIFO
    * - R28
      - Stitching the new flop's QN to a scan_out port buffer would bypass the
        scan_en gate at the end of the chain, so ``scan_out`` would follow the
@@ -401,7 +401,7 @@ constraints and the flow, with the layout of run closure-3 to measure on.
        scan_en gate.
      - ``make check_eco_spares`` (a used flop's QN must reach a flop's SI or
        a scan_en gate) and the scan flush on eco-1.
-     - planned
+     - passes on eco-1: chain 4 ends at the new flop before ``scan_out_gate_4``, flushed; the check refuses an open SI
    * - R29
      - All eight scan_out pins lie within 1.35 µm of each other, so the
        nearest pin picks no chain. Three chains already hold 2,873 flops, and
@@ -410,7 +410,7 @@ constraints and the flow, with the layout of run closure-3 to measure on.
      - medium
      - The new flop joins the shortest chain, the nearest of those.
      - Scan flush on eco-1, which gives the chain lengths.
-     - planned
+     - passes on eco-1: four chains of 2,872 and four of 2,873 flops
    * - R30
      - The spare check and map failed on any layout with a used spare, and
        the map would have listed used cells as free.
@@ -420,7 +420,7 @@ constraints and the flow, with the layout of run closure-3 to measure on.
        each spare became.
      - ``make check_eco_spares`` and ``tests/floorplan/bad_used_spares.sh``
        (seven bad copies).
-     - planned
+     - passes on eco-1: 8 used, 1,352 free; seven bad copies refused
    * - R31
      - With ``egress_tuser`` as ``head_valid && !head_data[124] &&
        product_start``, the middle term never changes the port, because the
@@ -430,7 +430,7 @@ constraints and the flow, with the layout of run closure-3 to measure on.
      - ``egress_tuser`` is ``head_valid && product_start``, and an assertion
        holds the flag at 0 while a total is at the head.
      - The assertion ``start_before_total`` in every RTL run, and the mutants.
-     - planned
+     - passes: the assertion holds in every RTL run, and both mutants of the flag in sign-off's draw are caught
    * - R32
      - The ECO's sign-off configuration had a frozen table but no targets of
        its own, and the equivalence run had no way to take the patched RTL and
@@ -439,4 +439,4 @@ constraints and the flow, with the layout of run closure-3 to measure on.
      - Goals bound the frozen figures, and the project's equivalence run
        takes the patched RTL and the stages of its synthesis.
      - Sign-off's goals and ``make equiv`` on eco-1.
-     - planned
+     - passes on eco-1: the five goals (after allowing the renamed flop once as added and removed) and ``make equiv``

@@ -77,10 +77,10 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
 On the workload run of the testbench the block draws 112.5 mW at TT, of which
-the SRAMs take 36.2 mW (run closure-3, sign-off power). At the TT nominal of
+the SRAMs take 36.2 mW (run eco-1, sign-off power, as on closure-3). At the TT nominal of
 0.7 V that is 161 mA, which the chip grid must deliver through the M9 straps.
 No power figure was computed at SS (0.63 V). The static drop inside the block
-is 0.62% (4.35 mV) on VDD and 0.64% (4.49 mV) on VSS (closure-3, sign-off IR
+is 0.62% (4.35 mV) on VDD and 0.64% (4.49 mV) on VSS (eco-1, sign-off IR
 drop). Because the drops of the levels add, this share must be counted against
 the chip's IR budget.
 
@@ -90,7 +90,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
 at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 30.2 ps (closure-3, sign-off).
+and the SRAM clock pins together, and its skew is 30.2 ps (eco-1, sign-off).
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -106,15 +106,15 @@ TT      312.6                            329.4
 FF      259.2                            275.4
 ======  ===============================  ===================================
 
-Both columns are for run closure-3 and count the BUFx4_ASAP7_75t_L that drives
+Both columns are for run eco-1, equal to closure-3's, and count the BUFx4_ASAP7_75t_L that drives
 ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
 which gives the wires more resistance and less capacitance and the clock
 16.1 to 17.4 ps more delay. The port registers lie within 13.7 ps of the mean
-at SS, 9.9 ps at TT and 8.8 ps at FF (closure-3, sign-off).
+at SS, 9.9 ps at TT and 8.8 ps at FF (eco-1, sign-off).
 
-The block leaves little hold margin at its ports. On closure-3 sign-off reads
+The block leaves little hold margin at its ports. On eco-1 sign-off reads
 a worst hold slack of 6.2 ps at FF, on the scan input of a register in lane 1,
 and no path from or to a port has less. Sign-off times the port paths
 with the outside register clocked together with the block's register nearest
@@ -124,9 +124,9 @@ zero, comes off that margin, so balance your tree to the FF column, not only
 to SS.
 
 =================================  =========  =========  =========
-Slack, func (closure-3, sign-off)  SS (ps)    TT (ps)    FF (ps)
+Slack, func (eco-1, sign-off)      SS (ps)    TT (ps)    FF (ps)
 =================================  =========  =========  =========
-setup                              35.2       122.2      162.4
+setup                              35.2       121.7      161.5
 hold                               19.0       11.6       6.2
 =================================  =========  =========  =========
 
@@ -147,7 +147,7 @@ holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
 less it. Read each file only with the Liberty and SPEF of its own corner,
 because the arrival moves by 146.9 ps from SS to FF. The functional files of
-run closure-3 hold these delays:
+run eco-1 hold these delays, the same as closure-3's:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
@@ -163,7 +163,7 @@ Port                                                                         Dir
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The arrival is the same as in functional mode,
-so the shift files of closure-3 hold these delays:
+so the shift files of eco-1 hold these delays:
 
 ==============  ==========  ==========  =================  =================  =================
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
@@ -175,30 +175,36 @@ every output    3000        0           2593.9 / -406.1    2687.4 / -312.6    27
 
 Each file rounds the sum of the budget and the unrounded arrival (312.63 ps
 at TT), so a delay can differ by 0.1 ps from the sum of the rounded figures.
-On closure-3 none does.
+On eco-1 none does.
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
 it therefore clocks only the ungated registers in shift mode, which numbered
 917 on the views' netlist of closure-2. That count was not repeated on
-closure-3. The view checks read the sequential Liberty from a copy without
-that condition, and with it the readback of closure-3 clocks all 23,080
+later runs. The view checks read the sequential Liberty from a copy without
+that condition, and with it the readback of eco-1 clocks all 23,080
 register and SRAM clock pins in both modes.
 
 ``make views`` reads each file back at its own corner on the views. On
-closure-3 no path from or to a port is below zero, and the worst port slack
+eco-1 no path from or to a port is below zero, and the worst port slack
 of the readback on the views' SPEF is:
 
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      65.8             112.0             64.5            78.6
-func   TT      145.5            193.2             45.8            48.9
-func   FF      181.5            239.6             34.1            31.2
-shift  SS      6641.8           6723.0            64.5            78.6
-shift  TT      6742.1           6804.2            45.8            48.9
-shift  FF      6794.9           6850.5            34.1            31.2
+func   SS      65.8             89.4              65.2            78.6
+func   TT      144.9            177.3             45.5            48.9
+func   FF      181.1            226.7             29.8            31.2
+shift  SS      6641.8           6700.4            65.2            78.6
+shift  TT      6742.1           6788.3            45.5            48.9
+shift  FF      6794.9           6837.7            29.8            31.2
 =====  ======  ===============  ================  ==============  ===============
+
+Against closure-3 the worst output is now ``egress_tuser``, from the output
+FIFO's valid flop through the spare NOR2 of the first-result flag, with 22.6,
+15.9 and 12.9 ps less setup slack at SS, TT and FF, and the worst input hold at
+TT and FF is now ``egress_tready`` into the flag, 0.3 and 4.3 ps below
+closure-3's worst.
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
@@ -410,17 +416,19 @@ within 1 ps. Finally the target checks the LEF
 against the routed layout (size, pin edges and supply straps) and its signal
 pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
 ``tests/views/bad_corner.sh``, ``tests/views/bad_derate.sh`` and
-``tests/views/bad_pins.sh``, and prints what each view holds.
+``tests/views/bad_pins.sh``, holds the abstract to release 1.2's
+(``scripts/lef_compare.py``, with ``tests/views/bad_lef.sh`` as its failing
+case), and prints what each view holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (closure-3)
+View                 File                                  Contents (eco-1)
 ===================  ====================================  =================================
 Layout               ``pgu.gds``                           182 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
 Netlist              ``pgu.v``                             280,314 instances, 153,070 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        135,913 nets at each corner
+Parasitics           ``pgu_SS.spef`` and the others        135,921 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================

@@ -331,6 +331,16 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 44,453, 64%
      - :doc:`closure-3`
+   * - eco-1
+     - closure-3's frozen RTL with ``eco/egress_tuser.patch``, in 8 spare cells
+     - metal-only ECO, GDS, full sign-off, whole-die DRC
+     - +31.7
+     - 0
+     - +6.2
+     - not run again (21 nets rerouted incrementally)
+     - 0
+     - 44,453, 64%
+     - :doc:`eco-1`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the

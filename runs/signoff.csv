@@ -7,8 +7,8 @@ pgu,excepted_endpoints,0
 pgu,exceptions,2
 pgu,hold_slack_ns,0.006153
 pgu,period_ns,0.709
-pgu,power_mw,112.459
+pgu,power_mw,112.461
 pgu,setup_slack_ns,0.03524
-pgu,synth_cells,105645
-pgu,timed_endpoints,100636
-pgu,wire_length_um,1.29489e+06
+pgu,synth_cells,106695
+pgu,timed_endpoints,100640
+pgu,wire_length_um,1.29508e+06
