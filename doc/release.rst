@@ -4,6 +4,141 @@ Releases
 Each release of the permutation grand-product unit is one routed layout,
 built from one commit and signed off there. The newest comes first.
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout of run eco-1, built from commit 77a8762. It is
+release 1.2's routed layout with one functional change made in the metal
+layers alone, on the spare cells that release 1.2 placed for that purpose.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+``egress_tuser`` now marks the first result beat of each product, a product of
+one tuple included, and is 0 on every other result and on the total.
+``egress_tlast`` alone marks the total, as before. In release 1.2 both ports
+carried the same bit, so the commitment pipeline had to count results to find
+where a product starts. Data, order, handshake, stall behaviour, throughput
+and latency are unchanged. A consumer that took TUSER as the end of a product
+must take TLAST (integration guide, Egress beats).
+
+The change is one register in the egress, ``product_start``, on the free clock
+like the output FIFO: reset sets it, a total leaving sets it and a result
+leaving clears it, and ``egress_tuser`` is the FIFO head's valid AND the flag.
+``rtl/`` and ``flow/`` stay as they were frozen for release 1.2, so make still
+rebuilds release 1.2's routed layout, and the change with its model, cases and
+benches is ``eco/egress_tuser.patch``, applied to a copy of the sources. A
+fresh review of the plan found seven faults (R26 to R32 in the design review),
+each fixed before the RTL was written.
+
+The spares used
+~~~~~~~~~~~~~~~
+
+The ECO took 8 of the egress's 70 logic spares, in three of its five groups at
+x = 650 µm: the SDFHx1 of ``spare_egress_0_2`` as the register, AND2x2 of
+groups 0_1, 0_2 and 0_3, both INVx1, the NOR2x1 and the OAI21x1 of group 0_2.
+No spare of lane 3 or any other unit was needed, and 1,352 stay free. The
+flop keeps its place and clock leaf, takes the RTL register's name and joins
+chain 4 before its scan_en gate, so chain 4 now holds 2,873 flops.
+``doc/spare_map.csv`` marks each used spare and what it became. 21 nets were
+rerouted, and no cell was added, moved, sized or removed.
+
+You rebuild every result from a clean checkout of the release commit with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_JOBS=6
+   signoff run signoff/pgu.toml --release
+   make views
+
+Release 1.2's layout is the base that ``make signoff`` builds first
+(``build/flow``, held to release 1.2's DEF by ``make base_check``). To rebuild
+release 1.2 with its own sign-off configuration, check out commit d397ce3
+and follow its release notes below.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` ran on a clean checkout of commit 77a8762 with
+an empty build folder. It rebuilt release 1.2's routed DEF byte for byte
+(``make base_check``), made the ECO, ran the project's own checks on the ECO
+layout, each with its failing case, and the whole sign-off, which ended
+with::
+
+   SIGNOFF PASS pgu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check was judged and passed: base layers, pins, outline, clock
+tree (the renamed flop excepted) and the M8 and M9 wires unchanged, with 1
+cell added and 1 removed (that flop under its two names), 0 resized, 0 moved
+and 21 nets rerouted. ``equiv`` proved the layout equal to the resynthesized
+patched RTL and ``rtl`` to the patched RTL. After the sign-off run,
+``make signoff`` ran the whole-die DRC in 27.0 min, which passed on all 804
+windows with 387,192 markers, every one in the 12 rules that sign-off shows
+but does not judge, and its test on a planted spacing fault. ``make signoff``
+took 1 h 28 min in all and ended with exit 0.
+
+An earlier ``make signoff`` on commit 4256167 failed only the ECO's own goals,
+which then allowed no added or removed cell, while sign-off counts the renamed
+spare flop once as each. The goals now allow one of each (runs/eco-1.rst).
+
+The release run then judged the same build against the release bars, on five
+jobs and with an output folder of its own, started while the whole-die DRC of
+``make signoff`` was still running::
+
+   signoff run signoff/pgu.toml --release -j 5 --out build/signoff/release
+   SIGNOFF PASS pgu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the locked limits beside the checkout, the lock check passed, frozen and
+the goals passed again, and the record check found every figure within 2% of
+``runs/signoff.csv`` as ``make signoff`` had written it. The run took 45.8 min
+and held at most 17.5 GB in one process.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+==========================================  ===================  ===================
+Figure                                      1.2 (closure-3)      1.3 (eco-1)
+==========================================  ===================  ===================
+setup slack, func SS (ps)                   +35.2                +35.2
+setup slack, func TT and FF (ps)            +122.2, +162.4       +121.7, +161.5
+hold slack, FF, both modes (ps)             +6.2                 +6.2
+egress outputs, SS setup (ps)               +142.8               +121.1 (``egress_tuser``)
+``egress_tready``, FF hold (ps)             +18.7                +14.5 (into the flag)
+``egress_tlast``, SS setup (ps)             +142.8               +129.5
+wire length, routed (m)                     1.2949               1.2951
+synthesized cells (sign-off's count)        105,645              106,695 (patched sources)
+registers                                   22,979               22,980
+scan chains (flops)                         5 of 2,872, 3 of     4 of 2,872, 4 of
+                                            2,873                2,873
+mutants caught, all and control             28 of 30, 19 of 20   29 of 30, 19 of 20
+free spare cells                            1,360                1,352
+==========================================  ===================  ===================
+
+The SRAM paths, skew, port registers, clock slew, IR drop, power, SLVT share,
+utilization and placed cells did not move. The mutant draw changed with the
+egress's text, and both of its mutants of the new logic were caught. The
+abstract's size and pins equal release 1.2's byte for byte, and its
+obstructions differ on M3 to M7 over the rerouted nets, because the abstract
+draws them from the routed shapes (``make views``, ``scripts/lef_compare.py``).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds two surviving mutants (26 and 106, the same two
+ingress mutants as before under the new draw's numbers) and ``drc_coverage``,
+whose reason starts with 'tool:'. Sign-off's drc check drew 161 of the 804
+windows again on eco-1, so that row stays, and the project's whole-die run
+stands in for it. Release 1.2's third surviving mutant was not drawn this time.
+
+Not run
+~~~~~~~
+
+The die was not globally routed again, so closure-3's one overflowed cell at
+an SRAM column is still the last global-route figure. No mutant run beyond
+sign-off's draw was made on the new logic; the testbench was seen to fail on
+three wrong versions of the flag. No fix was made on spares outside the
+egress, and no ECO on the spare clock gates was tried.
+
 Release 1.2
 -----------
 
