@@ -226,14 +226,14 @@ runs/layout_routed.png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 
-# ECO layout with the cells coloured by unit
+# Routed layout with the cells coloured by unit
 picture: runs/layout_units.png
 
-runs/layout_units.png: $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY) scripts/unit_sizes.py flow/image_units.py
+runs/layout_units.png: $(call stamp,eco_route,ECO_ROUTE_KEY) scripts/unit_sizes.py flow/image_units.py
 	@mkdir -p runs $(LOGS)
-	python3 scripts/unit_sizes.py $(ECO_FLOW_DIR)/eco_spare.def --map $(ECO_FLOW_DIR)/units.map > $(LOGS)/unit_sizes_routed.log \
+	python3 scripts/unit_sizes.py $(FLOW_DIR)/eco_route.def --map $(FLOW_DIR)/units.map > $(LOGS)/unit_sizes_routed.log \
 	  || { tail $(LOGS)/unit_sizes_routed.log; exit 1; }
-	IMAGE_DEF=$(ECO_FLOW_DIR)/eco_spare.def IMAGE_MAP=$(ECO_FLOW_DIR)/units.map IMAGE_FILE=$@ klayout -zz -r flow/image_units.py > $(LOGS)/image_units.log 2>&1 \
+	IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_MAP=$(FLOW_DIR)/units.map IMAGE_FILE=$@ klayout -zz -r flow/image_units.py > $(LOGS)/image_units.log 2>&1 \
 	  || { tail $(LOGS)/image_units.log; exit 1; }
 	@cat $(LOGS)/image_units.log
 
@@ -289,43 +289,36 @@ SIGNOFF_THREADS ?= 8
 
 test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_function test_flow
 
-# The model, unit, lane and word-group tests run on the patched copy of the sources, which is the design that
-# the ECO layout implements. The frozen sources passed them at release 1.2.
-
 # Model against the hand-worked and generated cases
-test_model: eco_source
-	cd $(ECO_SOURCE) && python3 tests/model/test_model.py
+test_model:
+	python3 tests/model/test_model.py
 
 # Unit tests of the multiplier, scan unit, lane and ports
-test_units: eco_source
-	$(ECO_SOURCE)/tests/unit/arith/run.sh
-	$(ECO_SOURCE)/tests/unit/lane/run.sh
-	$(ECO_SOURCE)/tests/unit/ports/run.sh
+test_units:
+	tests/unit/arith/run.sh
+	tests/unit/lane/run.sh
+	tests/unit/ports/run.sh
 
 # Testbench runs at the other lane counts, four at once
 BENCH_LANES ?= 2 3 5
 BENCH_JOBS ?= 4
 
-test_lanes: eco_source
-	BENCH_JOBS=$(BENCH_JOBS) $(ECO_SOURCE)/tests/lanes/run.sh $(BENCH_LANES)
+test_lanes:
+	BENCH_JOBS=$(BENCH_JOBS) tests/lanes/run.sh $(BENCH_LANES)
 
 # Resets aimed at the word groups on the tuple bus, on the RTL
-test_word_groups: eco_source
-	$(ECO_SOURCE)/tests/reset/word_groups.sh
+test_word_groups:
+	tests/reset/word_groups.sh
 
 # Sign-off's function checks on the RTL and testbench
-test_function: eco_source
+test_function:
 	signoff run signoff/pgu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
-# Layout flow at full size, the ECO, and the checks on its results
-ECO_CHECKS = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=eco_spare EQUIV_STAGES=$(ECO_SYNTH_DIR)/synth_stages \
-  EQUIV_RTL_FILES="$(ECO_RTL_FILES)"
-
-test_flow: eco_route gds check_floorplan test_check_floorplan early eco check_eco_spares
+# Layout flow at full size and the checks on its results
+test_flow: eco_route gds check_floorplan test_check_floorplan early
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports signoff/pending eco_route
-	python3 scripts/flow_gate.py $(ECO_FLOW_DIR)/reports signoff/pending eco_spare
 	tests/flow_gate/negative_slack.sh
-	$(ECO_CHECKS) equiv vt_share path_group_report
+	$(MAKE) --no-print-directory equiv vt_share path_group_report
 
 # Full sign-off from a clean build: the layout, the command's every check and the project's own checks
 # The whole run holds about 36 GB at three jobs, so it takes fewer than the function checks. It records its
@@ -334,17 +327,16 @@ SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff own_checks
 
-signoff: eco gds own_checks
+signoff: gds own_checks
 	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) drc_full test_drc_full DRC_GDS=$(ECO_FLOW_DIR)/pgu.gds DRC_DEF=$(ECO_FLOW_DIR)/eco_spare.def
+	$(MAKE) drc_full test_drc_full
 
-# The floorplan checks read the frozen placement, and the rest the ECO layout with the patched bench
-own_checks: eco check_floorplan test_check_floorplan check_eco_spares test_eco_spares
-	$(ECO_SOURCE)/tests/reset/run.sh $(ECO_FLOW_DIR)/eco_spare.v
-	$(ECO_SOURCE)/tests/stall/run.sh
-	$(ECO_SOURCE)/tests/stall/run.sh $(ECO_FLOW_DIR)/eco_spare.v
-	$(ECO_SOURCE)/tests/reset/word_groups.sh $(ECO_FLOW_DIR)/eco_spare.v
-	$(ECO_CHECKS) checks test_checks
+own_checks: gds check_floorplan test_check_floorplan
+	tests/reset/run.sh $(FLOW_DIR)/eco_route.v
+	tests/stall/run.sh
+	tests/stall/run.sh $(FLOW_DIR)/eco_route.v
+	tests/reset/word_groups.sh $(FLOW_DIR)/eco_route.v
+	$(MAKE) --no-print-directory checks test_checks
 
 # Hand-off views, one corner a session
 VIEW_DIR ?= build/views

@@ -97,6 +97,16 @@ def zero_positions(beats):
     return found
 
 
+# Check the first-result flags in the written egress, apart from the model's own product tracking
+def first_flags_hold(egress):
+    first = True
+    for tuser, tlast, _ in egress:
+        if tuser != int(first and not tlast):
+            return False
+        first = bool(tlast)
+    return True
+
+
 def lengths():
     stream = Stream(1)
     for length in (1, 63, 64, 65, 100):
@@ -146,6 +156,21 @@ def zero_denominators():
     return stream
 
 
+def single_tuples():
+    stream = Stream(5)
+    stream.parameters()
+    stream.product(1)
+    stream.product(1)
+    stream.parameters()
+    stream.product(1)
+    stream.product(2)
+    stream.burst(4)
+    stream.product(1)
+    stream.product(64)
+    stream.product(1)
+    return stream
+
+
 def main():
     cases = [
         ("gen_lengths", lengths, "products of 1, 63, 64, 65 and 100 tuples, non-canonical words", []),
@@ -153,6 +178,7 @@ def main():
         ("gen_parameter_bursts", parameter_bursts, "bursts of parameter and dropped beats, TLAST on them", []),
         ("gen_zero_d", zero_denominators, "zero d at chunk positions 0, 31, 63 and 0 of a second chunk",
          [0, 31, 63, 64]),
+        ("gen_single_tuples", single_tuples, "products of one tuple back to back, next to products of 2 and 64", []),
     ]
     for name, build, purpose, zeros in cases:
         stream = build()
@@ -165,6 +191,8 @@ def main():
             raise SystemExit(f"{name}: zero d at {found}, expected {zeros}")
         if zeros:
             header.append(f"zero d at product positions {found}")
+        if not first_flags_hold(egress):
+            raise SystemExit(f"{name}: TUSER is not 1 on exactly the first result of each product")
         model.write_beats(os.path.join(CASES, name + ".in"), ingress, header)
         model.write_beats(os.path.join(CASES, name + ".out"), egress,
                           [HEADER, f"expected egress beats of {name}.in, {len(egress)} beats"])

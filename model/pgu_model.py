@@ -118,14 +118,15 @@ class Unit:
             return []
 
         # Open a product with the parameters written so far
-        if not self.product_open:
+        first = not self.product_open
+        if first:
             self.product_open = True
             self.beta = self.next_beta
             self.gamma = self.next_gamma
             self.running = ONE
 
-        # Send the exclusive product, then fold in this tuple
-        egress = [(0, 0, tdata_from_element(self.running))]
+        # Send the exclusive product, flagged on the first result, then fold in this tuple
+        egress = [(int(first), 0, tdata_from_element(self.running))]
         w, identity, sigma, _ = unpack(tdata)
         n = add(add(element(reduce_word(w)), multiply(self.beta, element(reduce_word(identity)))), self.gamma)
         d = add(add(element(reduce_word(w)), multiply(self.beta, element(reduce_word(sigma)))), self.gamma)
@@ -133,7 +134,7 @@ class Unit:
 
         # Close the product with its total
         if tlast:
-            egress.append((1, 1, tdata_from_element(self.running)))
+            egress.append((0, 1, tdata_from_element(self.running)))
             self.product_open = False
         return egress
 

@@ -47,6 +47,7 @@ module pgu_egress (
   logic         pop;
   logic         head_valid;
   logic [124:0] head_data;
+  logic         product_start;
 
   // Register the region's reset and enable copies at the east end
   // This copy takes both stall flags itself, so the ingress flag crosses the whole strip in one cycle and the
@@ -150,9 +151,20 @@ module pgu_egress (
     .full_next ()
   );
 
+  // Mark the first result of each product
+  // The flag follows the beats as they leave, so it runs on the free clock like the FIFO and changes only
+  // on a transfer. A total leaving sets it, and a result leaving clears it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_start <= 1'b1;
+    end else if (pop) begin
+      product_start <= head_data[124];
+    end
+  end
+
   // Drive the port
   assign egress_tvalid = head_valid;
-  assign egress_tuser = head_valid && head_data[124];
+  assign egress_tuser = head_valid && product_start;
   assign egress_tlast = head_valid && head_data[124];
 
   always_comb begin
@@ -177,6 +189,8 @@ module pgu_egress (
     else $error("pgu_egress: result and total in the same cycle");
   no_overtaking: assert property (@(posedge clk) disable iff (reset) (result_valid && result_real) |-> !(capture_valid && capture_hold != 3'd0))
     else $error("pgu_egress: result arrived while the previous one was still held");
+  start_before_total: assert property (@(posedge clk) disable iff (reset) (head_valid && head_data[124]) |-> !product_start)
+    else $error("pgu_egress: product total at the head with no result of its product sent");
   total_present: assert property (@(posedge clk) disable iff (reset) (run && total_pending) |-> total_ready)
     else $error("pgu_egress: product total not queued two run cycles before its last result left");
 

@@ -1,29 +1,18 @@
 # Grand-product unit sign-off
 
 include = "signoff/pgu.limits.toml"
-design = "build/eco/design.json"
+design = "design.json"
 patience = 3
 
-# ECO layout folder; a run on a saved copy takes -D flow=FOLDER
+# Flow folder; a run on a saved copy takes -D flow=FOLDER
 [vars]
-flow = "build/eco/flow"
-base = "build/flow"
+flow = "build/flow"
 
-# The patched RTL's netlist and the layout after the metal-only ECO
+# The synthesized netlist and the routed layout
 [files]
-synth = "build/eco/synth/synth.v"
-def = "$flow/eco_spare.def"
+synth = "$flow/synth.v"
+def = "$flow/eco_route.def"
 gds = "$flow/pgu.gds"
-
-# Release 1.2's routed layout, rebuilt from the frozen sources
-[frozen]
-start = "$base/eco_route.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["M8", "M9"]
-except = ["spare_egress_0_2_sdfhx1_0", "u_egress.product_start$_DFFE_PP_"]
-reason = """the first-result flag of egress_tuser is a metal-only change on the spare cells of release 1.2. The spare \
-flop spare_egress_0_2_sdfhx1_0 becomes the register u_egress.product_start and takes its name, so the clock tree \
-lists the same leaf under both names. Its cell, place and clock wire are unchanged."""
 
 # Functional mode
 [[mode]]
@@ -58,24 +47,9 @@ what = "constant_output"
 names = ["egress_tdata[31]", "egress_tdata[63]", "egress_tdata[95]", "egress_tdata[127]"]
 reason = "every egress word is a canonical field element below p < 2^31, so its top bit is always 0"
 
-# The ECO's own targets: a change in metal alone, on few nets
-# The spare flop that takes the new register's name counts once as removed and once as added.
+# Power at TT on the workload, the SRAMs at the limits' estimate
+# Release 1.3 drew 112.5 mW, 76.3 mW of it in the standard cells. The goal takes 10% off the standard cells with the
+# function, the port timing, the outline and the pins unchanged.
 [[goal]]
-figure = "cells_added"
-max = 1
-
-[[goal]]
-figure = "cells_removed"
-max = 1
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 30
+figure = "power_mw"
+max = 105.0

@@ -59,6 +59,17 @@ def field_checks():
     check("reduce 2^32 - 1 by two subtractions", model.reduce_word(0xFFFFFFFF) == 0xFFFFFFFF - 2 * model.P)
 
 
+# Beats whose TUSER breaks the rule: 1 on the first result of each product and 0 elsewhere
+def first_flags(beats):
+    wrong = []
+    first = True
+    for k, (tuser, tlast, _) in enumerate(beats):
+        if tuser != int(first and not tlast):
+            wrong.append(k)
+        first = bool(tlast)
+    return wrong
+
+
 # Expected beat files
 def case_checks(directory):
     inputs = sorted(glob.glob(os.path.join(directory, "*.in")))
@@ -91,9 +102,10 @@ def case_checks(directory):
 
         # Hold the port format on every egress beat
         well_formed = all(
-            (tuser, tlast) in ((0, 0), (1, 1)) and all(word < model.P for word in model.unpack(tdata))
+            (tuser, tlast) in ((0, 0), (1, 0), (0, 1)) and all(word < model.P for word in model.unpack(tdata))
             for tuser, tlast, tdata in expected)
         check(f"{name} egress format", well_formed)
+        check(f"{name} egress TUSER", first_flags(expected) == [], f"wrong at beats {first_flags(expected)[:5]}")
 
 
 # Command-line entry
@@ -109,6 +121,27 @@ def command_check(directory, scratch):
     check(f"command line on {os.path.basename(source)}", same, result.stderr.strip())
 
 
+# First-result flag on products of one tuple, back to back, and after a reset
+def flag_checks():
+    tuple_beat = (model.TUPLE, 1, 0x00000000000000020000000300000001)
+    open_beat = (model.TUPLE, 0, 0x00000000000000020000000300000001)
+    unit = model.Unit()
+    egress = []
+    for beat in (tuple_beat, tuple_beat, (model.WRITE_BETA, 1, 5), tuple_beat):
+        egress.extend(unit.beat(*beat))
+    check("one-tuple products flag each result", [(u, l) for u, l, _ in egress] == [(1, 0), (0, 1)] * 3,
+          str(egress))
+
+    egress = unit.beat(*open_beat) + unit.beat(*open_beat)
+    unit.reset()
+    egress += unit.beat(*open_beat) + unit.beat(*tuple_beat)
+    check("first result after a reset is flagged", [(u, l) for u, l, _ in egress] == [(1, 0), (0, 0), (1, 0), (0, 0), (0, 1)],
+          str(egress))
+
+    check("flag check finds a flag on a total", first_flags([(1, 0, 1), (1, 1, 1)]) == [1])
+    check("flag check finds a missing flag after a total", first_flags([(1, 0, 1), (0, 1, 1), (0, 0, 1)]) == [2])
+
+
 def main(arguments):
     directories = arguments or [os.path.join(ROOT, "tests", "cases")]
     scratch = os.path.join(ROOT, "build", "spec")
@@ -116,6 +149,8 @@ def main(arguments):
 
     print("field identities")
     field_checks()
+    print("first-result flags")
+    flag_checks()
     for directory in directories:
         print(f"cases in {directory}")
         case_checks(directory)

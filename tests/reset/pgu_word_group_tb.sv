@@ -280,17 +280,17 @@ module pgu_word_group_tb;
         if (egress_tdata !== expect_beat.data || egress_tuser !== expect_beat.user ||
             egress_tlast !== expect_beat.last)
           fail($sformatf("egress beat of product %0d, %s %0d: expected %s user %0d last %0d, got %s user %0d last %0d",
-                         expect_beat.product, expect_beat.user ? "total of" : "result", expect_beat.index,
+                         expect_beat.product, expect_beat.last ? "total of" : "result", expect_beat.index,
                          show(expect_beat.data), expect_beat.user, expect_beat.last, show(egress_tdata),
                          egress_tuser, egress_tlast));
         if (expect_beat.product == 0) begin
           write_beat(egress_file, 2'(egress_tuser), egress_tlast, egress_tdata);
           checked_beats++;
-          if (expect_beat.user) checked_done = 1;
+          if (expect_beat.last) checked_done = 1;
         end
 
         // Measure where results show within their tick, from the checked product at chunk 1
-        if (expect_beat.product == 0 && !expect_beat.user) begin
+        if (expect_beat.product == 0 && !expect_beat.last) begin
           longint phase;
           phase = cycle - slot_cycle(CHUNK + DRAIN_TICKS + expect_beat.index);
           if (result_phase < 0) begin
@@ -303,7 +303,7 @@ module pgu_word_group_tb;
         end
 
         // Hold the egress after the chosen result of the victim
-        if (expect_beat.product == hold_product && expect_beat.index == hold_after && !expect_beat.user) begin
+        if (expect_beat.product == hold_product && expect_beat.index == hold_after && !expect_beat.last) begin
           next_tready = 0;
           holding = 1;
           hold_start = edge_next;

@@ -165,11 +165,12 @@ if [ $failed -eq 0 ]; then
     echo "word groups:   egress differs from the model in $(grep -c '^[<>]' model_diff.txt) lines, see $work/model_diff.txt"
     failed=1
   else
-    products=$(grep -c '^1 1 ' word_groups_out.txt || true)
+    products=$(grep -c '^0 1 ' word_groups_out.txt || true)
+    firsts=$(grep -c '^1 0 ' word_groups_out.txt || true)
     resets=$(sed -nE 's/.* ([0-9]+) resets, [0-9]+ skipped,.*/\1/p' "$log")
     echo "word groups:   $(grep -c . word_groups_out.txt) egress beats match the model ($products products)"
-    if [ "$products" != "$((resets + 1))" ]; then
-      echo "word groups:   $products products checked after $resets resets"
+    if [ "$products" != "$((resets + 1))" ] || [ "$firsts" != "$products" ]; then
+      echo "word groups:   $products products and $firsts first results checked after $resets resets"
       failed=1
     fi
   fi

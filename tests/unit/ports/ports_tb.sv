@@ -29,6 +29,7 @@ module ports_tb;
 
   typedef struct {
     logic [127:0] data;
+    logic         first;
     logic         total;
   } output_t;
 
@@ -170,6 +171,15 @@ module ports_tb;
   int           egress_ready_percent = 100;
   logic         egress_hold = 1'b0;
   logic         ignore_output = 1'b0;
+  logic         hold_edges = 1'b0;
+  int           hold_count = 0;
+  int           edges_held = 0;
+  logic         held_valid = 1'b0;
+  logic [127:0] held_data;
+  logic         held_user;
+  logic         held_last;
+  int           held_checks = 0;
+  int           first_out = 0;
 
   beat_t        send_queue [$];
   beat_t        current;
@@ -308,10 +318,12 @@ module ports_tb;
         tuple.gamma = stream_gamma;
         tuple_expect.push_back(tuple);
         beat.data = widen({stream_beta[30:0], tuple.sigma, tuple.id, tuple.w});
+        beat.first = !stream_open;
         beat.total = 1'b0;
         output_expect.push_back(beat);
         if (last) begin
           beat.data = widen(total_value(stream_products));
+          beat.first = 1'b0;
           beat.total = 1'b1;
           output_expect.push_back(beat);
           stream_products++;
@@ -370,8 +382,25 @@ module ports_tb;
   end
 
   // Drive egress ready
+  // With hold_edges set, every beat is shown with tready low, and totals and first results are held for
+  // 30 cycles, so that the block freezes on them. The kind comes from the expected stream, not from TUSER.
   always @(posedge clk) begin
-    egress_tready <= !egress_hold && $urandom_range(1, 100) <= egress_ready_percent;
+    if (!hold_edges) begin
+      egress_tready <= !egress_hold && $urandom_range(1, 100) <= egress_ready_percent;
+    end else if (egress_tvalid && !egress_tready && output_expect.size() != 0) begin
+      if ((output_expect[0].total || output_expect[0].first) && hold_count < 30) begin
+        hold_count++;
+        egress_tready <= 1'b0;
+      end else begin
+        if (hold_count != 0) begin
+          edges_held++;
+        end
+        hold_count = 0;
+        egress_tready <= 1'b1;
+      end
+    end else begin
+      egress_tready <= 1'b0;
+    end
   end
 
   // Check the egress stream
@@ -382,17 +411,37 @@ module ports_tb;
         fail($sformatf("unexpected egress beat %h", egress_tdata));
       end else begin
         expected = output_expect.pop_front();
-        if (egress_tdata !== expected.data || egress_tuser !== expected.total || egress_tlast !== expected.total) begin
-          fail($sformatf("egress beat %h user %b last %b, expected %h total %b",
-                         egress_tdata, egress_tuser, egress_tlast, expected.data, expected.total));
+        if (egress_tdata !== expected.data || egress_tuser !== expected.first || egress_tlast !== expected.total) begin
+          fail($sformatf("egress beat %h user %b last %b, expected %h user %b last %b",
+                         egress_tdata, egress_tuser, egress_tlast, expected.data, expected.first, expected.total));
         end
         if (expected.total) begin
           totals_out++;
         end else begin
           tuples_out++;
         end
+        if (expected.first) begin
+          first_out++;
+        end
       end
     end
+
+    // Hold a beat that is not taken, TUSER included, until the reset clears it
+    if (held_valid && !u_egress.reset && !reset_ahead) begin
+      if (egress_tvalid !== 1'b1) begin
+        fail("egress_tvalid fell before its beat was taken");
+      end else if (egress_tuser !== held_user) begin
+        fail($sformatf("egress_tuser changed from %b to %b before its beat was taken", held_user, egress_tuser));
+      end else if (egress_tdata !== held_data || egress_tlast !== held_last) begin
+        fail("egress beat changed before it was taken");
+      end else begin
+        held_checks++;
+      end
+    end
+    held_valid <= egress_tvalid && !egress_tready;
+    held_data <= egress_tdata;
+    held_user <= egress_tuser;
+    held_last <= egress_tlast;
   end
 
   // Check reset behaviour at the ports
@@ -677,6 +726,21 @@ module ports_tb;
     end
     drain("random");
 
+    // Hold each total and first result, with one-tuple products back to back behind them
+    ingress_valid_percent = 100;
+    hold_edges = 1'b1;
+    send_parameter(2'd1, 1'b0);
+    send_product(1);
+    send_product(1);
+    send_product(2);
+    send_product(1);
+    send_product(3);
+    drain("held totals and first results");
+    hold_edges = 1'b0;
+    if (edges_held < 10) begin
+      fail($sformatf("only %0d totals and first results held", edges_held));
+    end
+
     // Reset in mid-traffic
     send_product(200, 30);
     repeat (1500) @(posedge clk);
@@ -692,7 +756,10 @@ module ports_tb;
     $display("ports unit test: %0d parameter beats taken in a freeze, FIFO peaks ingress %0d egress %0d",
              parameters_in_freeze, ingress_fifo_peak, egress_fifo_peak);
     $display("ports unit test: beta and gamma checked in the word groups of %0d chunks", groups_checked);
-    if (errors == 0 && null_chunks > 0 && neutral_after_last > 0 && groups_checked > 0) begin
+    $display("ports unit test: %0d first results flagged, beats held stable in %0d stalled cycles", first_out,
+             held_checks);
+    if (errors == 0 && null_chunks > 0 && neutral_after_last > 0 && groups_checked > 0 && first_out > 0 &&
+        held_checks > 0) begin
       $display("ports unit test: PASS");
     end else begin
       $fatal(1, "ports unit test: FAIL, %0d errors", errors);
