@@ -287,7 +287,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: test test_model test_units test_lanes test_word_groups test_function test_flow
 
-test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_function test_flow
+test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_trace test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
@@ -309,6 +309,15 @@ test_lanes:
 # Resets aimed at the word groups on the tuple bus, on the RTL
 test_word_groups:
 	tests/reset/word_groups.sh
+
+# Ports against release 1.3's traces, and the check on a one-cycle change
+.PHONY: test_trace test_trace_bad
+
+test_trace:
+	tests/trace/run.sh
+
+test_trace_bad:
+	tests/trace/bad_cycle.sh
 
 # Sign-off's function checks on the RTL and testbench
 test_function:
