@@ -121,52 +121,74 @@ $(FLOW_DIR)/pgu.gds: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/gds_merge.py
 	@grep "gds merge:" $(LOGS)/gds.log
 
 # Metal-only ECO on the frozen layout
-# The frozen RTL and flow above rebuild release 1.2's routed layout, whose DEF must match eco/base_def.sha256.
-# Each patch in eco/ is applied to a copy of the sources, the copy is synthesized, and the changed cones are
-# mapped onto the spare cells and wired into the routed layout.
-BASE_FLOW_DIR ?= build/flow
-ECO_DIR := build/eco
+# After a release the sources and flow stay frozen, so the flow rebuilds the released routed layout, which
+# ECO_BASE_DIR holds and whose DEF must match ECO_BASE_HASH. A change is a patch in eco/, applied to a copy of
+# the sources (make eco ECO_PATCH=eco/NAME.patch). The copy is synthesized, and the changed cones are mapped onto
+# the spare cells and wired into the routed layout. A base other than the flow's own folder must hold synth.v,
+# eco_route.def and eco_route.odb, and an empty ECO_BASE_HASH takes its DEF unchecked.
+ECO_PATCH ?=
+ECO_BASE_DIR ?= $(FLOW_DIR)
+ECO_BASE_HASH ?= eco/base_def.sha256
+ECO_DIR ?= build/eco
+ECO_UNIT ?= egress
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_UNIT ?= egress
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_LIBS := "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" "$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib"
 ECO_SPARE_MASTERS = $(shell tclsh <<< 'source flow/settings.tcl; foreach {m n} $$spare_cells {if {![string match SDF* $$m] && ![string match ICG* $$m]} {puts $$m}}')
-ECO_SOURCE_FILES := $(shell find rtl tb model tests scripts tools -type f | sort) design.json $(ECO_PATCHES)
-ECO_SOURCE_KEY := $(call key,,$(ECO_SOURCE_FILES))
+ECO_SOURCE_FILES := $(shell find rtl tb model tests scripts tools constraints -type f | sort) design.json $(wildcard $(ECO_PATCH))
+ECO_SOURCE_KEY := $(call key,$(ECO_PATCH),$(ECO_SOURCE_FILES))
 ECO_SYNTH_KEY := $(call key,$(ECO_SOURCE_KEY),$(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-ECO_PATCH_KEY := $(call key,$(ECO_SYNTH_KEY) $(ECO_ROUTE_KEY) $(ECO_UNIT),scripts/eco_patch.py tools/eco_map.tcl flow/settings.tcl)
+ECO_CONE_KEY := $(call key,$(ECO_SYNTH_KEY) $(ECO_BASE_DIR) $(SYNTH_KEY),scripts/eco_patch.py tools/eco_map.tcl flow/settings.tcl)
+ECO_PATCH_KEY := $(call key,$(ECO_CONE_KEY) $(ECO_ROUTE_KEY) $(ECO_UNIT),scripts/eco_patch.py)
 ECO_SPARE_KEY := $(call key,$(ECO_PATCH_KEY),flow/eco_spare.tcl $(SETUP_FILES))
 ECO_STAMPS := $(ECO_DIR)/stamps
-BASE_ROUTED := $(BASE_FLOW_DIR)/stamps/eco_route-$(ECO_ROUTE_KEY)
 
-.PHONY: eco eco_source eco_synth eco_patch eco_spare eco_gds base_check
+# Build the base when it is the flow's own folder
+ECO_BASE_SYNTH := $(if $(filter $(FLOW_DIR),$(ECO_BASE_DIR)),$(call stamp,synth,SYNTH_KEY))
+ECO_BASE_ROUTED := $(if $(filter $(FLOW_DIR),$(ECO_BASE_DIR)),$(call stamp,eco_route,ECO_ROUTE_KEY))
+
+.PHONY: eco eco_source eco_synth eco_cone eco_patch eco_spare eco_gds base_check signoff_eco
+
+# Stop before any work when no patch is given
+ECO_GOALS := eco eco_source eco_synth eco_cone eco_patch eco_spare eco_gds spare_map check_eco_spares test_eco_spares signoff_eco
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_PATCH)),)
+$(error no ECO patch given; run make $(filter $(ECO_GOALS),$(MAKECMDGOALS)) ECO_PATCH=eco/NAME.patch)
+endif
+endif
 
 eco: eco_spare eco_gds base_check
 eco_source: $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY)
 eco_synth: $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY)
+eco_cone: $(ECO_STAMPS)/cone-$(ECO_CONE_KEY)
 eco_patch: $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
 eco_spare: $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY)
 eco_gds: $(ECO_FLOW_DIR)/pgu.gds
 
-# Show that the frozen sources rebuilt release 1.2's routed layout
-base_check: $(BASE_ROUTED)
-	@expected=$$(cut -d' ' -f1 eco/base_def.sha256); actual=$$(sha256sum $(BASE_FLOW_DIR)/eco_route.def | cut -d' ' -f1); \
-	  if [ "$$expected" = "$$actual" ]; then echo "base check: PASS, $(BASE_FLOW_DIR)/eco_route.def equals release 1.2's DEF ($$actual)"; \
-	  else echo "base check: FAIL, $(BASE_FLOW_DIR)/eco_route.def is $$actual, release 1.2's is $$expected"; exit 1; fi
+# Hold the base's routed DEF to the released layout's hash
+base_check: $(ECO_BASE_ROUTED)
+	@[ -s $(ECO_BASE_DIR)/eco_route.def ] || { echo "base check: FAIL, no routed DEF in $(ECO_BASE_DIR)"; exit 1; }
+	@if [ -z "$(ECO_BASE_HASH)" ]; then echo "base check: no hash given, $(ECO_BASE_DIR)/eco_route.def is taken unchecked"; exit 0; fi; \
+	  [ -s "$(ECO_BASE_HASH)" ] || { echo "base check: FAIL, no hash file $(ECO_BASE_HASH)"; exit 1; }; \
+	  expected=$$(cut -d' ' -f1 $(ECO_BASE_HASH)); label=$$(cut -d' ' -f3- $(ECO_BASE_HASH)); \
+	  actual=$$(sha256sum $(ECO_BASE_DIR)/eco_route.def | cut -d' ' -f1); \
+	  if [ "$$expected" = "$$actual" ]; then echo "base check: PASS, $(ECO_BASE_DIR)/eco_route.def is $$label ($$actual)"; \
+	  else echo "base check: FAIL, $(ECO_BASE_DIR)/eco_route.def is $$actual, $$label is $$expected ($(ECO_BASE_HASH))"; exit 1; fi
 
-# Copy the sources and apply the patches
+# Copy the sources and apply the patch
+# The patch is tried first, so that a patch that fails halfway leaves no copy behind.
 $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY): $(ECO_SOURCE_FILES)
-	@echo "eco source: copying the sources to $(ECO_SOURCE) and applying $(ECO_PATCHES)"
+	@[ -f "$(ECO_PATCH)" ] || { echo "eco source: FAIL, no patch $(ECO_PATCH)"; exit 1; }
+	@echo "eco source: copying the sources to $(ECO_SOURCE) and applying $(ECO_PATCH)"
 	@rm -rf $(ECO_SOURCE) $(ECO_STAMPS)/source-*
 	@mkdir -p $(ECO_SOURCE) $(ECO_STAMPS)
 	@tar -cf - $$(find rtl tb model tests scripts tools constraints -type f) design.json | tar -xf - -C $(ECO_SOURCE)
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "eco source: FAIL, $$patch does not apply"; exit 1; }; \
-	  echo "eco source: applied $$patch"; \
-	done
+	@patch -p1 -s -N -t --dry-run -d $(ECO_SOURCE) < $(ECO_PATCH) > $(ECO_DIR)/patch_apply.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch_apply.log; echo "eco source: FAIL, $(ECO_PATCH) does not apply to the sources"; exit 1; }
+	@patch -p1 -s -N -t -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
+	@echo "eco source: applied $(ECO_PATCH)"
 	@python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
 	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["model"] = p + d["model"]; \
@@ -179,20 +201,28 @@ $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY)
 	@mkdir -p $(ECO_SYNTH_DIR) $(ECO_STAMPS)
 	@echo "eco synth: started"
 	@rm -f $(ECO_STAMPS)/synth-*
-	@FLOW_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(synth_run) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; echo "eco synth: failed"; exit 1; }
+	@start=$$SECONDS; FLOW_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(synth_run) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; echo "eco synth: failed, see $(ECO_SYNTH_DIR)/synth.log"; exit 1; }; \
+	  echo "eco synth: done in $$((SECONDS - start)) s"
 	@cat $(ECO_SYNTH_DIR)/synth_counts.txt
 	@touch $@
 
-# Find the changed cones, map them onto the spare masters and bind them to spares
-$(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(BASE_ROUTED)
-	@rm -f $(ECO_STAMPS)/patch-*
-	python3 scripts/eco_patch.py diff $(BASE_FLOW_DIR)/synth.v $(ECO_SYNTH_DIR)/synth.v --libs $(ECO_LIBS) \
+# Find the changed cones and map them onto the spare masters
+$(ECO_STAMPS)/cone-$(ECO_CONE_KEY): $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(ECO_BASE_SYNTH)
+	@[ -s $(ECO_BASE_DIR)/synth.v ] || { echo "eco cone: FAIL, no synthesized netlist in $(ECO_BASE_DIR)"; exit 1; }
+	@rm -f $(ECO_STAMPS)/cone-*
+	python3 scripts/eco_patch.py diff $(ECO_BASE_DIR)/synth.v $(ECO_SYNTH_DIR)/synth.v --libs $(ECO_LIBS) \
 	  --cone $(ECO_DIR)/cone.v --info $(ECO_DIR)/cone.json
 	@ECO_SPARE_MASTERS="$(ECO_SPARE_MASTERS)" ECO_CONE=$(ECO_DIR)/cone.v ECO_MAPPED=$(ECO_DIR)/cone_mapped.v \
-	  $(eco_map_run) > $(ECO_DIR)/map.log 2>&1 || { tail $(ECO_DIR)/map.log; echo "eco patch: mapping failed"; exit 1; }
+	  $(eco_map_run) > $(ECO_DIR)/map.log 2>&1 || { tail $(ECO_DIR)/map.log; echo "eco cone: mapping failed, see $(ECO_DIR)/map.log"; exit 1; }
+	@echo "eco cone: mapped onto the spare masters in $(ECO_DIR)/cone_mapped.v"
+	@touch $@
+
+# Bind the mapped cells and new registers to free spares of the base
+$(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): $(ECO_STAMPS)/cone-$(ECO_CONE_KEY) $(ECO_BASE_ROUTED) | base_check
+	@rm -f $(ECO_STAMPS)/patch-*
 	python3 scripts/eco_patch.py bind $(ECO_DIR)/cone_mapped.v --libs $(ECO_LIBS) --info $(ECO_DIR)/cone.json \
-	  --def $(BASE_FLOW_DIR)/eco_route.def --unit $(ECO_UNIT) --patch $(ECO_DIR)/patch.txt
+	  --def $(ECO_BASE_DIR)/eco_route.def --unit $(ECO_UNIT) --patch $(ECO_DIR)/patch.txt
 	@touch $@
 
 # Wire the patch into the routed layout and route the touched nets
@@ -200,7 +230,7 @@ $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY): $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_STAMPS)
 	@echo "stage eco_spare: started"
 	@rm -f $(ECO_STAMPS)/eco_spare-*
-	@start=$$SECONDS; FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(BASE_FLOW_DIR) ECO_PATCH_FILE=$(ECO_DIR)/patch.txt \
+	@start=$$SECONDS; FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_PATCH_FILE=$(ECO_DIR)/patch.txt \
 	  $(call pnr_run,flow/eco_spare.tcl) > $(ECO_FLOW_DIR)/logs/eco_spare.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW_DIR)/logs/eco_spare.log; echo "stage eco_spare: failed, see $(ECO_FLOW_DIR)/logs/eco_spare.log"; exit 1; }; \
 	  echo "stage eco_spare: done in $$((SECONDS - start)) s"
@@ -212,6 +242,30 @@ $(ECO_FLOW_DIR)/pgu.gds: $(ECO_STAMPS)/eco_spare-$(ECO_SPARE_KEY) flow/gds_merge
 	FLOW_DIR=$(ECO_FLOW_DIR) GDS_STAGE=eco_spare klayout -zz -r flow/gds_merge.py > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail $(ECO_FLOW_DIR)/logs/gds.log; exit 1; }
 	@grep "gds merge:" $(ECO_FLOW_DIR)/logs/gds.log
+
+# Spare cell map of the ECO layout, with the spares that the patch used and what each became
+spare_map: eco_spare
+	python3 scripts/spare_map.py $(ECO_FLOW_DIR)/eco_spare.def --used $(ECO_DIR)/patch.txt --base $(ECO_BASE_DIR)/eco_route.def \
+	  --map doc/spare_map.csv
+
+# Free and used spares of the ECO layout against its patch, and the check on seven bad copies
+.PHONY: check_eco_spares test_eco_spares test_eco
+check_eco_spares: eco_spare
+	python3 scripts/spare_map.py $(ECO_FLOW_DIR)/eco_spare.def --used $(ECO_DIR)/patch.txt --base $(ECO_BASE_DIR)/eco_route.def
+
+test_eco_spares: eco_spare
+	ECO_DIR=$(ECO_DIR) tests/floorplan/bad_used_spares.sh $(ECO_FLOW_DIR)/eco_spare.def $(ECO_DIR)/patch.txt $(ECO_BASE_DIR)/eco_route.def
+
+# Sign-off of the ECO layout with its frozen table and goals
+signoff_eco: eco
+	signoff run signoff/pgu_eco.toml -D eco=$(ECO_DIR) -D base=$(ECO_BASE_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/eco
+
+# ECO steps up to the spare mapping on a test patch, on the tree's own netlist, and the refusals of a patch
+# that does not apply and of a new register that no spare can stand for
+ECO_TEST_DIR ?= build/eco_test
+
+test_eco: synth
+	ECO_TEST_DIR=$(ECO_TEST_DIR) ECO_SPARE_MASTERS="$(ECO_SPARE_MASTERS)" tests/eco/run.sh
 
 # Layout pictures, placed and routed
 image: runs/layout_placed.png runs/layout_routed.png
@@ -262,19 +316,6 @@ test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	tests/floorplan/bad_plan.sh
 	tests/floorplan/bad_spares.sh $(FLOW_DIR)/detail_place.def
 
-# Spare cell map of the ECO layout, with the spares that the patch used and what each became
-spare_map: eco_spare
-	python3 scripts/spare_map.py $(ECO_FLOW_DIR)/eco_spare.def --used $(ECO_DIR)/patch.txt --base $(BASE_FLOW_DIR)/eco_route.def \
-	  --map doc/spare_map.csv
-
-# Free and used spares of the ECO layout against its patch, and the check on seven bad copies
-.PHONY: check_eco_spares test_eco_spares
-check_eco_spares: eco_spare
-	python3 scripts/spare_map.py $(ECO_FLOW_DIR)/eco_spare.def --used $(ECO_DIR)/patch.txt --base $(BASE_FLOW_DIR)/eco_route.def
-
-test_eco_spares: eco_spare
-	ECO_DIR=$(ECO_DIR) tests/floorplan/bad_used_spares.sh $(ECO_FLOW_DIR)/eco_spare.def $(ECO_DIR)/patch.txt $(BASE_FLOW_DIR)/eco_route.def
-
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 	signoff run signoff/pgu.toml --early $(FLOW_DIR)/detail_place.def
@@ -287,7 +328,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: test test_model test_units test_lanes test_word_groups test_function test_flow
 
-test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_trace test_function test_flow
+test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_trace test_eco test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
@@ -350,42 +391,34 @@ own_checks: gds check_floorplan test_check_floorplan
 # Hand-off views, one corner a session
 VIEW_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
-VIEW_TEST_DEF ?= $(FLOW_DIR)/eco_route.def
+VIEW_REFERENCE := flow/abstract_1.3.lef
 export VIEW_DIR
 
 .PHONY: views test_views
 
-# The views are those of the ECO layout. The base's abstract is written too and must equal release 1.2's
-# (eco/base_lef.sha256). A metal-only change may change the abstract's obstructions on the signal layers,
-# which are drawn from the routed shapes, and nothing else.
-BASE_VIEW_DIR := $(ECO_DIR)/base_views
-
-views: eco
-	@mkdir -p $(VIEW_DIR) $(BASE_VIEW_DIR) $(ECO_FLOW_DIR)/logs
-	@echo "views base: started"
-	@FLOW_DIR=$(BASE_FLOW_DIR) VIEW_DIR=$(BASE_VIEW_DIR) VIEW_STAGE=eco_route VIEW_CORNER=SS $(call pnr_run,flow/views.tcl) \
-	  > $(ECO_FLOW_DIR)/logs/views_base.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/views_base.log; echo "views base: failed"; exit 1; }
-	@expected=$$(cut -d' ' -f1 eco/base_lef.sha256); actual=$$(sha256sum $(BASE_VIEW_DIR)/pgu.lef | cut -d' ' -f1); \
-	  if [ "$$expected" = "$$actual" ]; then echo "views base: PASS, the base abstract equals release 1.2's ($$actual)"; \
-	  else echo "views base: FAIL, the base abstract is $$actual, release 1.2's is $$expected"; exit 1; fi
+# The abstract must equal release 1.3's outside its obstructions. The obstructions are drawn from the routed
+# shapes, so a new layout may change them.
+views: gds
+	@mkdir -p $(VIEW_DIR) $(LOGS)
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views $$corner: started"; start=$$SECONDS; \
-	  FLOW_DIR=$(ECO_FLOW_DIR) VIEW_STAGE=eco_spare VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl) > $(ECO_FLOW_DIR)/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_FLOW_DIR)/logs/views_$$corner.log; echo "views $$corner: failed, see $(ECO_FLOW_DIR)/logs/views_$$corner.log"; exit 1; }; \
+	  VIEW_STAGE=eco_route VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; echo "views $$corner: failed, see $(LOGS)/views_$$corner.log"; exit 1; }; \
 	  echo "views $$corner: done in $$((SECONDS - start)) s"; \
 	done
-	cp $(ECO_FLOW_DIR)/pgu.gds $(VIEW_DIR)
-	FLOW_DIR=$(ECO_FLOW_DIR) scripts/view_sdc.sh $(ECO_FLOW_DIR)/eco_spare.def
-	VIEW_DEF=$(ECO_FLOW_DIR)/eco_spare.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
+	cp $(FLOW_DIR)/pgu.gds $(VIEW_DIR)
+	scripts/view_sdc.sh $(FLOW_DIR)/eco_route.def
+	VIEW_DEF=$(FLOW_DIR)/eco_route.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl 2>&1 | grep "^check_views"
-	python3 scripts/lef_compare.py $(BASE_VIEW_DIR)/pgu.lef $(VIEW_DIR)/pgu.lef
-	$(MAKE) --no-print-directory test_views FLOW_DIR=$(ECO_FLOW_DIR) VIEW_TEST_DEF=$(ECO_FLOW_DIR)/eco_spare.def
-	tests/views/bad_lef.sh $(BASE_VIEW_DIR)/pgu.lef $(VIEW_DIR)/pgu.lef
+	python3 scripts/lef_compare.py check $(VIEW_DIR)/pgu.lef --reference $(VIEW_REFERENCE)
+	$(MAKE) --no-print-directory test_views
 	scripts/view_summary.sh $(VIEW_DIR)
 
-# Readbacks of bad copies of the SDC (a missing port, hold delays of the wrong corner, a derate above 2 on every cell) and the abstract check on a pin off the plan
+# Readbacks of bad copies of the SDC (a missing port, hold delays of the wrong corner, a derate above 2 on every
+# cell), the abstract check on a pin off the plan and the abstract comparison on a moved pin
 test_views:
 	tests/views/bad_sdc.sh
 	tests/views/bad_corner.sh
 	tests/views/bad_derate.sh
-	tests/views/bad_pins.sh $(VIEW_TEST_DEF)
+	tests/views/bad_pins.sh $(FLOW_DIR)/eco_route.def
+	tests/views/bad_lef.sh $(VIEW_DIR)/pgu.lef $(VIEW_REFERENCE)

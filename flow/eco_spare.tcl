@@ -112,7 +112,8 @@ set patch_cells {}
 set renamed {}
 
 # Apply the patch
-# An output line feeds the port's output buffer from the new logic.
+# A rewire line moves a pin of a base register whose next state changed, and an output line feeds the port's
+# output buffer from the new logic.
 set file [open $::env(ECO_PATCH_FILE)]
 foreach line [split [read $file] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -135,7 +136,7 @@ foreach line [split [read $file] "\n"] {
       lappend patch_cells $name
       dict set renamed $name $register
     }
-    connect {
+    connect - rewire {
       lassign $words - name pin spec
       move_pin $name $pin [patch_net $spec $name]
     }

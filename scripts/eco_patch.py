@@ -14,6 +14,12 @@ import numpy
 WORDS = 64
 SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram")
 
+# The spare flop, and the register masters that it stands for as the scan swap does
+# The spare flop hangs on the clock root, so a new register must take the clock port itself, not a gated or
+# inverted copy.
+SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
+SPARE_FLOP_TWINS = ("DFFHQNx1_", "DFFHQNx2_", "DFFHQNx3_")
+
 
 # Liberty functions of the cells
 
@@ -243,7 +249,7 @@ def compare(old, new):
     return changed, added, removed
 
 
-def write_cone(new, keys, cone_path, info_path):
+def write_cone(new, keys, added, cone_path, info_path):
     new_targets = targets(new)
     gates, leaves = [], set()
     for key in keys:
@@ -259,7 +265,7 @@ def write_cone(new, keys, cone_path, info_path):
 
     inputs = sorted(leaves)
     lines = []
-    info = {"inputs": {}, "outputs": {}, "registers": {}}
+    info = {"inputs": {}, "outputs": {}, "registers": {}, "changed_registers": []}
     for leaf, net in inputs:
         info["inputs"][local(net)] = leaf
     for key in keys:
@@ -267,7 +273,10 @@ def write_cone(new, keys, cone_path, info_path):
     for key in keys:
         if key.startswith("cell:"):
             name = key[5:].rsplit("/", 1)[0]
-            info["registers"][name] = new.instances[name][0]
+            if key in added:
+                info["registers"][name] = new.instances[name][0]
+            elif name not in info["changed_registers"]:
+                info["changed_registers"].append(name)
     ports = list(info["inputs"]) + list(info["outputs"])
     lines.append("module eco_cone (" + ", ".join(ports) + ");")
     for port in info["inputs"]:
@@ -381,11 +390,10 @@ def bind(mapped_path, info_path, def_path, used_path, patch_path, cells, unit):
     register_spares = {}
     for register, master in info["registers"].items():
         sources = [points.get(p) for p, r in info["inputs"].items() if not r.startswith(f"cell:{register}/")]
-        spare_master = "SDFHx1_ASAP7_75t_R"
-        spare = nearest(spare_master, centre(sources))
+        spare = nearest(SPARE_FLOP, centre(sources))
         register_spares[register] = spare
         points[f"register:{register}"] = spare[1:]
-        patch.append(f"register {register} {spare[0]} {spare_master}")
+        patch.append(f"register {register} {spare[0]} {SPARE_FLOP}")
         for port, reference in info["inputs"].items():
             if reference.startswith(f"cell:{register}/"):
                 points[port] = spare[1:]
@@ -438,9 +446,12 @@ def bind(mapped_path, info_path, def_path, used_path, patch_path, cells, unit):
             raise SystemExit(f"eco patch: nothing drives {port} in {mapped_path}")
         if key.startswith("cell:"):
             register, pin = key[5:].rsplit("/", 1)
-            if register not in register_spares:
-                raise SystemExit(f"eco patch: {register} changed but is not new; a changed register needs its own spare")
-            patch.append(f"connect {register_spares[register][0]} {pin} {source}")
+            if register in register_spares:
+                patch.append(f"connect {register_spares[register][0]} {pin} {source}")
+            elif register in places:
+                patch.append(f"rewire {register} {pin} {source}")
+            else:
+                raise SystemExit(f"eco patch: {register} changed but is not in {def_path}")
         else:
             patch.append(f"output {key[5:]} {source}")
 
@@ -480,10 +491,27 @@ def main():
             for key in keys:
                 print(f"eco patch:   {label} {key}")
         if removed:
-            raise SystemExit("eco patch: a metal-only change cannot remove a register or port")
+            raise SystemExit("eco patch: FAIL, a metal-only change cannot remove a register or port")
         if not changed and not added:
-            raise SystemExit("eco patch: the two netlists are equal")
-        gates, inputs = write_cone(new, changed + added, arguments.cone, arguments.info)
+            raise SystemExit("eco patch: FAIL, the two netlists are equal")
+        refused = 0
+        for key in added:
+            if key.startswith("cell:"):
+                name = key[5:].rsplit("/", 1)[0]
+                master = new.instances[name][0]
+                clock = new.instances[name][1].get("CLK", "")
+                if not master.startswith(SPARE_FLOP_TWINS):
+                    print(f"eco patch:   new register {name} is a {master}, which no spare cell can stand for")
+                    refused += 1
+                elif clock not in new.ports["input"]:
+                    driver = new.driver.get(clock, ("nothing",))[0]
+                    driver_master = new.instances[driver][0] if driver in new.instances else "nothing"
+                    print(f"eco patch:   new register {name} is clocked through {driver} ({driver_master}), "
+                          f"which no spare flop can follow")
+                    refused += 1
+        if refused:
+            raise SystemExit(f"eco patch: FAIL, {refused} new registers that no spare flop can stand for")
+        gates, inputs = write_cone(new, changed + added, set(added), arguments.cone, arguments.info)
         print(f"eco patch: cone of {len(gates)} gates from {len(inputs)} leaves written to {arguments.cone}")
     else:
         patch = bind(arguments.mapped, arguments.info, arguments.def_path, arguments.used, arguments.patch, cells,

@@ -60,46 +60,79 @@ if ! check "$good" "$patch" good_used_spares; then
 fi
 grep "^check_spares: PASS" "$bad_dir/good_used_spares.log"
 
+# Take the cases' cells and nets from the patch and the base
+# The first gate of the patch and its first input, its group's tie net in the base, a free NAND2 spare of the
+# same unit and its tie group, the first new net, and the register with its spare flop if the patch has one.
+used_cell=$(awk '$1 == "cell" { print $2; exit }' "$patch")
+used_master=$(awk '$1 == "cell" { print $3; exit }' "$patch")
+used_pin=$(awk -v cell="$used_cell" '$1 == "connect" && $2 == cell && $3 != "Y" { print $3; exit }' "$patch")
+used_tie=$(awk -v token="( $used_cell $used_pin )" '/^NETS / { inside = 1 } inside && /^    - / { net = $2 }
+  inside && index($0, token) { print net; exit }' "$base")
+unit=$(echo "$used_cell" | cut -d_ -f2)
+free_cell=$(awk -v unit="$unit" '$1 == "-" && $2 ~ "^spare_" unit "_[0-9]+_[0-9]+_nand2x1_[0-9]+$" { print $2 }' "$base" \
+  | grep -vxF -f <(awk '$1 == "cell" || $1 == "register" { print ($1 == "cell") ? $2 : $3 }' "$patch") | head -1)
+free_group=${free_cell%_nand2x1_*}
+new_net=$(grep -oE "eco_net_[0-9]+" "$patch" | head -1)
+register=$(awk '$1 == "register" { print $2; exit }' "$patch")
+register_spare=$(awk '$1 == "register" { print $3; exit }' "$patch")
+for value in used_cell used_master used_pin used_tie free_cell new_net; do
+  [ -n "${!value}" ] || { echo "bad_used_spares: FAIL, no $value found in $patch and $base"; exit 1; }
+done
+wrong_master=XOR2x2_ASAP7_75t_R
+[ "$used_master" = "$wrong_master" ] && wrong_master=INVx1_ASAP7_75t_R
+cases=0
+
 # Put a used gate's input back on its tie
-echo "bad_used_spares: moving spare_egress_0_2_nor2x1_0 B back to spare_egress_0_2_low0"
-move_pin spare_egress_0_2_nor2x1_0 B spare_egress_0_2_low0 \
+echo "bad_used_spares: moving $used_cell $used_pin back to $used_tie"
+move_pin "$used_cell" "$used_pin" "$used_tie" \
   || { echo "bad_used_spares: FAIL, could not move the pin in $good"; exit 1; }
-expect_fault tie_back "$bad" "$patch" "used: spare_egress_0_2_nor2x1_0 B is still on the tie net spare_egress_0_2_low0"
+expect_fault tie_back "$bad" "$patch" "used: $used_cell $used_pin is still on the tie net $used_tie"
+cases=$((cases + 1))
 
 # Take a free gate's input off its tie
-echo "bad_used_spares: moving spare_egress_0_2_nand2x1_0 A from its tie to eco_net_3"
-move_pin spare_egress_0_2_nand2x1_0 A eco_net_3 \
+echo "bad_used_spares: moving $free_cell A from its tie to $new_net"
+move_pin "$free_cell" A "$new_net" \
   || { echo "bad_used_spares: FAIL, could not move the pin in $good"; exit 1; }
-expect_fault free_off_tie "$bad" "$patch" "wiring: spare_egress_0_2_nand2x1_0 A is on eco_net_3, not on a tie of spare_egress_0_2"
+expect_fault free_off_tie "$bad" "$patch" "wiring: $free_cell A is on $new_net, not on a tie of $free_group"
+cases=$((cases + 1))
 
 # Open the used flop's scan input
-echo "bad_used_spares: opening the SI pin of u_egress.product_start\$_DFFE_PP_"
-move_pin 'u_egress.product_start$_DFFE_PP_' SI \
-  || { echo "bad_used_spares: FAIL, could not open the pin in $good"; exit 1; }
-expect_fault off_chain "$bad" "$patch" "scan: spare_egress_0_2_sdfhx1_0 is not on a scan chain"
+if [ -n "$register" ]; then
+  echo "bad_used_spares: opening the SI pin of $register"
+  move_pin "$register" SI \
+    || { echo "bad_used_spares: FAIL, could not open the pin in $good"; exit 1; }
+  expect_fault off_chain "$bad" "$patch" "scan: $register_spare is not on a scan chain"
+  cases=$((cases + 1))
+fi
 
 # Move a used gate one site east
-echo "bad_used_spares: moving spare_egress_0_3_and2x2_0 one site east"
-awk '/^    - spare_egress_0_3_and2x2_0 / && $5 == "FIXED" { $7 += 54; moved++ }
+echo "bad_used_spares: moving $used_cell one site east"
+awk -v cell="$used_cell" '$1 == "-" && $2 == cell && $5 == "FIXED" { $7 += 54; moved++ }
   { print }
   END { exit moved != 1 }' "$good" > "$bad" \
   || { echo "bad_used_spares: FAIL, could not move the cell in $good"; exit 1; }
-expect_fault moved "$bad" "$patch" "place: spare_egress_0_3_and2x2_0 is AND2x2_ASAP7_75t_R FIXED at 649.674 76.140 N, in the base AND2x2_ASAP7_75t_R FIXED at 649.620 76.140 N"
+expect_fault moved "$bad" "$patch" "place: $used_cell is $used_master FIXED at"
+cases=$((cases + 1))
 
 # Name a spare that the layout leaves on its ties
-echo "bad_used_spares: naming spare_egress_0_2_nand2x1_1 in the patch"
-{ cat "$patch"; echo "cell spare_egress_0_2_nand2x1_1 NAND2x1_ASAP7_75t_R"; } > "$bad_patch"
-expect_fault unused_in_patch "$good" "$bad_patch" "used: spare_egress_0_2_nand2x1_1 A is still on the tie net spare_egress_0_2_low0"
+echo "bad_used_spares: naming $free_cell in the patch"
+{ cat "$patch"; echo "cell $free_cell NAND2x1_ASAP7_75t_R"; } > "$bad_patch"
+expect_fault unused_in_patch "$good" "$bad_patch" "used: $free_cell A is still on the tie net"
+cases=$((cases + 1))
 
 # Give a used gate another master in the patch
-echo "bad_used_spares: calling spare_egress_0_2_invx1_0 an INVx2 in the patch"
-sed 's/^cell spare_egress_0_2_invx1_0 INVx1_ASAP7_75t_R$/cell spare_egress_0_2_invx1_0 INVx2_ASAP7_75t_R/' "$patch" > "$bad_patch"
-expect_fault wrong_master "$good" "$bad_patch" "used: spare_egress_0_2_invx1_0 is INVx1_ASAP7_75t_R, not INVx2_ASAP7_75t_R as in the patch"
+echo "bad_used_spares: calling $used_cell a $wrong_master in the patch"
+awk -v cell="$used_cell" -v master="$wrong_master" '$1 == "cell" && $2 == cell { $3 = master } { print }' "$patch" > "$bad_patch"
+expect_fault wrong_master "$good" "$bad_patch" "used: $used_cell is $used_master, not $wrong_master as in the patch"
+cases=$((cases + 1))
 
 # Give the register a name that the layout does not have
-echo "bad_used_spares: renaming the register in the patch to u_egress.product_stop"
-sed 's/^register u_egress.product_start\$_DFFE_PP_ /register u_egress.product_stop /' "$patch" > "$bad_patch"
-expect_fault missing "$good" "$bad_patch" "used: spare_egress_0_2_sdfhx1_0 is missing from the layout or as u_egress.product_stop"
+if [ -n "$register" ]; then
+  echo "bad_used_spares: renaming the register in the patch to ${register}_renamed"
+  awk -v register="$register" '$1 == "register" && $2 == register { $2 = register "_renamed" } { print }' "$patch" > "$bad_patch"
+  expect_fault missing "$good" "$bad_patch" "used: $register_spare is missing from the layout or as ${register}_renamed"
+  cases=$((cases + 1))
+fi
 
 rm -f "$bad"
-echo "bad_used_spares: PASS, the check refused all 7 faulty cases"
+echo "bad_used_spares: PASS, the check refused all $cases faulty cases"

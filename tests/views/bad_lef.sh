@@ -1,37 +1,49 @@
 #!/bin/bash
-# Abstract comparison on a moved pin and a changed grid obstruction
+# Abstract comparison on a moved pin and on new obstructions
 
 set -uo pipefail
-base=${1:-build/eco/base_views/pgu.lef}
-changed=${2:-build/views/pgu.lef}
-bad_dir=build/checks/faults
+lef=${1:-${VIEW_DIR:-build/views}/pgu.lef}
+reference=${2:-flow/abstract_1.3.lef}
+bad_dir=${VIEW_DIR:-build/views}_work/bad_lef
 mkdir -p "$bad_dir"
-for file in "$base" "$changed"; do
+for file in "$lef" "$reference"; do
   [ -f "$file" ] || { echo "bad_lef: FAIL, no $file"; exit 1; }
 done
-failed=0
 
-# Expect the comparison to refuse a copy
-expect_fail() {
-  local name=$1
-  if python3 scripts/lef_compare.py "$base" "$bad_dir/bad_lef_$name.lef" > "$bad_dir/bad_lef_$name.log" 2>&1; then
-    echo "bad_lef: FAIL, the comparison passed the $name copy"
-    failed=1
-  else
-    grep "^lef compare: .*\(differ\|not allowed\)" "$bad_dir/bad_lef_$name.log"
-    echo "bad_lef: $name refused"
-  fi
+# Compare one copy with the reference, keeping the log
+compare() {
+  python3 scripts/lef_compare.py check "$bad_dir/$1.lef" --reference "$reference" > "$bad_dir/$1.log" 2>&1
 }
 
-# Move the first pin shape by one grid step
-echo "bad_lef: moving the first pin rectangle of $changed"
-awk '/^  PIN /{pin=1} pin && /RECT/ && !done {$2 = sprintf("%.3f", $2 + 0.001); done=1} {print}' "$changed" > "$bad_dir/bad_lef_pin.lef"
-expect_fail pin
+# Move the first rectangle of egress_tuser by one database unit
+echo "bad_lef: moving the first rectangle of egress_tuser in $lef"
+awk '
+  $1 == "PIN" { moving = ($2 == "egress_tuser") }
+  moving && $1 == "RECT" { $2 = sprintf("%.3f", $2 - 0.001); $0 = "        " $0; moved++; moving = 0 }
+  { print }
+  END { exit moved != 1 }
+' "$lef" > "$bad_dir/moved_pin.lef" || { echo "bad_lef: FAIL, no egress_tuser rectangle in $lef"; exit 1; }
+if compare moved_pin; then
+  cat "$bad_dir/moved_pin.log"
+  echo "bad_lef: FAIL, the comparison passed the moved pin"
+  exit 1
+fi
+grep "^lef compare: " "$bad_dir/moved_pin.log"
+if ! grep -q "^lef compare:   in pin egress_tuser," "$bad_dir/moved_pin.log"; then
+  echo "bad_lef: FAIL, the comparison failed without naming egress_tuser"
+  exit 1
+fi
+echo "bad_lef: moved pin refused"
 
-# Add a shape to the M8 obstructions
-echo "bad_lef: adding an M8 obstruction to $changed"
-awk '{print} /^    LAYER M8 ;/ {print "      RECT  10 10 11 11 ;"}' "$changed" > "$bad_dir/bad_lef_grid.lef"
-expect_fail grid
+# Add a shape to the M8 obstructions, which a new layout may change
+echo "bad_lef: adding an M8 obstruction to $lef"
+awk '{ print } /^ *LAYER M8 ;/ && !added { print "     RECT  10 10 11 11 ;"; added = 1 }' "$lef" > "$bad_dir/new_obstruction.lef"
+if ! compare new_obstruction; then
+  cat "$bad_dir/new_obstruction.log"
+  echo "bad_lef: FAIL, the comparison refused a change inside the obstructions"
+  exit 1
+fi
+echo "bad_lef: new obstruction passed"
 
-rm -f "$bad_dir"/bad_lef_*.lef
-[ $failed -eq 0 ] && echo "bad_lef: PASS, the comparison refused both copies" || exit 1
+rm -f "$bad_dir"/*.lef
+echo "bad_lef: PASS, the comparison refused the moved pin and let the obstructions differ"
