@@ -379,7 +379,7 @@ SIGNOFF_JOBS ?= 3
 
 signoff: gds own_checks
 	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) drc_full test_drc_full
+	$(MAKE) power_breakdown test_power_breakdown drc_full test_drc_full
 
 own_checks: gds check_floorplan test_check_floorplan
 	tests/reset/run.sh $(FLOW_DIR)/eco_route.v

@@ -88,6 +88,16 @@ drc_full: $(DRC_GDS)
 test_drc_full: $(DRC_GDS)
 	tests/drc/bad_spacing.sh $(DRC_GDS) $(DRC_DEF)
 
+# Power by class and unit from sign-off's power report, and the breakdown on a table with an SRAM missing
+.PHONY: power_breakdown test_power_breakdown
+
+power_breakdown:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR) --out $(CHECK_DIR)/power_breakdown.txt
+
+test_power_breakdown:
+	POWER_DIR=$(CHECK_DIR)/power tests/power/bad_total.sh $(SIGNOFF_DIR)
+
 # Egress port paths and the first-result flag at SS and FF, on sign-off's extracted wires
 .PHONY: egress_paths
 egress_paths: $(CHECK_STAGE)

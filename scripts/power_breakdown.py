@@ -13,14 +13,16 @@ import time
 import tomllib
 from collections import defaultdict
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 import unit_sizes
 
-HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
 SRAM = "fakeram7_64x256"
 TOLERANCE = 0.01
 FULL_RATE = 0.99
+SPLIT = ("internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw", "sequential_power_mw",
+         "combinational_power_mw", "macro_power_mw")
 
 BUFFER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -29,7 +31,7 @@ REPAIR = re.compile(r"^(hold|rebuffer|load_slew|split|wire|max_cap|max_length|in
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 LANES = [unit for unit in unit_sizes.UNITS if unit.startswith("lane ")]
-ROWS = unit_sizes.UNITS[:-2] + ["egress", "control", "spare cells", "clock tree", "other"]
+ROWS = unit_sizes.UNITS + ["spare cells", "clock tree", "other"]
 
 
 class Failure(Exception):
@@ -51,13 +53,12 @@ def read_instances(path):
     instances = {}
     with open(path) as table:
         first = table.readline().rstrip("\n").split("\t")
-        if first[:len(header) - 1] != header[:len(header) - 1] or (len(first) == len(header) and first[-1] != header[-1]):
+        if first != header:
             raise Failure(f"{path}: unexpected header {first}")
-        width = len(first)
         for number, line in enumerate(table, start=2):
             fields = line.rstrip("\n").split("\t")
             try:
-                if len(fields) != width:
+                if len(fields) != len(header):
                     raise ValueError
                 internal, switching, leakage = (float(value) for value in fields[2:5])
                 if not all(math.isfinite(value) for value in (internal, switching, leakage)):
@@ -111,6 +112,9 @@ def run_openroad(signoff, libraries, folder):
         "POWER_ACTIVITY": need(os.path.join(signoff, "activity", "activity.tcl")),
         "POWER_OUT": folder,
     })
+    for table in ("registers_workload.tsv", "registers_clock.tsv"):
+        if os.path.exists(os.path.join(folder, table)):
+            os.remove(os.path.join(folder, table))
     command = ["openroad", "-exit", "-no_init", "-threads", "4", os.path.join(HERE, "power_breakdown.tcl")]
     progress(f"running {' '.join(command)}")
     start = time.time()
@@ -119,7 +123,7 @@ def run_openroad(signoff, libraries, folder):
         for line in process.stdout:
             log.write(line)
             if line.startswith(("power_breakdown:", "Error", "[ERROR")):
-                progress(f"  openroad: {line.rstrip()}")
+                progress(f"  openroad: {line.removeprefix('power_breakdown: ').rstrip()}")
         process.wait()
     if process.returncode != 0:
         raise Failure(f"openroad exited with {process.returncode}, see {folder}/openroad.log")
@@ -170,7 +174,7 @@ def clock_tree_cells(instances, connections, directions):
             if net not in seen:
                 seen.add(net)
                 pending.append(net)
-    return tree, drivers, inputs
+    return tree
 
 
 def attribute_clock_buffers(units, tree, instances, connections, directions):
@@ -204,7 +208,6 @@ def attribute_clock_buffers(units, tree, instances, connections, directions):
         below[name] = found
         return found
 
-    sys.setrecursionlimit(100000)
     moved = 0
     for name in tree:
         if units[name] == "clock tree" and BUFFER.match(instances[name]):
@@ -248,7 +251,10 @@ def simple_table(header, rows):
     rule = "  ".join("=" * width for width in widths)
 
     def line(row):
-        text = [str(row[0]).ljust(widths[0])] + [str(value).rjust(widths[column]) for column, value in enumerate(row[1:], start=1)]
+        text = [str(row[0]).ljust(widths[0])]
+        for column, value in enumerate(row[1:], start=1):
+            number = re.fullmatch(r"[-+\d.,%]+", str(value))
+            text.append(str(value).rjust(widths[column]) if number else str(value).ljust(widths[column]))
         return "  ".join(text).rstrip()
 
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
@@ -368,7 +374,7 @@ def build_report(args):
     progress("assigning units to the multipliers")
     multiplier_cells = classify_multipliers(instances, connections, ports, directions)
     progress("tracing the clock tree")
-    tree, _, _ = clock_tree_cells(instances, connections, directions)
+    tree = clock_tree_cells(instances, connections, directions)
     moved = attribute_clock_buffers(units, tree, instances, connections, directions)
     progress(f"{len(tree)} clock tree cells, {moved} of them given the unit that they clock")
 
@@ -403,20 +409,20 @@ def build_report(args):
     if abs(class_total - total) > 1e-9:
         raise Failure(f"the classes add up to {milliwatts(class_total)} mW, not {milliwatts(total)} mW")
 
-    sign_off_run = "OpenSTA, sign-off run"
-    held_run = "OpenSTA, data pins held"
+    sign_off_run = "sign-off OpenSTA run, workload activity"
+    held_run = "second OpenSTA run, workload activity, data pins held"
     class_rows = [
         ("Clock tree", milliwatts(clock_tree), sign_off_run),
         ("  buffers and inverters", milliwatts(classes["clock buffers"]), sign_off_run),
         ("  clock gates (ICG)", milliwatts(classes["clock gates"]), sign_off_run),
         ("Register clock pins", milliwatts(classes["register clock"]), held_run),
-        ("Register data", milliwatts(classes["register data"]), "sign-off run less held run"),
+        ("Register data", milliwatts(classes["register data"]), "sign-off run less the held run"),
         ("Combinational logic", milliwatts(classes["combinational"]), sign_off_run),
         ("  repair and hold buffers", milliwatts(classes["repair"]), sign_off_run),
         ("Leakage", milliwatts(classes["leakage"]), sign_off_run),
         ("  SRAM leakage", milliwatts(leakage_sram), sign_off_run),
         ("SRAM, Liberty view", milliwatts(classes["sram"]), sign_off_run),
-        ("SRAM, estimate", milliwatts(estimate), f"{srams} x {macro_mw} mW, limits"),
+        ("SRAM, estimate", milliwatts(estimate), f"{srams} x {macro_mw} mW from the limits, added by sign-off"),
         ("Total", milliwatts(class_total), ""),
     ]
 
@@ -491,6 +497,7 @@ def build_report(args):
         "",
         f"Agreement: {agreement}.",
         f"Reproduction: {reproduction}.",
+        "Sign-off's own split (mW): " + ", ".join(f"{key.removesuffix('_power_mw')} {figures[key]:.3f}" for key in SPLIT if isinstance(figures.get(key), (int, float))) + ".",
         "",
         "Power by class",
         "--------------",

@@ -1,5 +1,8 @@
 # Register clock-pin power
 
+# Flush every line, so that the caller can show them as progress
+fconfigure stdout -buffering line
+
 # Read the routed layout at TT
 # The inputs come from POWER_LIBS, POWER_ODB, POWER_SPEF, POWER_SDC, POWER_ACTIVITY and POWER_OUT.
 suppress_message STA 1212
@@ -36,11 +39,11 @@ foreach instance $registers {
         }
         regexp {[^/]+$} [get_full_name $pin] port
         if {$port in {D SI SE Q QN}} {
-            lappend data_pins $pin
+            lappend data_pins $pin [lindex [get_property $pin activity] 1]
         }
     }
 }
-puts "power_breakdown: [llength $registers] registers, [llength $data_pins] data pins, $unannotated register pins without workload activity"
+puts "power_breakdown: [llength $registers] registers, [expr {[llength $data_pins] / 2}] data pins, $unannotated register pins without workload activity"
 if {[llength $registers] == 0 || $unannotated > 0} {
     puts "power_breakdown: FAIL the registers are missing or not annotated"
     exit 1
@@ -62,8 +65,10 @@ write_register_power $env(POWER_OUT)/registers_workload.tsv $registers
 puts "power_breakdown: wrote registers_workload.tsv"
 
 # Hold every data-side pin still, so that only the CLK pin draws internal power
-foreach pin $data_pins {
-    sta::set_power_pin_activity $pin 0.0 0.0
+# The duty is kept, because the CLK pin's internal power depends on the state of D, SE, SI and QN.
+# It is read before any change, since each read after a change propagates the activity again.
+foreach {pin duty} $data_pins {
+    sta::set_power_pin_activity $pin 0.0 $duty
 }
 write_register_power $env(POWER_OUT)/registers_clock.tsv $registers
 puts "power_breakdown: wrote registers_clock.tsv"
