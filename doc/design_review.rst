@@ -440,3 +440,113 @@ constraints and the flow, with the layout of run closure-3 to measure on.
        takes the patched RTL and the stages of its synthesis.
      - Sign-off's goals and ``make equiv`` on eco-1.
      - passes on eco-1: the five goals (after allowing the renamed flop once as added and removed) and ``make equiv``
+
+Clock gates for register groups
+-------------------------------
+
+The power plan of release 1.4 (specification, Power) was reviewed in the same
+way before any RTL was changed, from the requirements, the plan and the
+specification, with release 1.3's power report to measure on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R33
+     - Each group's gate enable repeats its registers' own load conditions.
+       A mutant that ties a load term to 1 leaves every register loading on
+       its own condition, so no port changes and the testbench, which is
+       locked, cannot catch it. Forty gates give many such mutants.
+     - high
+     - The registers keep their own load conditions, so each register's
+       next value is release 1.3's whenever its gate is open and the ports
+       are unchanged by construction. A mutant that only widens a gate
+       enable is a power-saving enable whose extra loads nothing uses, which
+       sign-off's mutant check proves and replaces, and one that only drops
+       the write data's reload changes an idle SRAM's pins, which it sets
+       aside. A survivor is listed. The hold multiplexers stay, at the cost
+       of their area.
+     - Sign-off mutants on the release 1.4 RTL.
+     - planned
+   * - R34
+     - The claim that every register loads in exactly the cycles in which it
+       loaded before is not checked. A load that a gate's decode misses
+       leaves a stale value, and the write data and lane result, which were
+       reloaded in every cycle, rest on being zero outside their use.
+     - medium
+     - Each gate's load is the OR of its registers' own load conditions.
+       The assertions ``write_data_held`` and ``result_held`` hold the write
+       data and the lane result unchanged while their gates are closed. The
+       port-trace check compares every output port in every cycle of all
+       twelve testbench runs with release 1.3's, and the routed netlist is
+       checked for equivalence with release 1.3's RTL.
+     - ``make test_trace``, the assertions in every RTL run, and the
+       equivalence run of closure-4's netlist against release 1.3's RTL.
+     - planned
+   * - R35
+     - Paths between a group register and a register on the lane's gate no
+       longer share the gate and its subtree, so the 5% derate and the skew
+       between branches count in full, on setup, on hold and on the scan
+       links that cross branches.
+     - medium
+     - No change of plan. The tree builder balances the new gates with the
+       rest of the tree as before, repair covers hold at the fast corner, and
+       sign-off judges both modes at every corner.
+     - Closure-4: flow and sign-off slack in both modes, hold buffers
+       against eco-1.
+     - planned
+   * - R36
+     - The starting factor words' enable would start at the centre's factor
+       register and reach a lane's clock gate in the same cycle, across up to
+       245 µm, against a gate clock that arrives earlier than the registers'.
+     - medium
+     - The factor words stay on the lane's gate, which gives up about
+       0.2 mW per lane.
+     - ``enable_broadcast`` report on closure-4.
+     - planned
+   * - R37
+     - The stall rule for the new gates is not stated. A group gate built
+       without the enable copy keeps its enable high through a freeze that
+       lands on one of its load cycles, which no port shows.
+     - medium
+     - The specification states that from the third edge of a freeze every
+       clock-gate enable is 0 unless the region is in reset. The stall test's
+       probe holds every ICG cell of the netlist to that, the new gates
+       included.
+     - ``tests/stall/run.sh`` on closure-4's netlist, and once on a copy
+       whose group gate has its enable tied high.
+     - planned
+   * - R38
+     - The plan does not say how release 1.4 is built. It cannot be a
+       metal-only change, and a new layout also moves the clock tree and the
+       repairs, so release 1.3's layout is no fair baseline for the gain.
+     - medium
+     - Release 1.3 is folded into the sources, and closure-4 is a new full
+       layout from them. The same flow on release 1.3's RTL (run control-1)
+       measures what the new layout alone changes.
+     - Sign-off power on control-1 and closure-4.
+     - planned
+   * - R39
+     - The plan's figures disagree: its classes do not add up to the 76.3 mW,
+       the register count per lane does not match the size by unit, and the
+       load column mixes averages and peaks.
+     - low
+     - The Power section gives the breakdown from the project's breakdown
+       script, and the load column gives cycles per frame on average.
+     - ``scripts/power_breakdown.py`` on eco-1 and closure-4.
+     - planned
+   * - R40
+     - Whether a freeze ever lands on a cycle in which a group loads is left
+       to the random throttling, and the testbench is locked.
+     - low
+     - No change. The stall test's three profiles freeze the block at many
+       phases of the frame, and the probe checks every gate in every frozen
+       cycle. The count of freezes that meet a load is not measured.
+     - ``tests/stall/run.sh``.
+     - planned

@@ -727,7 +727,9 @@ flop longer. The chain lengths are given in the integration guide (Scan).
 
 Clock gates are ICG cells behind ``pgu_clock_gate``, with the test enable on
 ``scan_en``. Each region gates its pipeline registers with its enable copy
-(OR its reset), and each SRAM has its own gate.
+(OR its reset), each SRAM has its own gate, and each lane has nine more for
+groups of registers that load in few cycles (see `Power`_). Every register is
+behind one gate at most.
 
 
 Floorplan
@@ -1150,6 +1152,105 @@ forward, two backward and one drain on average), which at 2.69 pJ per clock
 pulse adds about 0.6 mW per lane. Ungated, the sixteen SRAM clocks would add
 61 mW.
 
+
+Power
+-----
+
+Release 1.3 draws 112.5 mW at TT on the workload, as sign-off measures it on
+the routed layout of run eco-1 with the activity of the testbench's workload
+run on the final netlist. Of this, 34.1 mW is the SRAMs (32 mW of it the
+estimate of 2 mW per SRAM) and 78.4 mW the standard cells and the clock
+wires. The power goal is 105.0 mW, which takes 10% off the standard cells
+that the requirements count (76.3 mW, sign-off's total less its macro figure)
+with the function, the ports' cycle behaviour, the outline and the pin plan
+unchanged.
+
+Breakdown of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` splits sign-off's per-instance power report by
+class and by unit. A second OpenSTA run on the same layout, wires and activity,
+with every register's data pins held still, gives the part of each register's
+power that its clock pin draws. The classes add up to sign-off's figure.
+
+===========================  ==========
+Class                        Power (mW)
+===========================  ==========
+clock tree                   17.5
+register clock pins          29.8
+register data                6.3
+combinational logic          22.4
+leakage (SRAMs 2.1)          2.4
+SRAMs, Liberty view          2.1
+SRAMs, estimate              32.0
+total                        112.5
+===========================  ==========
+
+Every lane, ingress and egress register takes every edge of the clock, 17,980
+of the 23,064 registers, and their clock pins draw 29.8 mW. Only the scan
+unit gates most of its registers. A lane's registers are clocked through the
+lane's clock gate, whose enable is the lane's enable copy, so the gate closes
+only in a freeze. Most of a lane's 3,813 registers are element registers that
+change in 1% of the cycles or less, and each group of 124 bits costs about
+0.2 mW in its clock pins alone. The breakdown by unit and the register groups
+that draw the most are given in the run record power-1.
+
+Clock gates for register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane puts nine groups of registers behind clock gates of their own:
+
+=====================================  ====  ===================================  =============
+Group (per lane)                       Bits  Loads                                Cycles of 40
+=====================================  ====  ===================================  =============
+tuple capture                          102   a strobe for this lane               1
+next β and γ                           248   a word group for this lane           below 1
+read capture (w, id, σ, P, d, γ + w)   372   frame cycles 3, 4 and 5              3
+β and γ                                248   the first forward step of a chunk    below 1
+n and d                                248   base landings and the replacement    5
+P and Q                                248   forward landings                     4
+z and R                                248   backward landings and the factor     4
+SRAM write data                        248   a write and the cycle after it       about 6
+lane result                            127   a drain and the cycle after it       about 2
+=====================================  ====  ===================================  =============
+
+The cycles are an average over a frame while the lane runs. The groups hold
+2,089 of the lane's registers. The multipliers' pipeline registers (1,048 a
+lane) and the accumulators work in 36 of every 40 cycles and stay on the
+lane's gate, as do the schedule counters and descriptors. The starting factor
+words stay there too, because their strobe comes from the centre's factor
+register in the same cycle and would have to reach a lane's gate across up to
+245 µm.
+
+Every group gate is fed from ``clk``, like the lane's gate, so every register
+stays behind exactly one gate. Its enable is
+
+    enable = (run AND load) OR reset
+
+where run is the lane's enable copy, reset the lane's reset copy, and load the
+OR of the load conditions of the registers in the group. Every register keeps
+its own load condition in the RTL, so a gate only takes away edges at which
+its registers held, and each register takes the value that it took in
+release 1.3 in every cycle. The SRAM write data and the lane result were
+reloaded in every cycle, with zeros outside their use, so their gates also
+open in the cycle after their last load, and the assertions
+``write_data_held`` and ``result_held`` hold both unchanged while their gates
+are closed.
+
+From the third edge of a freeze, every clock-gate enable in the block is 0
+unless the region is in reset, the new gates included, because each of them
+takes the lane's enable copy. A reset opens every gate on its first edge, so
+the minimum reset length and what a reset clears stay as before.
+
+The tree builder places the new gates in the one tree with every other sink.
+A lane register behind a group gate and one behind the lane's gate no longer
+share the gate and its subtree, so the derate and the skew between branches
+count in full on paths between them. Timing repair covers this, and sign-off
+judges it in both modes at every corner.
+
+The groups' clock pins drew about 13 mW in release 1.3. Gated, they see about
+one edge in thirteen, so the plan expected about 11 mW saved at the registers
+and some more in the tree below the gates, against 36 more gates.
 
 Timing
 ------
