@@ -184,6 +184,33 @@ module pgu_lane
     .gated_clk  (gated_clk)
   );
 
+  // Register groups that load in few cycles of a frame
+  localparam int TUPLE_GROUP = 0;
+  localparam int NEXT_PARAMETER_GROUP = 1;
+  localparam int READ_GROUP = 2;
+  localparam int PARAMETER_GROUP = 3;
+  localparam int BASE_GROUP = 4;
+  localparam int FORWARD_GROUP = 5;
+  localparam int BACKWARD_GROUP = 6;
+  localparam int WRITE_GROUP = 7;
+  localparam int RESULT_GROUP = 8;
+  localparam int GROUPS = 9;
+
+  logic [GROUPS-1:0] group_load;
+  logic [GROUPS-1:0] group_clk;
+
+  // Gate each group for its loads under the enable, open through reset.
+  // Every register keeps its own load condition, so a group's gate only takes away edges at which it held.
+  // The factor words stay on the lane's gate, because their strobe comes from the centre in the same cycle.
+  for (genvar group = 0; group < GROUPS; group++) begin : groups
+    pgu_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (run && group_load[group] || rst),
+      .test_enable(scan_en),
+      .gated_clk  (group_clk[group])
+    );
+  end
+
   // Schedule counters
   logic [5:0] frame_cycle;
   logic [5:0] frame_cycle_next;
@@ -248,7 +275,7 @@ module pgu_lane
   assign tuple_mine = tuple_valid && tuple_lane == 3'(LANE_INDEX);
   assign group_mine = tuple_group != 2'd0 && tuple_lane == 3'(LANE_INDEX);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[TUPLE_GROUP]) begin
     if (tuple_mine) begin
       capture_position <= tuple_position;
       capture_real <= tuple_real;
@@ -261,7 +288,7 @@ module pgu_lane
   end
 
   // Assemble the chunk's beta and gamma from the three word groups after its position 0
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[NEXT_PARAMETER_GROUP]) begin
     if (group_mine) begin
       case (tuple_group)
         2'd1: begin
@@ -495,6 +522,10 @@ module pgu_lane
 
   always_ff @(posedge gated_clk) begin
     sram_address <= address_next;
+  end
+
+  // Outside a write and the cycle after it, both halves are already zero
+  always_ff @(posedge group_clk[WRITE_GROUP]) begin
     write_low <= write_low_next;
     write_high <= write_high_next;
   end
@@ -537,7 +568,7 @@ module pgu_lane
   logic [3:0][30:0] stored_p;
   logic [3:0][30:0] stored_d;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[READ_GROUP]) begin
     if (frame_cycle == 6'(FORWARD_CAPTURE)) begin
       forward_w <= read_word[30:0];
       forward_id <= read_word[62:32];
@@ -545,7 +576,7 @@ module pgu_lane
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[READ_GROUP]) begin
     if (frame_cycle == 6'(BACKWARD_CAPTURE)) begin
       stored_p <= read_word[123:0];
       stored_d <= read_word[251:128];
@@ -553,7 +584,7 @@ module pgu_lane
   end
 
   // Take the chunk's parameters at its first forward step
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[PARAMETER_GROUP]) begin
     if (frame_cycle == 6'(PARAMETER_LOAD) && forward_active && forward_first) begin
       beta <= beta_next;
       gamma <= gamma_next;
@@ -563,7 +594,7 @@ module pgu_lane
   // Add w into the constant term once per step
   logic [30:0] gamma_w;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[READ_GROUP]) begin
     if (frame_cycle == 6'(GAMMA_SUM)) begin
       gamma_w <= add_mod(gamma[0], forward_w);
     end
@@ -717,7 +748,7 @@ module pgu_lane
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[BASE_GROUP]) begin
     if (landing.kind == BASE) begin
       n[landing.coefficient] <= sum_a;
       d[landing.coefficient] <= sum_b;
@@ -732,20 +763,20 @@ module pgu_lane
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[FORWARD_GROUP]) begin
     if (landing.kind == FORWARD && landing_done) begin
       product_p[landing.coefficient] <= sum_a;
       product_q[landing.coefficient] <= sum_b;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[BACKWARD_GROUP]) begin
     if (landing.kind == BACKWARD && landing_done) begin
       result_z[landing.coefficient] <= sum_a;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge group_clk[BACKWARD_GROUP]) begin
     if (factor_load) begin
       factor_r <= factor_words;
     end else if (landing.kind == BACKWARD && landing_done) begin
@@ -808,7 +839,8 @@ module pgu_lane
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Outside a drain and the cycle after it, the result is already zero
+  always_ff @(posedge group_clk[RESULT_GROUP]) begin
     if (rst) begin
       result_valid <= 1'b0;
       result_real <= 1'b0;
@@ -826,6 +858,23 @@ module pgu_lane
       result_data <= '0;
     end
   end
+
+  // Group loads
+  assign group_load[TUPLE_GROUP] = tuple_mine;
+  assign group_load[NEXT_PARAMETER_GROUP] = group_mine;
+  assign group_load[READ_GROUP] = frame_cycle == 6'(FORWARD_CAPTURE)
+                               || frame_cycle == 6'(BACKWARD_CAPTURE)
+                               || frame_cycle == 6'(GAMMA_SUM);
+  assign group_load[PARAMETER_GROUP] = frame_cycle == 6'(PARAMETER_LOAD) && forward_active && forward_first;
+  assign group_load[BASE_GROUP] = landing.kind == BASE || frame_cycle == 6'(NEUTRAL_REPLACE);
+  assign group_load[FORWARD_GROUP] = landing.kind == FORWARD && landing_done;
+  assign group_load[BACKWARD_GROUP] = factor_load || landing.kind == BACKWARD && landing_done;
+  assign group_load[WRITE_GROUP] = sram_write
+                                || fill_request
+                                || forward_write_request
+                                || backward_write_request
+                                || first_word_request;
+  assign group_load[RESULT_GROUP] = result_valid || drain_data;
 
   // Schedule checks
   logic [6:0]       fill_written;
@@ -904,6 +953,14 @@ module pgu_lane
   factor_not_overrun: assert property (@(posedge gated_clk) disable iff (rst)
     factor_mine && factor_count == 3'd0 |-> !factor_ready)
     else $error("pgu_lane %0d: factor arrived while the previous one was unused", LANE_INDEX);
+
+  write_data_held: assert property (@(posedge gated_clk) disable iff (rst)
+    !group_load[WRITE_GROUP] |-> write_low_next == write_low && write_high_next == write_high)
+    else $error("pgu_lane %0d: SRAM write data would change with its clock gate closed", LANE_INDEX);
+
+  result_held: assert property (@(posedge gated_clk) disable iff (rst)
+    !group_load[RESULT_GROUP] |-> !result_valid && !result_real && !result_end && result_data == '0)
+    else $error("pgu_lane %0d: lane result would change with its clock gate closed", LANE_INDEX);
 
   backward_before_drain: assert property (@(posedge gated_clk) disable iff (rst)
     drain_request |-> results_ready[drain_slot])
