@@ -1,1 +1,1 @@
-709bebddf44f7889490c41ae3692438acdff3753f1d0f9f781faed8039c0ef90  release 1.2 (run closure-3), routed DEF eco_route.def
+fd82a102c85b8e1aba6493da0c4a7bc45356d6e3954a5b83a189fac35081107d  release 1.4 (run closure-4)

@@ -304,11 +304,20 @@ def build_report(args):
     power = read_instances(instances_path)
     with open(report_path) as report_file:
         figures = json.load(report_file).get("figures", {})
-    for key in ("power_mw", "period_clk_ns"):
-        if not isinstance(figures.get(key), (int, float)):
-            raise Failure(f"{report_path}: no figure {key}")
+    if not isinstance(figures.get("power_mw"), (int, float)):
+        raise Failure(f"{report_path}: no figure power_mw")
     with open(need(args.limits), "rb") as limits_file:
-        macro_mw = tomllib.load(limits_file).get("power", {}).get("macro_mw", {}).get(SRAM)
+        limits = tomllib.load(limits_file)
+    macro_mw = limits.get("power", {}).get("macro_mw", {}).get(SRAM)
+
+    # Take the period from the limits where a run of the power check alone reports none
+    if not isinstance(figures.get("period_clk_ns"), (int, float)):
+        periods = [clock.get("period_ns") for clock in limits.get("timing", {}).get("clock", [])
+                   if "func" in clock.get("modes", [])]
+        if len(periods) != 1 or not isinstance(periods[0], (int, float)):
+            raise Failure(f"{report_path}: no figure period_clk_ns, and no single func period in {args.limits}")
+        figures["period_clk_ns"] = periods[0]
+        progress(f"no period in {report_path}, taking the func period of {args.limits}: {periods[0]} ns")
     if not isinstance(macro_mw, (int, float)):
         raise Failure(f"{args.limits}: no [power] macro_mw for {SRAM}")
 
