@@ -341,6 +341,36 @@ something is linked in the last column.
      - 0
      - 44,453, 64%
      - :doc:`eco-1`
+   * - control-1
+     - release 1.3 folded into the sources (commit 6326432)
+     - GDS, sign-off power check
+     - +30.5
+     - 0
+     - +7.4
+     - 0 at SRAM columns, 4 elsewhere
+     - 0, 0 after ECO route
+     - 44,502, 64%
+     - :doc:`closure-4`
+   * - gates-1
+     - ten gated register groups a lane, the factor words among them
+     - ECO route
+     - +20.7
+     - 0
+     - +5.8
+     - 0 at SRAM columns, 3 elsewhere
+     - 0, 0 after ECO route
+     - 45,070, 65%
+     - :doc:`closure-4`
+   * - closure-4
+     - nine gated register groups a lane (commit 175e3dc)
+     - GDS, full sign-off, whole-die DRC
+     - +28.9
+     - 0
+     - +7.9
+     - 0 at SRAM columns, 2 elsewhere
+     - 0, 0 after ECO route
+     - 45,264, 65%
+     - :doc:`closure-4`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -379,3 +409,11 @@ scaled at its corners (105,661 cells), and differ only in the spare cells.
 They placed at +16.3 and +12.0 ps with ideal clocks and reached +2.4 and
 +5.3 ps after the tree. Placed cells: 113,755 and 115,463, the 1,360 spares
 included in the second.
+
+Control-1, gates-1 and closure-4 use the flow of release 1.2 unchanged. They
+placed at +2.7, +15.6 and +15.6 ps with ideal clocks and reached +1.2, +0.8
+and +0.9 ps after the tree. At global route gates-1 read −9.5 ps on one path
+(``egress_tready`` into the output FIFO, whose clock comes 66 ps before the
+mean) and control-1 and closure-4 +28.4 and +27.3 ps. Cells of control-1:
+106,711 synthesized, 115,647 placed; of gates-1, 109,818 and 118,897; of
+closure-4, 107,388 and 116,310, the 1,360 spares included in each.
