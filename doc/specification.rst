@@ -147,8 +147,9 @@ after the seventh edge counting that one (``MUL_LATENCY`` = 7). It reduces by
 folding with 2^31 ≡ 2^27 − 1 (mod p).
 
 The egress marks the first result of each product on ``egress_tuser`` with
-one register, ``product_start``. It was added in release 1.3 by a metal-only
-change (see `Metal-only changes`_). The register is clocked by ``clk``
+one register, ``product_start``. Release 1.3 added it by a metal-only change
+(see `Metal-only changes`_), and from release 1.4 it is part of the sources.
+The register is clocked by ``clk``
 directly, like the output FIFO, and not through the egress clock gate,
 because it must follow the beats that leave the FIFO during an ingress
 freeze.
@@ -722,8 +723,7 @@ They are stitched by location after the first global placement and balanced to
 within one flop. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 A register that a metal-only change adds on a spare flop is stitched to the end
 of the nearest of the shortest chains, in front of its ``scan_en`` gate, so the
-balance holds. On release 1.3 (run eco-1) ``product_start`` made chain 4 one
-flop longer. The chain lengths are given in the integration guide (Scan).
+balance holds. The chain lengths are given in the integration guide (Scan).
 
 Clock gates are ICG cells behind ``pgu_clock_gate``, with the test enable on
 ``scan_en``. Each region gates its pipeline registers with its enable copy
@@ -887,8 +887,8 @@ egress              17.2         1        5       80
 total                                     85      1,360
 ==================  ===========  =======  ======  =====
 
-The widths are those of the regions between the SRAM halos. On run closure-3
-the 1,360 spares are 1.1% of the 127,228 placed standard cells.
+The widths are those of the regions between the SRAM halos. On run closure-4
+the 1,360 spares are 1.0% of the 134,348 standard cells after routing.
 
 Every input of a spare is tied low by one of its group's two tie cells, on
 the nets ``<group>_low0`` and ``<group>_low1``. The clock pins of the flop
@@ -916,8 +916,8 @@ chain. It also measures from the centre of every logic cell to the centre of
 the nearest group, and fails above 20 µm. The grid puts the farthest cells at
 the corners of a lane's columns, half a column (11.4 µm) across and half a
 band (about 10.8 µm) north or south of a group, about 15.7 µm away. On run
-closure-3 the farthest is ``rebuffer2561``, in the south-west corner of
-lane 1, 15.78 µm from ``spare_lane1_0_0``.
+closure-4 the farthest is ``rebuffer2842``, 15.78 µm from
+``spare_lane3_0_0``.
 ``tests/floorplan/bad_spares.sh`` removes one group from a placed layout and
 expects the check to fail on that group.
 
@@ -927,8 +927,9 @@ Metal-only changes
 A change after a release can be made on the release's routed layout in the
 metal layers alone, on the spare cells. The frozen RTL and flow stay as they
 are, so that make still rebuilds the release's routed layout, and the RTL
-change is kept as a patch in ``eco/``, which ``make eco_source`` applies to a
-copy in ``build/eco/source``. ``make eco`` then runs these steps:
+change is kept as a patch in ``eco/``. ``make eco ECO_PATCH=eco/NAME.patch``
+applies it to a copy of the sources in ``build/eco/source`` and then runs
+these steps:
 
 #. The patched RTL is synthesized as the frozen RTL was.
 #. ``scripts/eco_patch.py`` compares the new netlist with the frozen one by
@@ -943,12 +944,18 @@ copy in ``build/eco/source``. ``make eco`` then runs these steps:
    into the routed layout, stitches each new flop into a chain, gives it the
    name of its RTL register and reroutes only the nets that it touched.
 
-The rebuilt base must equal the release's routed DEF byte for byte
-(``eco/base_def.sha256``), and ``make views`` fails unless the new abstract
-equals the release's LEF (``eco/base_lef.sha256``). Sign-off checks the ECO
-layout with the same limits, and its configuration holds a ``[frozen]`` table
-that starts from the rebuilt base and keeps its base layers, pins, outline,
-clock tree and M8 and M9 wires.
+The base is the flow's own folder unless ``ECO_BASE_DIR`` names another, and
+its routed DEF must equal the release's byte for byte (``eco/base_def.sha256``,
+which names closure-4 for release 1.4; ``ECO_BASE_HASH`` names another file).
+``scripts/eco_patch.py`` refuses a new register that no spare flop can stand
+for, such as one on the falling edge, and a register whose next state changes
+keeps its cell and has its pin moved. ``make signoff_eco`` checks the ECO
+layout with the same limits (``signoff/pgu_eco.toml``), and that
+configuration holds a ``[frozen]`` table that starts from the base and keeps
+its base layers, pins, outline, clock tree and M8 and M9 wires. Each change
+lists there the cells that it renames. ``make test_eco`` runs the steps up to
+the mapping on a test patch, with no layout, and shows the stage refusing a
+patch that does not apply and a falling-edge register.
 
 ``make check_eco_spares`` holds the ECO layout to the patch. It fails unless
 every spare is placed exactly as in the base, every spare that the patch names
@@ -960,8 +967,10 @@ its tie, a free input taken off its tie, the used flop's scan input left
 open, a used cell moved by one site, a patch that names a spare left on its
 ties, a patch with a wrong master and one with a wrong register name.
 
-Release 1.3 (run eco-1) adds ``product_start`` and its logic to release 1.2's
-layout this way. They take eight spare cells from three groups of the egress:
+Release 1.3 (run eco-1) added ``product_start`` and its logic to release
+1.2's layout this way, with ``eco/egress_tuser.patch``, which is now part of
+the sources and no longer applies. They took eight spare cells from three
+groups of the egress:
 
 ==============================  =========  ===================================
 Spare                           Master     Becomes
@@ -979,13 +988,10 @@ Spare                           Master     Becomes
 ==============================  =========  ===================================
 
 No cell was added, removed, moved or resized. Only wires changed, on 21 nets
-rerouted on M1 to M7, and M8 and M9 are as in release 1.2. The output buffer
-of ``egress_tuser`` now takes the new logic, and the old TUSER net still
-drives the path of ``egress_tlast``. The flop joins the chain of
-``scan_out[4]`` after its last flop (``u_egress.u_fifo.entry[107]``) and
-before that chain's ``scan_en`` gate (``scan_out_gate_4``), so ``scan_out``
-stays 0 in functional mode. The other 1,352 spare cells stay as release 1.2
-placed and tied them, and the egress keeps 62 of its 70 logic spares free.
+rerouted on M1 to M7. The flop joined the chain of ``scan_out[4]`` before that
+chain's ``scan_en`` gate, so ``scan_out`` stayed 0 in functional mode.
+Release 1.4 is a new layout from the sources, and all 1,360 of its spare cells
+are free.
 
 Channels
 ~~~~~~~~
