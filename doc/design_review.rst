@@ -473,7 +473,7 @@ specification, with release 1.3's power report to measure on.
        aside. A survivor is listed. The hold multiplexers stay, at the cost
        of their area.
      - Sign-off mutants on the release 1.4 RTL.
-     - planned
+     - passes on the release 1.4 RTL: 29 of 30 and 19 of 20 caught, the two survivors the same ingress mutants as release 1.3's (27 and 106)
    * - R34
      - The claim that every register loads in exactly the cycles in which it
        loaded before is not checked. A load that a gate's decode misses
@@ -488,7 +488,7 @@ specification, with release 1.3's power report to measure on.
        checked for equivalence with release 1.3's RTL.
      - ``make test_trace``, the assertions in every RTL run, and the
        equivalence run of closure-4's netlist against release 1.3's RTL.
-     - planned
+     - the port traces equal release 1.3's in all twelve runs and the assertions hold; the equivalence run against release 1.3's RTL ended NOT-EQUIVALENT at the SRAM write data with 4,546 registers unpaired and no trace at a port, so it does not stand as a proof
    * - R35
      - Paths between a group register and a register on the lane's gate no
        longer share the gate and its subtree, so the 5% derate and the skew
@@ -500,7 +500,7 @@ specification, with release 1.3's power report to measure on.
        sign-off judges both modes at every corner.
      - Closure-4: flow and sign-off slack in both modes, hold buffers
        against eco-1.
-     - planned
+     - passes on closure-4: sign-off setup +35.0 ps at SS and hold +6.7 ps at FF in both modes, with 5,448 more hold buffers than control-1
    * - R36
      - The starting factor words' enable would start at the centre's factor
        register and reach a lane's clock gate in the same cycle, across up to
@@ -509,7 +509,7 @@ specification, with release 1.3's power report to measure on.
      - The factor words stay on the lane's gate, which gives up about
        0.2 mW per lane.
      - ``enable_broadcast`` report on closure-4.
-     - planned
+     - passes on closure-4: enable_broadcast +84.2 ps setup at SS and +12.2 ps hold at FF, the new gates not the worst
    * - R37
      - The stall rule for the new gates is not stated. A group gate built
        without the enable copy keeps its enable high through a freeze that
@@ -521,7 +521,7 @@ specification, with release 1.3's power report to measure on.
        included.
      - ``tests/stall/run.sh`` on closure-4's netlist, and once on a copy
        whose group gate has its enable tied high.
-     - planned
+     - passes on closure-4: 265 gates probed in three profiles with no failure; the copy with lane 1's read-capture gate tied high fails every profile
    * - R38
      - The plan does not say how release 1.4 is built. It cannot be a
        metal-only change, and a new layout also moves the clock tree and the
@@ -531,7 +531,7 @@ specification, with release 1.3's power report to measure on.
        layout from them. The same flow on release 1.3's RTL (run control-1)
        measures what the new layout alone changes.
      - Sign-off power on control-1 and closure-4.
-     - planned
+     - passes: 111.9 mW on control-1 and 97.9 mW on closure-4
    * - R39
      - The plan's figures disagree: its classes do not add up to the 76.3 mW,
        the register count per lane does not match the size by unit, and the
@@ -540,7 +540,7 @@ specification, with release 1.3's power report to measure on.
      - The Power section gives the breakdown from the project's breakdown
        script, and the load column gives cycles per frame on average.
      - ``scripts/power_breakdown.py`` on eco-1 and closure-4.
-     - planned
+     - done: the Power section gives the script's figures
    * - R40
      - Whether a freeze ever lands on a cycle in which a group loads is left
        to the random throttling, and the testbench is locked.
@@ -549,4 +549,4 @@ specification, with release 1.3's power report to measure on.
        phases of the frame, and the probe checks every gate in every frozen
        cycle. The count of freezes that meet a load is not measured.
      - ``tests/stall/run.sh``.
-     - planned
+     - open: not counted

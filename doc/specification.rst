@@ -1258,6 +1258,11 @@ The groups' clock pins drew about 13 mW in release 1.3. Gated, they see about
 one edge in thirteen, so the plan expected about 11 mW saved at the registers
 and some more in the tree below the gates, against 36 more gates.
 
+On run closure-4 sign-off reads 97.9 mW, 13.9 mW below the same flow on
+release 1.3's RTL (run control-1), of which 12.6 mW is at the registers' clock
+pins and 2.2 mW in the tree. The run record closure-4 gives the breakdown
+before and after.
+
 Timing
 ------
 
