@@ -7,10 +7,12 @@ fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
-Release 1.3 is the layout of release 1.2 (run closure-3) with a metal-only
-change to ``egress_tuser`` (run eco-1). The pin positions come from the
-block's pin plan. Every other figure on this page names its run, closure-3
-or eco-1, and where it was read (sign-off, the views or their readback).
+Release 1.4 is a new full layout of the block, run closure-4, built from the
+sources with release 1.3's function, ports, outline and pin plan. Each lane
+now has nine more clock gates, one for each group of its registers that loads
+in few cycles (specification, Power). The pin positions come from the block's
+pin plan. Every other figure on this page names its run and where it was read
+(sign-off, the views or their readback).
 
 
 Placement and abutment
@@ -66,7 +68,9 @@ mirrored east to west (MY) would put the ingress on the east edge, against
 the chip's data flow, so you should not use it.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power grid. The
-LEF obstructs M1 to M9 over the block, so no chip wiring can cross it.
+LEF gives the block's own routed shapes on M1 to M9 as obstructions, not a
+blockage over the whole block, so keep chip wiring off the block with a
+routing blockage of your own.
 
 
 Supply
@@ -76,11 +80,11 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench the block draws 112.5 mW at TT, of which
-the SRAMs take 36.2 mW (run eco-1, sign-off power, as on closure-3). At the TT nominal of
-0.7 V that is 161 mA, which the chip grid must deliver through the M9 straps.
+On the workload run of the testbench the block draws 97.9 mW at TT, of which
+the SRAMs take 36.1 mW (run closure-4, sign-off power). At the TT nominal of
+0.7 V that is 140 mA, which the chip grid must deliver through the M9 straps.
 No power figure was computed at SS (0.63 V). The static drop inside the block
-is 0.62% (4.35 mV) on VDD and 0.64% (4.49 mV) on VSS (eco-1, sign-off IR
+is 0.64% (4.48 mV) on VDD and 0.53% (3.70 mV) on VSS (closure-4, sign-off IR
 drop). Because the drops of the levels add, this share must be counted against
 the chip's IR budget.
 
@@ -90,7 +94,8 @@ Clock
 
 ``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
 at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 30.2 ps (eco-1, sign-off).
+and the SRAM clock pins together, and its skew is 29.7 ps (closure-4,
+sign-off).
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -101,33 +106,33 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      406.1                            423.5
-TT      312.6                            329.4
-FF      259.2                            275.4
+SS      419.1                            435.4
+TT      323.5                            339.6
+FF      268.8                            284.6
 ======  ===============================  ===================================
 
-Both columns are for run eco-1, equal to closure-3's, and count the BUFx4_ASAP7_75t_L that drives
-``clk`` in the block's constraints. The first column is measured on the
+Both columns are for run closure-4 and count the BUFx4_ASAP7_75t_L that
+drives ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
 which gives the wires more resistance and less capacitance and the clock
-16.1 to 17.4 ps more delay. The port registers lie within 13.7 ps of the mean
-at SS, 9.9 ps at TT and 8.8 ps at FF (eco-1, sign-off).
+15.8 to 16.3 ps more delay. The port registers lie within 10.6 ps of the mean
+at SS, 8.9 ps at TT and 7.6 ps at FF (closure-4, sign-off).
 
-The block leaves little hold margin at its ports. On eco-1 sign-off reads
-a worst hold slack of 6.2 ps at FF, on the scan input of a register in lane 1,
-and no path from or to a port has less. Sign-off times the port paths
-with the outside register clocked together with the block's register nearest
-the mean. Every picosecond by which your register that drives an input is
-clocked ahead of the block, or by which its path to the pin is faster than
-zero, comes off that margin, so balance your tree to the FF column, not only
-to SS.
+The block leaves little hold margin at its ports. On closure-4 sign-off
+reads a worst hold slack of 6.7 ps at FF, into a write-data pin of an SRAM in
+lane 2 (an estimate, because the SRAM's view is typical only), and no path
+from or to a port has less. Sign-off times the port paths with the outside
+register clocked together with the block's register nearest the mean. Every
+picosecond by which your register that drives an input is clocked ahead of
+the block, or by which its path to the pin is faster than zero, comes off
+that margin, so balance your tree to the FF column, not only to SS.
 
 =================================  =========  =========  =========
-Slack, func (eco-1, sign-off)      SS (ps)    TT (ps)    FF (ps)
+Slack, func (closure-4, sign-off)  SS (ps)    TT (ps)    FF (ps)
 =================================  =========  =========  =========
-setup                              35.2       121.7      161.5
-hold                               19.0       11.6       6.2
+setup                              35.0       116.4      156.6
+hold                               22.1       13.4       6.7
 =================================  =========  =========  =========
 
 
@@ -146,80 +151,86 @@ mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
 holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
 less it. Read each file only with the Liberty and SPEF of its own corner,
-because the arrival moves by 146.9 ps from SS to FF. The functional files of
-run eco-1 hold these delays, the same as closure-3's:
+because the arrival moves by 150.3 ps from SS to FF. The functional files of
+run closure-4 hold these delays:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
                                                                                     (ps)        (ps)        (ps)             (ps)             (ps)
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           691.1 / 406.1    597.6 / 312.6    544.2 / 259.2
-``egress_tready``                                                            in     355         0           761.1 / 406.1    667.6 / 312.6    614.2 / 259.2
-``ingress_tready``                                                           out    320         0           -86.1 / -406.1   7.4 / -312.6     60.8 / -259.2
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -86.1 / -406.1   7.4 / -312.6     60.8 / -259.2
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           691.1 / 406.1    597.6 / 312.6    544.2 / 259.2
-``scan_out``                                                                 out    320         0           -86.1 / -406.1   7.4 / -312.6     60.8 / -259.2
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           704.1 / 419.1    608.5 / 323.5    553.8 / 268.8
+``egress_tready``                                                            in     355         0           774.1 / 419.1    678.5 / 323.5    623.8 / 268.8
+``ingress_tready``                                                           out    320         0           -99.1 / -419.1   -3.5 / -323.5    51.2 / -268.8
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -99.1 / -419.1   -3.5 / -323.5    51.2 / -268.8
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           704.1 / 419.1    608.5 / 323.5    553.8 / 268.8
+``scan_out``                                                                 out    320         0           -99.1 / -419.1   -3.5 / -323.5    51.2 / -268.8
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The arrival is the same as in functional mode,
-so the shift files of eco-1 hold these delays:
+so the shift files of closure-4 hold these delays:
 
 ==============  ==========  ==========  =================  =================  =================
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
                 (ps)        (ps)        (ps)               (ps)               (ps)
 ==============  ==========  ==========  =================  =================  =================
-every input     3000        0           3406.1 / 406.1     3312.6 / 312.6     3259.2 / 259.2
-every output    3000        0           2593.9 / -406.1    2687.4 / -312.6    2740.8 / -259.2
+every input     3000        0           3419.1 / 419.1     3323.5 / 323.5     3268.8 / 268.8
+every output    3000        0           2580.9 / -419.1    2676.5 / -323.5    2731.2 / -268.8
 ==============  ==========  ==========  =================  =================  =================
 
-Each file rounds the sum of the budget and the unrounded arrival (312.63 ps
+Each file rounds the sum of the budget and the unrounded arrival (323.51 ps
 at TT), so a delay can differ by 0.1 ps from the sum of the rounded figures.
-On eco-1 none does.
+On closure-4 none does.
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
 it therefore clocks only the ungated registers in shift mode, which numbered
 917 on the views' netlist of closure-2. That count was not repeated on
 later runs. The view checks read the sequential Liberty from a copy without
-that condition, and with it the readback of eco-1 clocks all 23,080
-register and SRAM clock pins in both modes.
+that condition, and with it the readback of closure-4 clocks all 23,081
+register and SRAM clock pins in both modes (22,980 registers, 85 spare flops
+and 16 SRAMs).
 
 ``make views`` reads each file back at its own corner on the views. On
-eco-1 no path from or to a port is below zero, and the worst port slack
+closure-4 no path from or to a port is below zero, and the worst port slack
 of the readback on the views' SPEF is:
 
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      65.8             89.4              65.2            78.6
-func   TT      144.9            177.3             45.5            48.9
-func   FF      181.1            226.7             29.8            31.2
-shift  SS      6641.8           6700.4            65.2            78.6
-shift  TT      6742.1           6788.3            45.5            48.9
-shift  FF      6794.9           6837.7            29.8            31.2
+func   SS      63.1             117.8             65.4            93.7
+func   TT      139.4            199.5             45.8            58.8
+func   FF      174.7            245.5             35.6            37.9
+shift  SS      6643.1           6728.8            65.4            93.1
+shift  TT      6739.8           6809.7            45.8            58.8
+shift  FF      6791.4           6850.3            35.6            37.9
 =====  ======  ===============  ================  ==============  ===============
 
-Against closure-3 the worst output is now ``egress_tuser``, from the output
-FIFO's valid flop through the spare NOR2 of the first-result flag, with 22.6,
-15.9 and 12.9 ps less setup slack at SS, TT and FF, and the worst input hold at
-TT and FF is now ``egress_tready`` into the flag, 0.3 and 4.3 ps below
-closure-3's worst.
+Against eco-1 the worst output is still ``egress_tuser`` from the output
+FIFO's valid flop, with 28.4, 22.2 and 18.8 ps more setup slack at SS, TT and
+FF. On eco-1 that path ran through the spare NOR2 of the first-result flag,
+and on closure-4 synthesis builds the flag with the rest of the egress. The
+worst input hold is now ``egress_tready`` into entries of the output FIFO,
+0.2, 0.3 and 5.8 ps above eco-1's at SS, TT and FF, which went into the flag
+at TT and FF. The worst input setup is 2.7, 5.5 and 6.4 ps lower and comes
+from ``egress_tready`` into the FIFO at every corner, where eco-1's at SS came
+from ``ingress_tvalid``. The worst output hold is 15.1, 9.9 and 6.7 ps higher.
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
 and its early arrival for hold, where the files count from the midpoint. On
-the views' SPEF at SS that register is clocked 27.0 ps after the mean on the
-late side and 29.0 ps before it on the early side (closure-3, ``make views``,
+the views' SPEF at SS that register is clocked 32.3 ps after the mean on the
+late side and 26.8 ps before it on the early side (closure-4, ``make views``,
 which times ``ingress_tvalid`` and ``egress_tvalid`` against both clocks). The
 two extractions also time the port paths a little differently. At SS, on the
 four endpoints where the readback finds its worst port slack, sign-off's input
-slack is 23.8 ps lower for setup and 32.1 ps lower for hold, and its output
-slack 33.8 ps higher for setup and 28.0 ps higher for hold (closure-3,
+slack is 25.8 ps lower for setup and 35.5 ps lower for hold, and its output
+slack 30.0 ps higher for setup and 32.1 ps higher for hold (closure-4,
 sign-off against the readback). At FF sign-off's worst hold from an input is
-12.9 ps, at ``egress_tready``, and to an output 49.2 ps, at
-``egress_tdata[8]`` (closure-3, sign-off). Inside the block the readback's
-worst hold agrees with sign-off's within 0.1 ps at SS, TT and FF.
+13.1 ps, at ``egress_tready``, and to an output 58.0 ps, at
+``egress_tdata[44]`` (closure-4, sign-off). Inside the block the readback's
+worst hold is 22.1, 13.7 and 7.9 ps at SS, TT and FF, against sign-off's
+22.1, 13.4 and 6.7 ps (closure-4).
 
 
 Egress beats
@@ -285,20 +296,27 @@ register shifts. The scan flops have an inverted output only, so a chain
 inverts once per flop, and a chain of odd length returns the complement of
 what was shifted in.
 
-==================  ===================  ===================
-Chains              Flops, release 1.3   Flops, release 1.2
-                    (eco-1)              (closure-3)
-==================  ===================  ===================
-0, 1, 3, 6          2,872                2,872
-2, 5, 7             2,873                2,873
-4                   2,873                2,872
-total               22,980               22,979
-==================  ===================  ===================
+=====  ===================  ===================
+Chain  Flops, release 1.4   Flops, release 1.3
+       (closure-4)          (eco-1)
+=====  ===================  ===================
+0      2,872                2,872
+1      2,873                2,872
+2      2,872                2,873
+3      2,873                2,872
+4      2,872                2,873
+5      2,873                2,873
+6      2,872                2,872
+7      2,873                2,873
+total  22,980               22,980
+=====  ===================  ===================
 
-The register that release 1.3 adds (``u_egress.product_start``) joins chain 4
-after its last flop, ``u_egress.u_fifo.entry[107]``, and ahead of its
-``scan_en`` gate. Chain 4 therefore now returns the complement of what was
-shifted in, where on release 1.2 it returned the pattern itself.
+Release 1.4 is a new layout, and its chains were stitched again by location
+after placement. On closure-4 the scan flush shifts a pattern through every
+chain, and chains 1, 3, 5 and 7 have odd length and return the complement of
+what was shifted in, where on release 1.3 chains 2, 4, 5 and 7 did. Scan
+patterns made for release 1.3 do not apply, and you must generate them again
+from release 1.4's netlist.
 
 Each ``scan_out`` is gated with ``scan_en``, so it stays at 0 in functional
 mode. In functional mode ``scan_en`` must be held at 0. Connect the chains to
@@ -328,33 +346,17 @@ egress     5       80
 total      85      1,360
 =========  ======  =====
 
-Release 1.3 uses eight spare cells of the egress for the first-result flag of
-``egress_tuser``. The scan flop of group ``spare_egress_0_2`` became the
-register ``u_egress.product_start``, and seven gates from groups
-``spare_egress_0_1`` to ``spare_egress_0_3`` (three AND2x2, two INVx1, a
-NOR2x1 and an OAI21x1) make its logic. No other unit's spares were touched.
-Counted without the tie cells, the logic spares on run eco-1 are:
+Release 1.3 made its change to ``egress_tuser`` on eight spare cells of the
+egress. Release 1.4 builds that logic from the sources, so every spare of run
+closure-4 is free, as its spare check finds. Counted without the tie cells,
+that is 1,190 logic spares (14 in each group).
 
-=========  ============  ====  ====
-Unit       Logic spares  Used  Free
-=========  ============  ====  ====
-ingress    70            0     70
-lane 0     210           0     210
-lane 1     210           0     210
-lane 2     210           0     210
-lane 3     210           0     210
-scan unit  196           0     196
-control    14            0     14
-egress     70            8     62
-total      1,190         8     1,182
-=========  ============  ====  ====
-
-``doc/spare_map.csv`` lists every spare cell of release 1.3 (run eco-1) with
-its master, unit, group and lower-left corner in µm, which are those of
-release 1.2. The column ``use`` is ``used`` or ``free``, and for a used cell
-the column ``became`` gives the register that it became, or its master and
-the net that it drives. ``make spare_map`` writes the map again from the ECO
-layout and its patch.
+``doc/spare_map.csv`` lists every spare cell of release 1.4 (run closure-4)
+with its master, unit, group and lower-left corner in µm. After a metal-only
+change, ``make spare_map`` writes the map again from the ECO layout and its
+patch, with a column ``use`` that is ``used`` or ``free``. For a used cell the
+column ``became`` gives the register that it became, or its master and the
+net that it drives.
 
 Every input of a spare is tied low by one of the two tie cells of its group,
 on the nets ``<group>_low0`` and ``<group>_low1``, and every output is open.
@@ -364,7 +366,8 @@ the inputs that the fix needs from the tie net and connect them, and connect
 the output to its loads. The inputs that the fix does not use stay tied. A
 free spare flop is on no scan chain, and its SI and SE are tied low. A fix
 that needs the flop in a chain must connect SI, SE and QN as well, as
-release 1.3 did for its flop. Take only spares whose map row says ``free``.
+release 1.3 did for its flop. Once a metal-only change has been made, take
+only spares whose map row says ``free``.
 
 
 Reference model
@@ -388,15 +391,17 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed layout into ``build/views``,
-on release 1.3 from the layout after the metal-only change. That change
-leaves the abstract as it was, and ``make views`` fails unless ``pgu.lef``
-equals release 1.2's byte for byte, so you can keep release 1.2's LEF in
-the chip's floorplan. The router writes the abstract, the netlist, the
-parasitics and one timing view per corner, each corner in a session of its
-own, because with several corners loaded the fast view gets the slow
-clock-to-output. The timing views are written from the functional
-constraints with the SRAM scales of their own corner and without the port
-driving cell, which would otherwise be counted into every arc.
+on release 1.4 from run closure-4. It fails unless ``pgu.lef`` has release
+1.3's size and pins and equals it in every statement outside the
+obstructions, so the block's place and its pin connections in your floorplan
+stay as they are. The obstructions are drawn from the routed shapes and
+differ, so you must replace release 1.3's LEF with release 1.4's. The router
+writes the abstract, the netlist, the parasitics and one timing view per
+corner, each corner in a session of its own, because with several corners
+loaded the fast view gets the slow clock-to-output. The timing views are
+written from the functional constraints with the SRAM scales of their own
+corner and without the port driving cell, which would otherwise be counted
+into every arc.
 
 The target then writes the six SDC files. It measures the mean clock arrival
 of each mode at SS, TT and FF in OpenROAD, on the routed layout with the
@@ -416,19 +421,19 @@ within 1 ps. Finally the target checks the LEF
 against the routed layout (size, pin edges and supply straps) and its signal
 pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
 ``tests/views/bad_corner.sh``, ``tests/views/bad_derate.sh`` and
-``tests/views/bad_pins.sh``, holds the abstract to release 1.2's
+``tests/views/bad_pins.sh``, holds the abstract to release 1.3's
 (``scripts/lef_compare.py``, with ``tests/views/bad_lef.sh`` as its failing
 case), and prints what each view holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (eco-1)
+View                 File                                  Contents (closure-4)
 ===================  ====================================  =================================
-Layout               ``pgu.gds``                           182 MB, cells merged, SRAMs as their abstract
+Layout               ``pgu.gds``                           186 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             280,314 instances, 153,070 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        135,921 nets at each corner
+Netlist              ``pgu.v``                             285,749 instances, 151,385 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        142,198 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================
