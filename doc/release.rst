@@ -4,6 +4,143 @@ Releases
 Each release of the permutation grand-product unit is one routed layout,
 built from one commit and signed off there. The newest comes first.
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout of run closure-4, built from commit cc0120b. It is
+a new full layout from the sources, with release 1.3's function, the ports'
+cycle behaviour, the outline, the pin plan and the grid unchanged, and it
+draws 97.9 mW at TT on the workload against release 1.3's 112.5 mW.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's sources existed only as release 1.2's with
+``eco/egress_tuser.patch`` applied to a copy. That patch is now folded into
+the tree (RTL, model, case generator and cases, testbench, port and
+word-group benches), so ``tb/`` and ``tests/cases/`` equal the locked copies,
+and the flow builds and signs off from ``rtl/``. The frozen-base stage and the
+ECO's frozen table and goals left ``make signoff``. The metal-only ECO stage
+stays, with its patch and base as make variables (``make eco
+ECO_PATCH=eco/NAME.patch``), its own sign-off configuration
+(``signoff/pgu_eco.toml``) and its base hash now naming closure-4.
+
+Before any power change, the port trace of every testbench run on release
+1.3's RTL was recorded (``tests/trace/port_traces.txt``), and ``make test``
+holds the RTL to it.
+
+The power breakdown of release 1.3 (run power-1) showed that every lane
+register took every edge of the clock, although most change in 1% of the
+cycles or less. Each lane now gates nine groups of registers with clock gates
+of their own (specification, Power). A fresh review of the plan found eight
+faults (R33 to R40 in the design review), each answered before the RTL was
+changed.
+
+=========================================  =========  ================================
+Fix                                        Gain (mW)  Measured on
+=========================================  =========  ================================
+clock gates for nine register groups        13.9      control-1 (111.9) against
+a lane                                                 closure-4 (97.9), sign-off power
+=========================================  =========  ================================
+
+Control-1 is the same flow on release 1.3's RTL. The gain is 12.6 mW at the
+registers' clock pins and 2.2 mW in the clock tree, less 0.8 mW more in the
+logic and register data (runs/closure-4.rst).
+
+You rebuild every result from a clean checkout of the release commit with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_JOBS=6
+   signoff run signoff/pgu.toml --release
+   make views
+
+Release 1.3 stays buildable from its commit, 2cdd1d4, whose build is that of
+commit 77a8762: check it out and follow its release notes below. There
+``make signoff`` rebuilds release 1.2's layout first and makes the ECO on it.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` ran on a clean checkout of commit cc0120b with
+an empty build folder. It built closure-4 from the sources, ran the project's
+own checks on the routed layout, each with its failing case, and the whole
+sign-off, which ended with::
+
+   SIGNOFF PASS pgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals check judged the power goal (97.9 mW against 105.0 mW) and the
+outline and throughput goals, and passed. After the sign-off run,
+``make signoff`` broke the power down by class and unit (the total agrees
+with sign-off's to 0.0%), ran the whole-die DRC, which passed on all 804
+windows with 385,873 markers, every one in the 12 rules that sign-off shows
+but does not judge, in 32.9 min, and its test on a planted spacing fault.
+``make signoff`` took 1 h 44 min in all and ended with exit 0.
+
+The release run then judged the same build against the release bars, on five
+jobs and with an output folder of its own, started while the whole-die DRC of
+``make signoff`` was still running::
+
+   signoff run signoff/pgu.toml --release -j 5 --out build/signoff/release
+   SIGNOFF PASS pgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the locked limits and testbench beside the checkout, the lock check
+passed, the goals passed again, and the record check found every figure
+within 2% of ``runs/signoff.csv`` as ``make signoff`` had written it. The run
+took 49.4 min and held at most 14.6 GB in one process.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+==========================================  ===================  ===================
+Figure                                      1.3 (eco-1)          1.4 (closure-4)
+==========================================  ===================  ===================
+power at TT, workload (mW)                  112.5                97.9
+standard cells and clock wires (mW)         76.3                 61.8
+clock tree, register clock pins (mW)        17.5, 29.8           14.6, 17.2
+registers taking every edge                 17,980               9,625
+clock gates                                 229                  265
+setup slack, func SS, TT, FF (ps)           +35.2, +121.7,       +35.0, +116.4,
+                                            +161.5               +156.6
+hold slack, func FF (ps)                    +6.2                 +6.7
+clock skew (ps)                             30.2                 29.7
+mean clock arrival at SS (ps)               423.5                435.4
+IR drop, VDD and VSS                        0.62%, 0.64%         0.64%, 0.53%
+placed cells                                127,228              134,348
+clock-tree buffers                          973                  2,045
+synthesized cells (sign-off's count)        106,695              107,372
+SLVT share                                  19.3%                17.4%
+overflowed global-route cells at columns    1 (closure-3)        0
+free spare cells                            1,352                1,360
+==========================================  ===================  ===================
+
+The function, the port traces, the throughput, the outline, the pins, the
+grid, the scan chains' lengths and the mutant and coverage figures did not
+move. The abstract's size and pins equal release 1.3's, and its obstructions
+differ, because the layout is new (``make views``,
+``scripts/lef_compare.py``).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds two surviving mutants (27 and 106, the same two
+ingress mutants as in release 1.3 under the new draw's numbers) and
+``drc_coverage``, whose reason starts with 'tool:'. Sign-off's drc check drew
+161 of the 804 windows again on closure-4, so that row stays, and the
+project's whole-die run stands in for it. No locked limit misstates the
+requirements.
+
+Not run
+~~~~~~~
+
+No fix beyond the lanes' group gates was made, since one fix met the goal: the
+bus registers between regions, the port FIFOs, the factor words and the
+multiplier pipelines stay clocked at every edge (runs/power-1.rst). The
+equivalence of closure-4's netlist with release 1.3's RTL was tried and
+could not be proved (runs/closure-4.rst), so the port traces stand in. How
+often a freeze meets a group's load cycle was not counted (design review
+R40). No ECO was made on closure-4's spares.
+
 Release 1.3
 -----------
 

@@ -12,101 +12,95 @@ the ingress on the west edge and the egress on the east.
 
 ![Layout coloured by unit](runs/layout_units.png)
 
-The picture is the routed layout of run `eco-1`, release 1.3, with the cells
-coloured by unit: the ingress in orange, lanes 0 to 3 in blue, green, purple
-and red (their SRAMs in light tints of the same colours), the scan unit in
-black in the centre, the egress in cyan, the enable and reset control in pink
-and the spare cell groups in yellow. Fill, decap and tap cells are left blank.
-`make picture` draws it.
+The picture is the routed layout of run `closure-4`, release 1.4, with the
+cells coloured by unit: the ingress in orange, lanes 0 to 3 in blue, green,
+purple and red (their SRAMs in light tints of the same colours), the scan unit
+in black in the centre, the egress in cyan, the enable and reset control in
+pink and the spare cell groups in yellow. Fill, decap and tap cells are left
+blank. `make picture` draws it.
 
 ## Status
 
-Release 1.3 is run `eco-1` of [runs/runs.rst](runs/runs.rst): release 1.2's
-routed layout (run `closure-3`) with one functional change made in the metal
-layers alone. `egress_tuser` now marks the first result of each product
-([doc/interface.rst](doc/interface.rst)), where 1.2 sent the same bit as
-`egress_tlast`. The frozen RTL and flow in `rtl/` and `flow/` rebuild
-closure-3's routed DEF byte for byte, and the change is the patch
-`eco/egress_tuser.patch` (RTL, model, cases and benches), applied to a copy of
-the sources. `make eco` synthesizes the copy, finds the changed cones, maps
-them onto the egress's spare cells and wires them into the routed layout
-(specification, Metal-only changes). It used 8 of the 1,360 spares and
-rerouted 21 nets. No cell was placed, moved, sized or removed; sign-off counts
-the spare flop, which takes the new register's name, once as added and once
-as removed. The record
-[runs/eco-1.rst](runs/eco-1.rst) gives the patch, the nets and the timing
-before and after.
+Release 1.4 is run `closure-4` of [runs/runs.rst](runs/runs.rst), a new full
+layout from the sources, in which release 1.3's first-result flag is now
+folded. It draws 97.9 mW at TT on the workload, against 112.5 mW for release
+1.3, with release 1.3's function, the ports' cycle behaviour, the outline and
+the pin plan.
 
-The block is signed off on run `eco-1`, released as 1.3. `make signoff` on a
-clean checkout of commit 77a8762, with an empty build folder, rebuilt
-closure-3 (DEF equal to release 1.2's), made the ECO, passed the project's own
-checks, and ended with SIGNOFF PASS (29 checks passed in both modes at SS, TT
-and FF, the frozen comparison with the rebuilt base and the ECO's own goals
-among them). It then ran the kit's DRC deck over all 804 windows of the die
-with no marker outside the rules that sign-off does not judge. It took 1 h
-28 min and ended with exit 0. Its figures are recorded in `runs/signoff.csv`.
-The release run (`signoff run signoff/pgu.toml --release`) on the same build
-also ended with SIGNOFF PASS (30 checks, lock, frozen and record included),
-and [doc/release.rst](doc/release.rst) describes release 1.3 and what changed
-from 1.2.
+The block is signed off on run `closure-4`, released as 1.4. `make signoff`
+on a clean checkout of commit cc0120b, with an empty build folder, rebuilt
+closure-4, passed the project's own checks, each with its failing case, and
+ended with SIGNOFF PASS (28 checks passed in both modes at SS, TT and FF, the
+power goal among them). It then ran the kit's DRC
+deck over all 804 windows of the die with no marker outside the rules that
+sign-off does not judge. It took 1 h 44 min and ended with exit 0. Its figures
+are recorded in `runs/signoff.csv`. The release run (`signoff run
+signoff/pgu.toml --release`) on the same build also ended with SIGNOFF PASS
+(29 checks, lock and record included), and
+[doc/release.rst](doc/release.rst) describes release 1.4 and what changed
+from 1.3.
 
 | Target | Limit | Measured | Run and source |
 |---|---|---|---|
-| Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | bench `+test=workload`, `make test_lanes`, patched sources |
-| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, eco-1 |
-| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans; abstract pins equal to release 1.2's | floorplan check, views check and `lef_compare`, eco-1 |
-| Metal-only change | no base-layer change | 0 cells moved or resized, 21 nets rerouted, base layers, pins, outline, clock tree, M8 and M9 unchanged | sign-off frozen, eco-1 |
-| Setup slack, both modes, all corners | ≥ 0 | +35.2 ps (func, SS) | sign-off, eco-1 |
-| Hold slack, both modes, all corners | ≥ 0 | +6.2 ps (FF) | sign-off, eco-1 |
-| Egress ports, SS setup and FF hold | ≥ 0 | +121.1 ps (`egress_tuser`), +14.5 ps (`egress_tready` into the flag) | `egress_paths` on sign-off's wires, eco-1 |
-| SRAM paths, SS setup and FF hold | ≥ 0 | +58.9 ps read, +8.8 ps into an SRAM (estimates) | `sram_paths` on sign-off's wires, eco-1 |
-| TNS | 0 | 0 | sign-off, eco-1 |
-| Clock skew | 60 ps | 30.2 ps (sign-off) | sign-off clocks and clock report, eco-1 |
-| Port registers from the mean | 35.45 ps | within 13.7, 9.9 and 8.8 ps at SS, TT, FF | sign-off clocks, eco-1 |
-| SLVT share of cells | ≤ 32% | 19.3% | `vt_share`, eco-1 |
-| Static IR drop per rail | ≤ 2% | 0.62% VDD, 0.64% VSS (estimate) | sign-off ir, eco-1 |
-| Utilization at placement | 62% sizing | 61.9% | floorplan check, closure-3 (unchanged by the ECO) |
-| Spare cells | about 1% | 1,360 in 85 groups (1.1%), 8 used by release 1.3, 1,352 free | `check_eco_spares`, eco-1 |
-| Scan chains | eight, balanced | 4 of 2,872 and 4 of 2,873 flops, every chain flushed | scan flush, eco-1 |
-| Overflow at the SRAM columns | none (design review R7) | 1 cell, one track over, and 0 elsewhere (missed) | flow, closure-3 (not rerun by the ECO) |
-| Router violations | 0 | 0 | flow and sign-off routing, eco-1 |
-| DRC markers | 0 | 0 judged in sign-off's 161 windows; 0 outside the 12 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, eco-1 |
-| Stall test, RTL and netlist | passes | passes, 3 profiles each | `tests/stall/run.sh`, eco-1 |
-| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, eco-1 |
-| Enable and broadcast group | reported | +89.8 ps setup SS, +10.1 ps hold FF | `path_group_report`, eco-1 |
-| Power at TT, workload | none | 112.5 mW, SRAMs 36.2 mW (estimate) | sign-off power, eco-1 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, eco-1 |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95% | sign-off mutants, eco-1 |
+| Power at TT, workload | 105.0 mW | 97.9 mW, SRAMs 36.1 mW (estimate); 112.5 mW on release 1.3 | sign-off power, closure-4 and eco-1 |
+| Port traces | equal to release 1.3 | equal in every cycle of all 12 testbench runs | `make test_trace`, commit 175e3dc on |
+| Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | bench `+test=workload`, `make test_lanes` |
+| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-4 |
+| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans; abstract size and pins equal to release 1.3's | floorplan check, views check and `lef_compare`, closure-4 |
+| Setup slack, both modes, all corners | ≥ 0 | +35.0 ps (func, SS) | sign-off, closure-4 |
+| Hold slack, both modes, all corners | ≥ 0 | +6.7 ps (FF) | sign-off, closure-4 |
+| TNS | 0 | 0 | sign-off, closure-4 |
+| Static IR drop per rail | ≤ 2% | 0.64% VDD, 0.53% VSS (estimate) | sign-off ir, closure-4 |
+| Router violations and DRC markers | 0 | 0 and 0 judged in sign-off's 161 windows; 0 outside the 12 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, closure-4 |
+| Clock skew | 60 ps | 29.7 ps (sign-off); 26.9, 24.9 and 27.2 ps at SS, TT and FF (clock report) | sign-off clocks and clock report, closure-4 |
+| Port registers from the mean | 35.45 ps | within 10.6, 8.9 and 7.6 ps at SS, TT and FF | sign-off clocks, closure-4 |
+| SLVT share of cells | ≤ 32% | 17.4% | `vt_share`, closure-4 |
+| Utilization at placement | 62% sizing | 62.3% | floorplan check, closure-4 |
+| Spare cells | about 1% | 1,360 in 85 groups (1.0%), all free | `check_spares`, closure-4 |
+| Scan chains | eight, balanced | 4 of 2,872 and 4 of 2,873 flops, every chain flushed | scan flush, closure-4 |
+| Overflow at the SRAM columns | none (design review R7) | 0, and 2 elsewhere | flow global route, closure-4 |
+| Stall test, RTL and netlist | passes | passes, 3 profiles each, 265 clock gates probed | `tests/stall/run.sh`, closure-4 |
+| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, closure-4 |
+| Enable and broadcast group | reported | +84.2 ps setup SS, +12.2 ps hold FF | `path_group_report`, closure-4 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, commit 175e3dc on |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95% | sign-off mutants, commit 175e3dc on |
 
 Every figure that involves the SRAMs is an estimate, because the SRAM's timing
 view is typical only (scaled to each corner from the kit's own cells) and its
 power is the 2 mW per active SRAM of the requirements.
 
-The requirements estimated about 90,000 placed cells. The block is larger:
-its synthesized netlist has 105,661 cells with 22,979 registers (106,695
-cells and 22,980 registers for the patched sources), and closure-3 places
-115,463 cells, 1,360 of them spares. Each lane keeps sixteen 124-bit element
-registers and two pipelined multipliers, and the scan unit keeps a file of 25
-elements and a 16-entry total queue; four lanes are what sixteen SRAMs and 10
-cycles per tuple need. The specification gives the size of each unit under
-Size by unit, and nothing was cut or added to reach the estimate.
+Release 1.4 lowers the power with the function, the ports' cycle behaviour,
+the outline and the pin plan of release 1.3. The power breakdown of release
+1.3 ([runs/power-1.rst](runs/power-1.rst)) showed that every lane register
+took every edge of the clock, although most change in 1% of the cycles or
+less. Each lane now puts nine groups of such registers behind clock gates of
+their own, enabled by the lane's enable copy AND the group's loads, OR reset
+(specification, Power). The registers keep their own load conditions, so the
+port traces of every testbench run equal release 1.3's. On the same flow the
+gates took 13.9 mW off (run control-1, 111.9 mW, against closure-4), 12.6 mW
+of it at the registers' clock pins and 2.2 mW in the clock tree. The new
+layout has 1,156 more clock buffers, mostly behind the new gates, and 5,448
+more hold buffers, on paths between registers of different gates
+([runs/closure-4.rst](runs/closure-4.rst)).
+
+The block is larger than the requirements' estimate of about 90,000 placed
+cells: its synthesized netlist has 107,388 cells with 22,980 registers, and
+closure-4 holds 134,348 standard cells after routing, 1,360 of them spares.
+The specification gives the size of each unit under Size by unit, and nothing
+was cut or added to reach the estimate.
 
 What stays open is listed in `signoff/pending`: two mutants that survive
-because they cannot change a port (each argued there), and the row
-`drc_coverage`, whose reason starts with 'tool:' because sign-off's drc check
-draws 161 of the die's 804 windows and cannot reach the rest (tried again on
-eco-1, with the same 161). The project's own whole-die run of the same deck
-(`make drc_full`, part of `make signoff`) stands in for it. It checks every
-window of the die and fails on any marker of a rule that sign-off's report of
-the same layout does not list as unjudged. The rtl check rests 2,253 of
-73,328 compare points in the multipliers on random cycles rather than a
-proof, which its note says; the project's own equivalence run on the ECO
-netlist passes. Global route of closure-3 left one overflowed cell at an SRAM
-column, one track over, where the design review asks for none; detailed
-routing is clean, and the ECO did not route the die globally again. The
-abstract of release 1.3 is not byte for byte release 1.2's: its size and pins
-are, but its obstructions, which are drawn from the routed shapes, differ on
-M3 to M7 over the rerouted nets.
+because they cannot change a port (each argued there, the same two ingress
+mutants as in release 1.3), and the row `drc_coverage`, whose reason starts
+with 'tool:' because sign-off's drc check draws 161 of the die's 804 windows
+and cannot reach the rest (tried again on closure-4, with the same 161). The
+project's own whole-die run of the same deck (`make drc_full`, part of `make
+signoff`) stands in for it. The rtl check rests 2,262 of 73,328 compare points
+in the multipliers on random cycles rather than a proof, which its note says;
+the project's own equivalence run on the routed netlist passes. An
+equivalence run of closure-4's netlist against release 1.3's RTL did not
+prove them equal, so the port traces stand in for that proof
+([runs/closure-4.rst](runs/closure-4.rst)).
 
 ## Using it
 
@@ -115,21 +109,39 @@ The test command, which CI runs, is:
     make test
 
 It checks the SRAM's corner scales in both SDCs against the kit's libraries,
-applies `eco/egress_tuser.patch` to a copy of the sources, and runs on that
-copy the model test, the unit tests, the top testbench at 2, 3 and 5 lanes,
-the resets aimed at the word groups on the tuple bus and sign-off's function
-checks (lock, design, testbench, coverage and mutants). It then runs the
-layout flow at full size through detailed and ECO routing, which rebuilds
-release 1.2's layout, checks that layout against release 1.2's DEF, makes the
-metal-only ECO on it, and runs the project's own checks, the early sign-off
-run on the placed design and the equivalence check of the ECO netlist against
-the patched RTL. `make signoff` rebuilds every result from a clean checkout to
-GDS, the ECO included, runs the project's own checks on the ECO layout and the
-whole sign-off, records its figures in `runs/signoff.csv`, and then runs the
-kit's DRC deck over every window of the die against sign-off's report of the
-same layout. `make views` builds the hand-off views of the ECO layout (GDS,
-LEF, Liberty, netlist, SPEF and one SDC per mode and corner) and checks them;
+and runs the model test, the unit tests, the top testbench at 2, 3 and 5
+lanes, the resets aimed at the word groups on the tuple bus, the port-trace
+check against release 1.3, the metal-only ECO stage up to the spare mapping on
+a test patch, and sign-off's function checks (lock, design, testbench,
+coverage and mutants). It then runs the layout flow at full size through
+detailed and ECO routing, the floorplan and scan checks on the placed design,
+the early sign-off run, the equivalence check of the routed netlist against
+the RTL, the SLVT share and the path-group report.
+
+`make signoff` rebuilds every result from a clean checkout to GDS, runs the
+project's own checks on the routed layout and the whole sign-off, records its
+figures in `runs/signoff.csv`, breaks sign-off's power down by class and unit,
+and then runs the kit's DRC deck over every window of the die against
+sign-off's report of the same layout. `make views` builds the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF and one SDC per mode and corner), checks
+them and holds the abstract's size and pins to release 1.3's;
 [doc/integration.rst](doc/integration.rst) describes them.
+
+After a release the sources and flow stay frozen, and a later change can be
+made in the metal layers alone on the spare cells. You write the change as a
+patch in `eco/` and run `make eco ECO_PATCH=eco/NAME.patch`. The flow rebuilds
+the released routed layout in `build/flow` and holds its DEF to
+`eco/base_def.sha256` (closure-4). The patch is applied to a copy of the
+sources, the copy is synthesized, and the changed cones are found against the
+released netlist, mapped onto the spare masters, bound to free spares and
+wired into the routed layout, with only the nets that they touch rerouted.
+`ECO_BASE_DIR` names another base folder and `ECO_BASE_HASH` another hash
+file. `make check_eco_spares` and `make test_eco_spares` hold the result to
+the patch, and `make signoff_eco` signs it off with `signoff/pgu_eco.toml`,
+whose `[frozen]` table keeps the base layers, pins, outline, clock tree and M8
+and M9 wires; each change lists there the cells that it renames. Release 1.3's
+change is kept as `eco/egress_tuser.patch`; it is now part of the sources and
+no longer applies.
 
 The project needs these tools on the path:
 
@@ -143,14 +155,14 @@ The project needs these tools on the path:
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, schedule,
-  memories, stalls, reset, floorplan and clocking.
+  memories, stalls, reset, floorplan, clocking and power.
 - [doc/interface.rst](doc/interface.rst): ports and what is seen at them.
 - [doc/integration.rst](doc/integration.rst): how the block goes into the
   chip, and the hand-off views.
 - [doc/design_review.rst](doc/design_review.rst): the review's findings and
   the runs that cover them.
-- [doc/release.rst](doc/release.rst): releases 1.3, 1.2, 1.1 and 1.0, their
+- [doc/release.rst](doc/release.rst): releases 1.4 back to 1.0, their
   figures, views and open items.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
-  [runs/eco-1.rst](runs/eco-1.rst) for the layout handed off and
-  [runs/closure-3.rst](runs/closure-3.rst) for its base.
+  [runs/closure-4.rst](runs/closure-4.rst) for the layout handed off and
+  [runs/power-1.rst](runs/power-1.rst) for the power breakdown behind it.
