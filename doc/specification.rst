@@ -1164,12 +1164,11 @@ Power
 
 Release 1.3 draws 112.5 mW at TT on the workload, as sign-off measures it on
 the routed layout of run eco-1 with the activity of the testbench's workload
-run on the final netlist. Of this, 34.1 mW is the SRAMs (32 mW of it the
-estimate of 2 mW per SRAM) and 78.4 mW the standard cells and the clock
-wires. The power goal is 105.0 mW, which takes 10% off the standard cells
-that the requirements count (76.3 mW, sign-off's total less its macro figure)
-with the function, the ports' cycle behaviour, the outline and the pin plan
-unchanged.
+run on the final netlist. Of this, 36.2 mW is the SRAMs (32 mW of it the
+estimate of 2 mW per SRAM, the rest their Liberty power and leakage) and
+76.3 mW the standard cells and the clock wires. The power goal is 105.0 mW,
+which takes 10% off the standard cells with the function, the ports' cycle
+behaviour, the outline and the pin plan unchanged.
 
 Breakdown of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1192,9 +1191,9 @@ SRAMs, estimate              32.0
 total                        112.5
 ===========================  ==========
 
-Every lane, ingress and egress register takes every edge of the clock, 17,980
-of the 23,064 registers, and their clock pins draw 29.8 mW. Only the scan
-unit gates most of its registers. A lane's registers are clocked through the
+Of the 23,064 registers, 17,980 take every edge of the clock, every lane,
+ingress and egress register among them, and their clock pins draw 29.8 mW.
+Only the scan unit gates most of its registers. A lane's registers are clocked through the
 lane's clock gate, whose enable is the lane's enable copy, so the gate closes
 only in a freeze. Most of a lane's 3,813 registers are element registers that
 change in 1% of the cycles or less, and each group of 124 bits costs about
