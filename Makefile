@@ -8,19 +8,20 @@ include tools/tools.mk
 include scripts/checks.mk
 
 LANES ?= 4
+PERIOD_PS ?= 709
 THREADS ?= 8
 FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/pgu_func.sdc
-export FLOW_DIR PLATFORM_DIR THREADS LANES RTL_FILES
+export FLOW_DIR PLATFORM_DIR THREADS LANES PERIOD_PS RTL_FILES
 export SDC_FILE := $(FUNC_SDC)
 
 # Stage keys
 # Each stage is keyed on the content of its inputs and on the key of the stage before it,
 # so a stage reruns when and only when something that it reads has changed.
-key = $(firstword $(shell (echo $(1) $(LANES); cat $(2)) | sha256sum))
+key = $(firstword $(shell (echo $(1) $(LANES) $(PERIOD_PS); cat $(2)) | sha256sum))
 SETUP_FILES := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 SYNTH_KEY := $(call key,,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/spares.tcl flow/pin_plan.csv flow/pdn.tcl)
@@ -75,7 +76,7 @@ eco_route: $(call stamp,eco_route,ECO_ROUTE_KEY)
 
 $(call stamp,synth,SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(LOGS)
-	@echo "stage synth: started, LANES = $(LANES)"
+	@echo "stage synth: started, LANES = $(LANES), PERIOD_PS = $(PERIOD_PS)"
 	@rm -f $(STAMPS)/synth-*
 	@start=$$SECONDS; $(synth_run) > $(LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(LOGS)/synth.log; echo "stage synth: failed, see $(LOGS)/synth.log"; exit 1; }; \
@@ -318,7 +319,7 @@ test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)
-	signoff run signoff/pgu.toml --early $(FLOW_DIR)/detail_place.def
+	signoff run signoff/pgu.toml -D period=$(PERIOD_PS) --early $(FLOW_DIR)/detail_place.def
 
 clean_flow:
 	rm -rf $(STAMPS) $(LOGS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.gds $(FLOW_DIR)/reports
@@ -378,7 +379,7 @@ SIGNOFF_JOBS ?= 3
 .PHONY: signoff own_checks
 
 signoff: gds own_checks
-	signoff run signoff/pgu.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/pgu.toml -D period=$(PERIOD_PS) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) power_breakdown test_power_breakdown drc_full test_drc_full
 
 own_checks: gds check_floorplan test_check_floorplan

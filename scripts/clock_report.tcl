@@ -6,7 +6,6 @@ set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 set skew_limit 60.0
-set port_limit 35.0
 
 proc finish {ok text} {
   global corner
@@ -52,6 +51,9 @@ if {[catch {read_sdc $sdc} message]} {
   finish 0 "the SDC could not be read: $message"
 }
 set_propagated_clock [all_clocks]
+
+# Hold the port registers to 5% of the period
+set port_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 if {$spef ne ""} {
   if {![file exists $spef]} {
     finish 0 "no SPEF at $spef"
@@ -137,7 +139,7 @@ dict for {name offset} $port_offsets {
   }
 }
 set offsets [dict values $port_offsets]
-puts [format "clock_report: %s port registers %d, from mean %+.1f to %+.1f ps (limit %.0f), worst %s" $corner \
+puts [format "clock_report: %s port registers %d, from mean %+.1f to %+.1f ps (limit %.1f), worst %s" $corner \
   [dict size $port_offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $port_limit $worst_pin]
 
 # Judge the corner
@@ -150,7 +152,7 @@ if {$skew > $skew_limit} {
 }
 set far [dict filter $port_offsets script {name offset} {expr {abs($offset) > $port_limit}}]
 if {[dict size $far] > 0} {
-  lappend misses [format "%d port registers more than %.0f ps from the mean" [dict size $far] $port_limit]
+  lappend misses [format "%d port registers more than %.1f ps from the mean" [dict size $far] $port_limit]
   foreach {name offset} [lrange [lsort -real -decreasing -stride 2 -index 1 $far] 0 19] {
     puts [format "clock_report: %s   %+.1f ps %s" $corner $offset $name]
   }

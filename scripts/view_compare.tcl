@@ -13,7 +13,7 @@ proc path_slack {side args} {
 
 # Add a clock that reaches the outside registers at the mean arrival
 # The budgets of the specification count from it, and the resolved delays from the ideal edge of core_clk.
-create_clock -name at_mean -period 709
+create_clock -name at_mean -period [get_property [get_clocks core_clk] period]
 set_clock_latency $arrival [get_clocks at_mean]
 set_clock_uncertainty -setup 21 [get_clocks at_mean]
 set_clock_uncertainty -hold 8 [get_clocks at_mean]

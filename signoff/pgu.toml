@@ -4,9 +4,10 @@ include = "signoff/pgu.limits.toml"
 design = "design.json"
 patience = 3
 
-# Flow folder; a run on a saved copy takes -D flow=FOLDER
+# Flow folder and clock period in ps; a run on a saved copy takes -D flow=FOLDER, another period -D period=PS
 [vars]
 flow = "build/flow"
+period = "709"
 
 # The synthesized netlist and the routed layout
 [files]
@@ -18,6 +19,7 @@ gds = "$flow/pgu.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pgu_func.sdc"]
+vars = { PERIOD_PS = "$period" }
 
 # Scan shift
 [[mode]]
