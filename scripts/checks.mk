@@ -10,9 +10,9 @@ export CHECK_THREADS
 # Read the SPEF of the checked stage where the flow writes one
 check_spef = $$(f=$(FLOW_DIR)/$(CHECK_STAGE).spef; [ -f $$f ] && echo $$f)
 
-.PHONY: checks equiv vt_share path_group_report sram_paths clock_report scan_flush test_checks drc_full test_drc_full
+.PHONY: checks equiv vt_share path_group_report sram_paths clock_report scan_flush hold_kinds test_checks drc_full test_drc_full
 
-checks: equiv vt_share path_group_report sram_paths clock_report scan_flush
+checks: equiv vt_share path_group_report sram_paths clock_report scan_flush hold_kinds
 
 # Equivalence of the last netlist to the RTL, scan_en held at 0
 equiv: $(CHECK_STAGE)
@@ -55,6 +55,11 @@ clock_report: path_group_report
 scan_flush: $(CHECK_STAGE)
 	SCAN_SIM="$(SCAN_SIM)" SCAN_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $(CHECK_DEF)
 
+# Hold buffers by kind: scan links, SRAM inputs, paths within one clock gate's subtree or across two, ports
+hold_kinds: $(CHECK_STAGE)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/hold_kinds.py $(FLOW_DIR)/$(CHECK_STAGE).v --out $(CHECK_DIR)/hold_kinds.txt
+
 # Each check on a bad copy of the layout or SDC
 test_checks: $(CHECK_STAGE)
 	tests/faults/vt_share.sh $(CHECK_DEF)
@@ -63,6 +68,7 @@ test_checks: $(CHECK_STAGE)
 	tests/faults/clock_report.sh $(CHECK_DEF)
 	SCAN_SIM="$(SCAN_SIM)" tests/faults/scan_flush.sh $(CHECK_DEF)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tests/faults/equiv_gate.sh $(CHECK_DEF)
+	tests/hold/bad_netlist.sh $(FLOW_DIR)/$(CHECK_STAGE).v
 
 # Kit DRC deck over every window of the die, against sign-off's report of the same layout
 # It runs after sign-off, whose drc check names the rules that it does not judge. The run's time and peak
@@ -107,3 +113,21 @@ egress_paths: $(CHECK_STAGE)
 	    || status=1; \
 	  grep "^egress_paths:" $(CHECK_DIR)/egress_paths_$$corner.log; \
 	done; exit $$status
+
+# Setup and hold endpoints within 100 ps by class, each mode and corner in a session of its own, on sign-off's
+# extracted wires
+CENSUS_DIR ?= $(CHECK_DIR)/census
+CENSUS_MODES ?= func shift
+CENSUS_CORNERS ?= SS TT FF
+
+.PHONY: timing_census
+timing_census: $(CHECK_STAGE)
+	@mkdir -p $(CENSUS_DIR)
+	@status=0; for mode in $(CENSUS_MODES); do for corner in $(CENSUS_CORNERS); do \
+	  echo "timing_census: $$mode $$corner started"; \
+	  CENSUS_MODE=$$mode SIGNOFF_CORNER=$$corner CENSUS_DIR=$(CENSUS_DIR) CHECK_DEF=$(CHECK_DEF) \
+	    CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef $(CHECK_TIMEOUT) \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/timing_census.tcl > $(CENSUS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep "^timing_census:" $(CENSUS_DIR)/$${mode}_$$corner.log | grep -v "started\|on \|groups" | cut -c1-250; \
+	done; done; exit $$status
