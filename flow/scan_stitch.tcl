@@ -3,16 +3,53 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Collect the scan flops by place
+# Collect the scan flops by place and by the clock gate that drives them
+# The tree is not built yet, so a flop's clock net comes straight from its gate or from the clock port.
+# Flops on the free clock are split into stretches of the strip, which the tree serves from separate branches.
+set dbu [$block getDbUnitsPerMicron]
+set free_stretch [expr {60 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  set gate clk:[expr {$x / $free_stretch}]
+  set clock_net [[$inst findITerm CLK] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+    }
+  }
+  lappend flops [list $inst $x $y $gate]
 }
 set total [llength $flops]
 if {$total < $scan_chains} {
   error "scan stitch: $total scan flops for $scan_chains chains"
+}
+
+# Order a band gate by gate, west to east by each gate's mean x
+# The flops of one gate are linked in a run of their own, so a link crosses between two gates' subtrees once for
+# each gate in the band and needs no hold buffer for the skew between them. Runs alternate in direction to keep
+# the jumps between them short.
+proc order_band {band} {
+  set members {}
+  foreach flop $band {
+    dict lappend members [lindex $flop 3] $flop
+  }
+  set gates {}
+  dict for {gate group} $members {
+    set sum 0
+    foreach flop $group {
+      incr sum [lindex $flop 1]
+    }
+    lappend gates [list $gate [expr {double($sum) / [llength $group]}]]
+  }
+  set ordered {}
+  set direction -increasing
+  foreach entry [lsort -real -index 1 $gates] {
+    lappend ordered {*}[lsort -integer -index 1 $direction [dict get $members [lindex $entry 0]]]
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $ordered
 }
 
 # Cut the strip into bands of equal count, south to north
@@ -25,7 +62,7 @@ set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-  set band [lsort -integer -index 1 [lrange $flops $first $last]]
+  set band [order_band [lrange $flops $first $last]]
 
   # Feed the first flop from its scan_in port
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -75,4 +112,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [llength $band]
 }
 global_connect
-puts "scan stitch: $total flops in chains of [join $lengths {, }]"
+puts "scan stitch: $total flops in chains of [join $lengths {, }], ordered by clock gate"
