@@ -15,7 +15,7 @@ set hold_window 20.0
 
 proc finish {ok text} {
   global corner mode
-  puts "timing_census: $mode $corner [expr {$ok ? "PASS" : "FAIL"}], $text"
+  puts "timing_census: $mode $corner [expr {$ok ? "done" : "FAIL"}], $text"
   exit [expr {$ok ? 0 : 1}]
 }
 
