@@ -8,7 +8,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 LANES ?= 4
-PERIOD_PS ?= 709
+PERIOD_PS ?= 666
 THREADS ?= 8
 FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow

@@ -2,7 +2,7 @@
 
 # Core clock
 # The period in ps comes from PERIOD_PS where the flow or sign-off sets one.
-set period [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 709}]
+set period [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 666}]
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -7,7 +7,7 @@ patience = 3
 # Flow folder and clock period in ps; a run on a saved copy takes -D flow=FOLDER, another period -D period=PS
 [vars]
 flow = "build/flow"
-period = "709"
+period = "666"
 
 # The synthesized netlist and the routed layout
 [files]
@@ -51,7 +51,15 @@ reason = "every egress word is a canonical field element below p < 2^31, so its 
 
 # Power at TT on the workload, the SRAMs at the limits' estimate
 # Release 1.3 drew 112.5 mW, 76.3 mW of it in the standard cells. The goal takes 10% off the standard cells with the
-# function, the port timing, the outline and the pins unchanged.
+# function, the port timing, the outline and the pins unchanged. Release 1.5 keeps it at 666 ps, so the energy per
+# tuple falls with the period.
 [[goal]]
 figure = "power_mw"
 max = 105.0
+
+# Speed grade of release 1.5
+# The prover chip's next core clock is 1.5 GHz, so the unit closes at 666 ps, inside the specification's
+# longest period of 709 ps. The port budgets stay in picoseconds.
+[[goal]]
+figure = "period_ns"
+max = 0.666
