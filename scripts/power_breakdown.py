@@ -310,14 +310,15 @@ def build_report(args):
         limits = tomllib.load(limits_file)
     macro_mw = limits.get("power", {}).get("macro_mw", {}).get(SRAM)
 
-    # Take the period from the limits where a run of the power check alone reports none
+    # Take the period from the power check's own SDC where a run of the power check alone reports none
     if not isinstance(figures.get("period_clk_ns"), (int, float)):
-        periods = [clock.get("period_ns") for clock in limits.get("timing", {}).get("clock", [])
-                   if "func" in clock.get("modes", [])]
-        if len(periods) != 1 or not isinstance(periods[0], (int, float)):
-            raise Failure(f"{report_path}: no figure period_clk_ns, and no single func period in {args.limits}")
-        figures["period_clk_ns"] = periods[0]
-        progress(f"no period in {report_path}, taking the func period of {args.limits}: {periods[0]} ns")
+        sdc_path = need(os.path.join(signoff, "power", "mode.sdc"))
+        with open(sdc_path) as sdc_file:
+            periods = re.findall(r"create_clock\s.*-period\s+([0-9.]+)\s.*get_ports \{?clk\}?", sdc_file.read())
+        if len(periods) != 1:
+            raise Failure(f"{report_path}: no figure period_clk_ns, and {len(periods)} clocks on clk in {sdc_path}")
+        figures["period_clk_ns"] = float(periods[0])
+        progress(f"no period in {report_path}, taking the clock of {sdc_path}: {figures['period_clk_ns']} ns")
     if not isinstance(macro_mw, (int, float)):
         raise Failure(f"{args.limits}: no [power] macro_mw for {SRAM}")
 
