@@ -36,6 +36,7 @@ set output {}
 set clock ""
 set count 0
 set sram_rows 0
+set period_rows 0
 foreach line $lines {
   set text [string trim $line]
   if {[regexp {^source\s+\S*sdc\.tcl$} $text]} {
@@ -59,6 +60,18 @@ foreach line $lines {
     incr count
     continue
   }
+  if {[string match "#*PERIOD_PS*" $text]} {
+    continue
+  }
+  if {[regexp {^set\s+period\s} $text]} {
+    if {[catch {eval $text} message]} {
+      fail "cannot resolve '$text': $message"
+    }
+    lappend output "# Period the layout was built for"
+    lappend output "set period $period"
+    incr period_rows
+    continue
+  }
   if {[regexp {^set\s+sram_corner\s} $text]} {
     lappend output "# This file is for the $corner corner, so the SRAM takes that row of its scales."
     lappend output "set sram_corner $corner"
@@ -72,6 +85,9 @@ foreach line $lines {
 }
 if {$count == 0} {
   fail "$source_sdc sets no budget from the mean arrival"
+}
+if {$period_rows > 1} {
+  fail "$source_sdc has $period_rows lines that set the period"
 }
 if {$sram_rows != 1} {
   fail "$source_sdc has $sram_rows lines that set sram_corner, not one"
