@@ -550,3 +550,66 @@ specification, with release 1.3's power report to measure on.
        cycle. The count of freezes that meet a load is not measured.
      - ``tests/stall/run.sh``.
      - open: not counted
+   * - R41
+     - Release 1.5's power goal holds at 666 ps, but the workload would run at
+       design.json's 709 ps, and sign-off's power check wants the workload
+       within 1% of the SDC's period. At ``-D period=666`` the power and IR
+       checks cannot pass. Scaled from release 1.4, 63.5 mW of dynamic power
+       becomes 67.6 mW, so about 102 mW is expected against 105.0.
+     - medium
+     - design.json's period and target move to 666 ps with the default
+       period. Trials were measured on a copy with the same change.
+     - Sign-off power on speed-3 (copy) and closure-5.
+     - passes: 101.5 mW on speed-3
+   * - R42
+     - The plan expects the new scan order to clear the global-route overflow
+       at the SRAM columns, but at the SRAM pin edges the trial's hold buffers
+       are 5,964 on SRAM inputs against 631 on scan links. The SRAM inputs'
+       hold buffers also take 150 to 370 ps of the write data's and
+       ``ce_in``'s setup at SS. Clocking the SRAMs about 20 ps earlier would
+       cut them.
+     - medium
+     - Judged by measurement first. With the new scan order (speed-3) global
+       route left no overflow at the columns, the SRAM write data had +41.8 ps
+       of setup at SS and +18.4 ps of hold at FF, and the SRAM clock pins
+       arrived inside the registers' spread at every corner. An earlier SRAM
+       clock is bounded by the 60 ps skew limit to about 25 ps and was not
+       needed, so it was not taken.
+     - Global route and the census on speed-3 and closure-5,
+       ``make sram_paths``, ``make clock_report``.
+     - done: 0 overflowed gcells at the columns on speed-3; SRAM schedule
+       not taken
+   * - R43
+     - The trial's +12.0 ps rests on a flow that reads up to 20 ps away from
+       sign-off, and fix 2 changes the placement, so the released layout is not
+       the one that was timed.
+     - medium
+     - Fixes 1 and 2 were run together (speed-3) and timed by sign-off before
+       the default period changed, and ``make signoff`` rebuilds that layout
+       from the sources. The held-back fixes stay ready if the rebuilt layout
+       misses.
+     - Sign-off timing on speed-3 and on closure-5.
+     - passes: +15.6 ps at SS on speed-3
+   * - R44
+     - The held-back fixes aim at the wrong cells. Of closure-4's failing
+       endpoints at 666 ps, 49 of the 54 in the multipliers are partial-product
+       registers (not the fold stage), and 9 of the 35 at the ports are input
+       FIFO entries behind ``ingress_tvalid``.
+     - low
+     - The record names the partial-product stage and the input FIFO's push
+       fan-out among the held-back fixes. Speed-3 met setup with no failing
+       class, so none was taken.
+     - Census on closure-4 and speed-3 (runs speed-1 and closure-5).
+     - done
+   * - R45
+     - The census counts 89 failing endpoints and −254.1 ps where sign-off
+       counts 76 and −205.3 ps, and it still ends with PASS.
+     - low
+     - Both were compared endpoint by endpoint: every slack agrees within
+       1.8 ps, and the 13 extra endpoints are input and output FIFO entries
+       within 1.8 ps of zero. Only port paths differ, by 1.2 to 1.8 ps, so the
+       difference lies in the port budgets' reference arrival, which each
+       session finds for itself; it was not traced further. The census now
+       ends with ``done`` and the count.
+     - The comparison on closure-4 (run speed-1).
+     - done
