@@ -7,12 +7,13 @@ fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
-Release 1.4 is a new full layout of the block, run closure-4, built from the
-sources with release 1.3's function, ports, outline and pin plan. Each lane
-now has nine more clock gates, one for each group of its registers that loads
-in few cycles (specification, Power). The pin positions come from the block's
-pin plan. Every other figure on this page names its run and where it was read
-(sign-off, the views or their readback).
+Release 1.5 is a new full layout of the block, run closure-5, built from the
+sources for a clock period of 666 ps (1.502 GHz). It keeps release 1.4's
+function, the ports' cycle behaviour, the outline and the pin plan, and its
+RTL is unchanged. The flow, the constraints and sign-off run at 666 ps, and
+the scan chains are stitched anew, gate by gate. The pin positions come from
+the block's pin plan. Every other figure on this page names its run and where
+it was read (sign-off, the views or their readback, the clock report).
 
 
 Placement and abutment
@@ -80,22 +81,23 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench the block draws 97.9 mW at TT, of which
-the SRAMs take 36.1 mW (run closure-4, sign-off power). At the TT nominal of
-0.7 V that is 140 mA, which the chip grid must deliver through the M9 straps.
-No power figure was computed at SS (0.63 V). The static drop inside the block
-is 0.64% (4.48 mV) on VDD and 0.53% (3.70 mV) on VSS (closure-4, sign-off IR
-drop). Because the drops of the levels add, this share must be counted against
-the chip's IR budget.
+On the workload run of the testbench at 666 ps the block draws 101.5 mW at TT,
+of which the SRAMs take 36.3 mW (run closure-5, sign-off power). At the TT
+nominal of 0.7 V that is 145 mA, which the chip grid must deliver through the
+M9 straps. No power figure was computed at SS (0.63 V). The static drop inside
+the block is 0.77% (5.41 mV) on VDD and 0.56% (3.94 mV) on VSS (closure-5,
+sign-off IR drop). Because the drops of the levels add, this share must be
+counted against the chip's IR budget.
 
 
 Clock
 -----
 
-``clk`` is the only clock. It runs at 709 ps (1.41 GHz) in functional mode and
-at 10 ns in scan shift. The tree is balanced over gated and ungated registers
-and the SRAM clock pins together, and its skew is 29.7 ps (closure-4,
-sign-off).
+``clk`` is the only clock. It runs at 666 ps (1.502 GHz) in functional mode
+and at 10 ns in scan shift. The tree is balanced over gated and ungated
+registers and the SRAM clock pins together, and its skew is 27.4 ps
+(closure-5, sign-off). The clock report (``make clock_report``) reads 28.0,
+22.2 and 23.8 ps at SS, TT and FF on closure-5.
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -106,33 +108,38 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      419.1                            435.4
-TT      323.5                            339.6
-FF      268.8                            284.6
+SS      423.5                            431.1
+TT      334.1                            341.5
+FF      282.5                            289.8
 ======  ===============================  ===================================
 
-Both columns are for run closure-4 and count the BUFx4_ASAP7_75t_L that
+Both columns are for run closure-5 and count the BUFx4_ASAP7_75t_L that
 drives ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
-which gives the wires more resistance and less capacitance and the clock
-15.8 to 16.3 ps more delay. The port registers lie within 10.6 ps of the mean
-at SS, 8.9 ps at TT and 7.6 ps at FF (closure-4, sign-off).
+which gives the wires more resistance and less capacitance and the clock 7 to
+8 ps more delay. The port registers lie within 13.1 ps of the mean at SS,
+12.9 ps at TT and 11.9 ps at FF (closure-5, sign-off), and within 12.6, 12.5
+and 11.7 ps by the clock report, against a limit of 5% of the period
+(33.3 ps).
 
-The block leaves little hold margin at its ports. On closure-4 sign-off
-reads a worst hold slack of 6.7 ps at FF, into a write-data pin of an SRAM in
-lane 2 (an estimate, because the SRAM's view is typical only), and no path
-from or to a port has less. Sign-off times the port paths with the outside
-register clocked together with the block's register nearest the mean. Every
-picosecond by which your register that drives an input is clocked ahead of
-the block, or by which its path to the pin is faster than zero, comes off
-that margin, so balance your tree to the FF column, not only to SS.
+The block leaves little hold margin at its ports. On closure-5 the worst hold
+slack that sign-off reads anywhere in the block, 6.0 ps at FF, is on an input
+port path, from ``ingress_tdata[99]`` into an entry of the input FIFO
+(``u_ingress.u_fifo.entry[276]``). Sign-off times the port paths with the
+outside register clocked together with the block's register nearest the mean.
+Every picosecond by which your register that drives an input is clocked ahead
+of the block at FF, or by which its path to the pin is faster than zero, comes
+directly off these 6.0 ps, so balance your tree to the FF column, not only to
+SS. The worst setup slack that sign-off reads, 15.6 ps at SS, is also on a
+port path, from ``egress_tready`` into an entry of the output FIFO, and a
+register of yours that is clocked late costs that margin in the same way.
 
 =================================  =========  =========  =========
-Slack, func (closure-4, sign-off)  SS (ps)    TT (ps)    FF (ps)
+Slack, func (closure-5, sign-off)  SS (ps)    TT (ps)    FF (ps)
 =================================  =========  =========  =========
-setup                              35.0       116.4      156.6
-hold                               22.1       13.4       6.7
+setup                              15.6       85.5       123.0
+hold                               21.7       13.2       6.0
 =================================  =========  =========  =========
 
 
@@ -145,92 +152,111 @@ the signal's arrival at the pin, and an output budget is the time left outside
 the block before the next edge. Every input is driven by a BUFx4_ASAP7_75t_L
 and every output sees 4 fF.
 
+The budgets outside the block are the same in picoseconds at 666 ps as they
+were at 709 ps, so the block's own share of each port path is 43 ps shorter
+than on release 1.4. At 666 ps the block keeps the rest of the cycle, before
+the 21 ps of setup uncertainty:
+
+=======================  =====  ============  ===========
+Port                     Dir    Outside (ps)  Inside (ps)
+=======================  =====  ============  ===========
+ingress data and valid   in     285           381
+``ingress_tready``       out    320           346
+``egress_tready``        in     355           311
+egress data and valid    out    320           346
+=======================  =====  ============  ===========
+
 The views' SDC files give the same constraints against the ideal clock edge
 at the ``clk`` pin, which is what your timer reads. There is one file for each
 mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
 holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
-less it. Read each file only with the Liberty and SPEF of its own corner,
-because the arrival moves by 150.3 ps from SS to FF. The functional files of
-run closure-4 hold these delays:
+less it. Each file now states the period as a number (``set period 666``), so
+a ``PERIOD_PS`` in your environment does not change it. Read each file only
+with the Liberty and SPEF of its own corner, because the arrival moves by
+141.0 ps from SS to FF. The functional files of run closure-5 hold these
+delays:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
                                                                                     (ps)        (ps)        (ps)             (ps)             (ps)
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           704.1 / 419.1    608.5 / 323.5    553.8 / 268.8
-``egress_tready``                                                            in     355         0           774.1 / 419.1    678.5 / 323.5    623.8 / 268.8
-``ingress_tready``                                                           out    320         0           -99.1 / -419.1   -3.5 / -323.5    51.2 / -268.8
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -99.1 / -419.1   -3.5 / -323.5    51.2 / -268.8
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           704.1 / 419.1    608.5 / 323.5    553.8 / 268.8
-``scan_out``                                                                 out    320         0           -99.1 / -419.1   -3.5 / -323.5    51.2 / -268.8
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           708.5 / 423.5    619.1 / 334.1    567.5 / 282.5
+``egress_tready``                                                            in     355         0           778.5 / 423.5    689.1 / 334.1    637.5 / 282.5
+``ingress_tready``                                                           out    320         0           -103.5 / -423.5  -14.1 / -334.1   37.5 / -282.5
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -103.5 / -423.5  -14.1 / -334.1   37.5 / -282.5
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           708.5 / 423.5    619.1 / 334.1    567.5 / 282.5
+``scan_out``                                                                 out    320         0           -103.5 / -423.5  -14.1 / -334.1   37.5 / -282.5
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The arrival is the same as in functional mode,
-so the shift files of closure-4 hold these delays:
+so the shift files of closure-5 hold these delays:
 
 ==============  ==========  ==========  =================  =================  =================
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
                 (ps)        (ps)        (ps)               (ps)               (ps)
 ==============  ==========  ==========  =================  =================  =================
-every input     3000        0           3419.1 / 419.1     3323.5 / 323.5     3268.8 / 268.8
-every output    3000        0           2580.9 / -419.1    2676.5 / -323.5    2731.2 / -268.8
+every input     3000        0           3423.5 / 423.5     3334.1 / 334.1     3282.5 / 282.5
+every output    3000        0           2576.5 / -423.5    2665.9 / -334.1    2717.5 / -282.5
 ==============  ==========  ==========  =================  =================  =================
 
-Each file rounds the sum of the budget and the unrounded arrival (323.51 ps
+Each file rounds the sum of the budget and the unrounded arrival (334.11 ps
 at TT), so a delay can differ by 0.1 ps from the sum of the rounded figures.
-On closure-4 none does.
+On closure-5 none does.
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
 it therefore clocks only the ungated registers in shift mode, which numbered
 917 on the views' netlist of closure-2. That count was not repeated on
 later runs. The view checks read the sequential Liberty from a copy without
-that condition, and with it the readback of closure-4 clocks all 23,081
+that condition, and with it the readback of closure-5 clocks all 23,081
 register and SRAM clock pins in both modes (22,980 registers, 85 spare flops
 and 16 SRAMs).
 
 ``make views`` reads each file back at its own corner on the views. On
-closure-4 no path from or to a port is below zero, and the worst port slack
+closure-5 no path from or to a port is below zero, and the worst port slack
 of the readback on the views' SPEF is:
 
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      63.1             117.8             65.4            93.7
-func   TT      139.4            199.5             45.8            58.8
-func   FF      174.7            245.5             35.6            37.9
-shift  SS      6643.1           6728.8            65.4            93.1
-shift  TT      6739.8           6809.7            45.8            58.8
-shift  FF      6791.4           6850.3            35.6            37.9
+func   SS      43.4             101.0             63.1            68.5
+func   TT      111.5            172.7             43.8            41.9
+func   FF      145.5            213.3             31.2            26.0
+shift  SS      6662.4           6662.9            63.1            68.5
+shift  TT      6757.0           6759.6            43.8            41.9
+shift  FF      6804.7           6815.7            31.2            26.0
 =====  ======  ===============  ================  ==============  ===============
 
-Against eco-1 the worst output is still ``egress_tuser`` from the output
-FIFO's valid flop, with 28.4, 22.2 and 18.8 ps more setup slack at SS, TT and
-FF. On eco-1 that path ran through the spare NOR2 of the first-result flag,
-and on closure-4 synthesis builds the flag with the rest of the egress. The
-worst input hold is now ``egress_tready`` into entries of the output FIFO,
-0.2, 0.3 and 5.8 ps above eco-1's at SS, TT and FF, which went into the flag
-at TT and FF. The worst input setup is 2.7, 5.5 and 6.4 ps lower and comes
-from ``egress_tready`` into the FIFO at every corner, where eco-1's at SS came
-from ``ingress_tvalid``. The worst output hold is 15.1, 9.9 and 6.7 ps higher.
+In functional mode the worst input setup is ``ingress_tdata[58]`` into the
+input FIFO at SS and ``egress_tready`` into the output FIFO at TT and FF. The
+worst output setup is ``egress_tuser`` at every corner, now from the
+first-result flag (``u_egress.product_start``), where on closure-4 it came
+from the output FIFO's valid flop. The worst input hold is ``egress_tready``
+into the output FIFO at SS and TT, and at FF ``ingress_tdata[99]`` into
+``u_ingress.u_fifo.entry[276]``, the endpoint of sign-off's worst hold. The
+worst output hold is ``egress_tdata[50]`` at every corner. Against the
+readback of closure-4 the setup slack is 19.7, 27.9 and 29.2 ps lower at the
+inputs and 16.8, 26.8 and 32.2 ps lower at the outputs, at SS, TT and FF, and
+the hold slack is 2.3, 2.0 and 4.4 ps lower at the inputs and 25.2, 16.9 and
+11.9 ps lower at the outputs.
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
 and its early arrival for hold, where the files count from the midpoint. On
-the views' SPEF at SS that register is clocked 32.3 ps after the mean on the
-late side and 26.8 ps before it on the early side (closure-4, ``make views``,
+the views' SPEF at SS that register is clocked 33.2 ps after the mean on the
+late side and 30.7 ps before it on the early side (closure-5, ``make views``,
 which times ``ingress_tvalid`` and ``egress_tvalid`` against both clocks). The
 two extractions also time the port paths a little differently. At SS, on the
 four endpoints where the readback finds its worst port slack, sign-off's input
-slack is 25.8 ps lower for setup and 35.5 ps lower for hold, and its output
-slack 30.0 ps higher for setup and 32.1 ps higher for hold (closure-4,
+slack is 25.0 ps lower for setup and 31.0 ps lower for hold, and its output
+slack 36.0 ps higher for setup and 27.0 ps higher for hold (closure-5,
 sign-off against the readback). At FF sign-off's worst hold from an input is
-13.1 ps, at ``egress_tready``, and to an output 58.0 ps, at
-``egress_tdata[44]`` (closure-4, sign-off). Inside the block the readback's
-worst hold is 22.1, 13.7 and 7.9 ps at SS, TT and FF, against sign-off's
-22.1, 13.4 and 6.7 ps (closure-4).
+6.0 ps, at ``ingress_tdata[99]``, and to an output 44.3 ps, at
+``egress_tdata[50]`` (closure-5, sign-off). Over all paths the readback's
+worst hold is 22.0, 13.5 and 7.5 ps at SS, TT and FF, against sign-off's
+21.7, 13.2 and 6.0 ps (closure-5).
 
 
 Egress beats
@@ -297,26 +323,28 @@ inverts once per flop, and a chain of odd length returns the complement of
 what was shifted in.
 
 =====  ===================  ===================
-Chain  Flops, release 1.4   Flops, release 1.3
-       (closure-4)          (eco-1)
+Chain  Flops, release 1.5   Flops, release 1.4
+       (closure-5)          (closure-4)
 =====  ===================  ===================
 0      2,872                2,872
-1      2,873                2,872
-2      2,872                2,873
-3      2,873                2,872
-4      2,872                2,873
+1      2,873                2,873
+2      2,872                2,872
+3      2,873                2,873
+4      2,872                2,872
 5      2,873                2,873
 6      2,872                2,872
 7      2,873                2,873
 total  22,980               22,980
 =====  ===================  ===================
 
-Release 1.4 is a new layout, and its chains were stitched again by location
-after placement. On closure-4 the scan flush shifts a pattern through every
-chain, and chains 1, 3, 5 and 7 have odd length and return the complement of
-what was shifted in, where on release 1.3 chains 2, 4, 5 and 7 did. Scan
-patterns made for release 1.3 do not apply, and you must generate them again
-from release 1.4's netlist.
+The chain lengths are those of release 1.4. On closure-5 the scan flush
+shifts a pattern through every chain, and chains 1, 3, 5 and 7 have odd length
+and return the complement of what was shifted in, as on release 1.4. The
+chains of release 1.5 were stitched anew, gate by gate. Each chain takes a
+band of the strip, the flops of one clock gate form a run of their own, and
+the runs follow each other from west to east. Every chain therefore holds its
+flops in a new order, so scan patterns made for release 1.4 do not apply, and
+you must generate them again from release 1.5's netlist.
 
 Each ``scan_out`` is gated with ``scan_en``, so it stays at 0 in functional
 mode. In functional mode ``scan_en`` must be held at 0. Connect the chains to
@@ -347,16 +375,17 @@ total      85      1,360
 =========  ======  =====
 
 Release 1.3 made its change to ``egress_tuser`` on eight spare cells of the
-egress. Release 1.4 builds that logic from the sources, so every spare of run
-closure-4 is free, as its spare check finds. Counted without the tie cells,
-that is 1,190 logic spares (14 in each group).
+egress. Since release 1.4 that logic is built from the sources, so every spare
+of run closure-5 is free, as its spare check finds. Counted without the tie
+cells, that is 1,190 logic spares (14 in each group).
 
-``doc/spare_map.csv`` lists every spare cell of release 1.4 (run closure-4)
-with its master, unit, group and lower-left corner in µm. After a metal-only
-change, ``make spare_map`` writes the map again from the ECO layout and its
-patch, with a column ``use`` that is ``used`` or ``free``. For a used cell the
-column ``became`` gives the register that it became, or its master and the
-net that it drives.
+``doc/spare_map.csv`` lists every spare cell of release 1.5 (run closure-5)
+with its master, unit, group and lower-left corner in µm. The spares stand
+where they stood on release 1.4, and the map written from closure-5 equals
+release 1.4's. After a metal-only change, ``make spare_map`` writes the map
+again from the ECO layout and its patch, with a column ``use`` that is
+``used`` or ``free``. For a used cell the column ``became`` gives the register
+that it became, or its master and the net that it drives.
 
 Every input of a spare is tied low by one of the two tie cells of its group,
 on the nets ``<group>_low0`` and ``<group>_low1``, and every output is open.
@@ -391,11 +420,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed layout into ``build/views``,
-on release 1.4 from run closure-4. It fails unless ``pgu.lef`` has release
+on release 1.5 from run closure-5. It fails unless ``pgu.lef`` has release
 1.3's size and pins and equals it in every statement outside the
 obstructions, so the block's place and its pin connections in your floorplan
 stay as they are. The obstructions are drawn from the routed shapes and
-differ, so you must replace release 1.3's LEF with release 1.4's. The router
+differ, so you must replace release 1.4's LEF with release 1.5's. The router
 writes the abstract, the netlist, the parasitics and one timing view per
 corner, each corner in a session of its own, because with several corners
 loaded the fast view gets the slow clock-to-output. The timing views are
@@ -405,35 +434,35 @@ into every arc.
 
 The target then writes the six SDC files. It measures the mean clock arrival
 of each mode at SS, TT and FF in OpenROAD, on the routed layout with the
-view's SPEF, and writes each port budget as a number, so the files source
-nothing. It reads each SDC back with OpenSTA at its own corner only, on that
-corner's Liberty, the netlist and that corner's SPEF, one corner in a session.
-The readback prints the worst setup and hold slack from the inputs and to the
-outputs. It fails on any message from ``read_sdc``, on a register without a
-clock arrival and on any port path below zero. The only message that it lets
-pass is the timer's warning on a derate above 2, and only on the two lines of
-the SS files that scale the SRAM's setup and hold checks, which it prints as
-a note. Sign-off passes a layout only with every path at zero or above, so
-such a path is one that sign-off of the same layout does not show. In
-functional mode the readback also times one input and one output against a
-clock that arrives at the mean, which must agree with the written delays
-within 1 ps. Finally the target checks the LEF
-against the routed layout (size, pin edges and supply straps) and its signal
-pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
+view's SPEF, and writes the period and each port budget as a number, so the
+files source nothing. It reads each SDC back with OpenSTA at its own corner
+only, on that corner's Liberty, the netlist and that corner's SPEF, one corner
+in a session. The readback prints the worst setup and hold slack from the
+inputs and to the outputs. It fails on any message from ``read_sdc``, on a
+register without a clock arrival and on any port path below zero. The only
+message that it lets pass is the timer's warning on a derate above 2, and only
+on the two lines of the SS files that scale the SRAM's setup and hold checks,
+which it prints as a note. Sign-off passes a layout only with every path at
+zero or above, so such a path is one that sign-off of the same layout does not
+show. In functional mode the readback also times one input and one output
+against a clock that arrives at the mean, which must agree with the written
+delays within 1 ps (within 0.03 ps on closure-5). Finally the target checks
+the LEF against the routed layout (size, pin edges and supply straps) and its
+signal pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
 ``tests/views/bad_corner.sh``, ``tests/views/bad_derate.sh`` and
 ``tests/views/bad_pins.sh``, holds the abstract to release 1.3's
 (``scripts/lef_compare.py``, with ``tests/views/bad_lef.sh`` as its failing
 case), and prints what each view holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (closure-4)
+View                 File                                  Contents (closure-5)
 ===================  ====================================  =================================
 Layout               ``pgu.gds``                           186 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             285,749 instances, 151,385 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        142,198 nets at each corner
+Netlist              ``pgu.v``                             279,465 instances, 150,447 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        136,880 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================

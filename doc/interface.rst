@@ -15,7 +15,7 @@ Ports
 ========================  ====  =====  =====  ==============================================================
 Port                      Dir   Width  Edge   Description
 ========================  ====  =====  =====  ==============================================================
-``clk``                   in    1      west   core clock, 709 ps in func mode, 10 ns in shift mode
+``clk``                   in    1      west   core clock, 666 ps in func mode, 10 ns in shift mode
 ``rst_n``                 in    1      west   synchronous reset, active low
 ``ingress_tdata``         in    128    west   tuple or parameter beat
 ``ingress_tuser``         in    2      west   beat kind

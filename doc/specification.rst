@@ -8,8 +8,10 @@ the prover chip, each in a 6:1 strip between the NTT array to the north and
 the hash array to the south. Tuples come in from trace memory on the west edge
 and results leave on the east edge for the commitment pipeline.
 
-The unit is built in ASAP7 for 1.41 GHz (709 ps) at the slow corner (SS,
-0.63 V, 100 C). It has about 90,000 placed standard cells and sixteen
+The unit is built in ASAP7 for 1.502 GHz (666 ps) at the slow corner (SS,
+0.63 V, 100 C), a speed grade above the 1.41 GHz (709 ps) that the
+requirements set as the longest period. It has about 90,000 placed standard
+cells and sixteen
 fakeram7_64x256 SRAMs at the default of four lanes, and it takes one tuple
 every 10 cycles sustained. You set the number of lanes with the parameter
 ``LANES`` (2 to 5, default 4), and the throughput scales with it.
@@ -713,14 +715,19 @@ Clocks and modes
 =======  ========  ===========  =====================================================
 Mode     Period    ``scan_en``  Use
 =======  ========  ===========  =====================================================
-func     709 ps    0            normal operation, and scan capture
+func     666 ps    0            normal operation, and scan capture
 shift    10 ns     1            scan shift
 =======  ========  ===========  =====================================================
 
 Every register is a scan flop (SDFH, which has QN only, so the chains invert).
 Eight chains run from ``scan_in`` on the west edge to ``scan_out`` on the east.
-They are stitched by location after the first global placement and balanced to
-within one flop. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+They are stitched after the first global placement and balanced to within one
+flop. Each chain takes a band of the strip, south to north, and links the flops
+of one clock gate in a run of their own, runs ordered west to east by their
+mean position. A link between two gates' subtrees sees the skew and derates
+of two unshared branches in shift mode, where every gate is open, and needs
+hold buffers. Ordering by gate took the scan links' hold buffers from 6,530
+to 689 at 666 ps (runs speed-2 and speed-3). In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 A register that a metal-only change adds on a spare flop is stitched to the end
 of the nearest of the shortest chains, in front of its ``scan_en`` gate, so the
 balance holds. The chain lengths are given in the integration guide (Scan).
@@ -887,8 +894,8 @@ egress              17.2         1        5       80
 total                                     85      1,360
 ==================  ===========  =======  ======  =====
 
-The widths are those of the regions between the SRAM halos. On run closure-4
-the 1,360 spares are 1.0% of the 134,348 standard cells after routing.
+The widths are those of the regions between the SRAM halos. On run closure-5
+the 1,360 spares are 1.1% of the 129,002 standard cells after routing.
 
 Every input of a spare is tied low by one of its group's two tie cells, on
 the nets ``<group>_low0`` and ``<group>_low1``. The clock pins of the flop
@@ -916,8 +923,8 @@ chain. It also measures from the centre of every logic cell to the centre of
 the nearest group, and fails above 20 µm. The grid puts the farthest cells at
 the corners of a lane's columns, half a column (11.4 µm) across and half a
 band (about 10.8 µm) north or south of a group, about 15.7 µm away. On run
-closure-4 the farthest is ``rebuffer2842``, 15.78 µm from
-``spare_lane3_0_0``.
+closure-5 the farthest is ``rebuffer3660``, 15.78 µm from
+``spare_lane3_0_4``.
 ``tests/floorplan/bad_spares.sh`` removes one group from a placed layout and
 expects the check to fail on that group.
 
@@ -946,7 +953,7 @@ these steps:
 
 The base is the flow's own folder unless ``ECO_BASE_DIR`` names another, and
 its routed DEF must equal the release's byte for byte (``eco/base_def.sha256``,
-which names closure-4 for release 1.4; ``ECO_BASE_HASH`` names another file).
+which names closure-5 for release 1.5; ``ECO_BASE_HASH`` names another file).
 ``scripts/eco_patch.py`` refuses a new register that no spare flop can stand
 for, such as one on the falling edge, and a register whose next state changes
 keeps its cell and has its pin moved. ``make signoff_eco`` checks the ECO
@@ -1102,7 +1109,7 @@ ahead of the gated registers.
 Target                                    Limit
 ========================================  =======================
 skew over all sinks                       60 ps
-port-register arrival against the mean    within 35 ps, every corner
+port-register arrival against the mean    within 5% of the period (33.3 ps), every corner
 setup uncertainty                         21 ps
 hold uncertainty                          8 ps
 ========================================  =======================
@@ -1262,24 +1269,98 @@ release 1.3's RTL (run control-1), of which 12.6 mW is at the registers' clock
 pins and 2.2 mW in the tree. The run record closure-4 gives the breakdown
 before and after.
 
+Power at 666 ps
+~~~~~~~~~~~~~~~
+
+The power goal of 105.0 mW holds at 666 ps, so the energy per tuple (power ×
+10 cycles × period) falls with the period. At a fixed energy per cycle the
+dynamic power of release 1.4 would grow by 709/666, from 63.6 to 67.7 mW, and
+the total to about 102 mW. On closure-5 sign-off reads 101.5 mW:
+
+===========================  =========  =========
+Class (mW)                   closure-4  closure-5
+===========================  =========  =========
+clock tree                   14.615     13.868
+register clock pins          17.225     18.688
+register data                6.233      6.752
+combinational logic          23.423     25.547
+  repair and hold buffers    3.792      4.251
+leakage                      2.367      2.428
+SRAMs, Liberty view          2.087      2.223
+SRAMs, estimate              32.000     32.000
+total                        97.949     101.505
+energy per tuple             694.5 pJ   676.0 pJ
+===========================  =========  =========
+
+The tree has 993 buffers against 2,045 and draws less, while the logic grew
+with the sizing and the SLVT cells that the shorter cycle needed (SLVT 22.6%
+of cells against 17.4%). The leakage, at 2.4 mW, stays small beside the
+budget.
+
 Timing
 ------
 
 Every path between modules is register to register, or port to register
 through a little logic. The multiplier is pipelined to seven stages to keep each
-path to about 15 to 18 gate levels at 709 ps, less 21 ps uncertainty and a 5%
+path to about 15 to 18 gate levels at 666 ps, less 21 ps uncertainty and a 5%
 derate.
 
-=======================  ============  ============
-Port                     Input delay   Output delay
-=======================  ============  ============
-ingress data and valid   285 ps
-``ingress_tready``                     320 ps
-``egress_tready``        355 ps
-egress data and valid                  320 ps
-=======================  ============  ============
+The port delays are budgets outside the block in picoseconds, counted from the
+mean clock arrival at the registers, and they stay as the requirements give
+them at any period. At 666 ps the block keeps this much of each cycle, before
+the 21 ps of uncertainty:
 
-Each port is driven by a BUFx4_ASAP7_75t_L and loaded with 4 fF.
+=======================  ============  ============  ==============
+Port                     Input delay   Output delay  Inside at 666
+=======================  ============  ============  ==============
+ingress data and valid   285 ps                      381 ps
+``ingress_tready``                     320 ps        346 ps
+``egress_tready``        355 ps                      311 ps
+egress data and valid                  320 ps        346 ps
+=======================  ============  ============  ==============
+
+Each port is driven by a BUFx4_ASAP7_75t_L and loaded with 4 fF. The input
+delay is taken from the mean arrival with the late derate and the capturing
+register's clock with the early one, so at SS the 5% derates on about 450 ps
+of insertion take about 45 ps more of each input's share. The same inputs must
+hold at FF against an input delay of 0, which sets a floor on their delay.
+Between the two, ``egress_tready`` into the output FIFO is the tightest path of
+the block at 666 ps.
+
+Census at 666 ps
+~~~~~~~~~~~~~~~~
+
+``make timing_census`` times each mode and corner on sign-off's extracted
+wires and sorts every endpoint within 100 ps of failing (20 ps for hold) by the
+class of its worst path. At SS, setup on release 1.4's layout (closure-4)
+failed in two classes at 666 ps, and the layout of release 1.5 (closure-5)
+fails in none:
+
+==========================  ====================  ====================
+Class                       closure-4             closure-5
+==========================  ====================  ====================
+ports                       35 fail, −8.7 ps      +15.8 ps
+multiplier stages           54 fail, −8.0 ps      +29.7 ps
+other lane logic            +0.1 ps               +29.7 ps
+SRAM read path              +7.6 ps               +44.0 ps
+scan unit and carry chain   +14.7 ps              +32.9 ps
+ingress, egress, control    +21.4 ps              +59.0 ps
+multiplier results          +30.1 ps              +31.1 ps
+SRAM write data             +32.4 ps              +41.8 ps
+other clock gates           +35.7 ps              +49.5 ps
+enable and broadcast        +37.8 ps              +43.2 ps
+lane group gates            +48.1 ps              +84.0 ps
+SRAM address and controls   +88.9 ps              +35.0 ps
+TNS                         −254.1 ps             0
+endpoints within 100 ps     6,586                 5,627
+==========================  ====================  ====================
+
+Closure-4's failures were the ports, where the derates and the hold buffers
+on each branch of the ``egress_tready`` fan-out left too little, and the
+multipliers' partial products, where 19 gate levels with LVT cells met the
+shorter cycle. Synthesis and repair at 666 ps closed both, with SLVT cells and
+larger sizes (SLVT 22.6% of cells against 17.4%). The run records speed-1 and
+closure-5 give the census in full.
 
 The global enable and the broadcasts form the path group ``enable_broadcast``:
 the enable registers, the clock-gate enables, the SRAM enables, and the lanes'
