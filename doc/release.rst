@@ -4,6 +4,136 @@ Releases
 Each release of the permutation grand-product unit is one routed layout,
 built from one commit and signed off there. The newest comes first.
 
+Release 1.5
+-----------
+
+Release 1.5 is the layout of run closure-5, built from commit aae1752. It is
+a speed grade of release 1.4: the same RTL, the ports' cycle behaviour, the
+outline, the pin plan and the power budget, closed at 666 ps (1.502 GHz) at
+SS instead of 709 ps.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The next prover chip runs its core clock at 1.5 GHz. The clock period is now a
+variable of the constraints, the flow and sign-off (``PERIOD_PS``, ``-D
+period``), whose default is 666 ps, and ``design.json`` gives 666 ps as the
+period and target. ``signoff/pgu.toml`` has a goal of at most 0.666 ns on the
+period, beside the power goal of 105.0 mW, which now holds at 666 ps. The
+port budgets stay in picoseconds, so the ports keep less of each cycle inside
+the block (specification, Timing).
+
+Before any change, release 1.4's layout was timed at 666 ps (run speed-1). It
+failed setup at SS by 8.0 ps (76 endpoints, TNS −205.3 ps), in the port paths
+behind ``egress_tready`` and ``ingress_tvalid`` and in the multipliers'
+partial products. The census, the plan and a fresh review (R41 to R45 in the
+design review) came before the flow changed.
+
+================================================  ===============================  ==============
+Fix                                               Gain                             Measured on
+================================================  ===============================  ==============
+synthesis, placement, tree and repair at 666 ps   setup at SS −8.0 to +12.0 ps     speed-1,
+                                                                                   speed-2
+scan chains stitched gate by gate                 5,841 fewer scan-link hold       speed-2,
+                                                  buffers, setup +12.0 to          speed-3
+                                                  +15.6 ps, no overflow at the
+                                                  SRAM columns
+================================================  ===============================  ==============
+
+No RTL changed, no clock arrival was scheduled and no constraint, budget or
+limit was eased. The hand-off SDCs now state the period as a number, and the
+metal-only ECO stage's base hash (``eco/base_def.sha256``) names closure-5.
+
+You rebuild every result from a clean checkout of the release commit with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_JOBS=6
+   signoff run signoff/pgu.toml --release
+   make views
+
+Release 1.4 stays buildable from its commit, 07cffe0, whose build is that of
+commit cc0120b: check it out and follow its release notes below. Its period
+was fixed at 709 ps, so no variable is needed there.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` ran on a clean checkout of commit aae1752 with
+an empty build folder. It built closure-5 from the sources (its DEF equal byte
+for byte to the working build of speed-3), ran the project's own checks on the
+routed layout, each with its failing case, and the whole sign-off, which ended
+with::
+
+   SIGNOFF PASS pgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals check judged the period goal (0.666 ns against at most 0.666), the
+power goal (101.5 mW against 105.0 mW) and the outline and throughput goals,
+and passed. After the sign-off run, ``make signoff`` broke the power down by
+class and unit (the total agrees with sign-off's to 0.0%), ran the whole-die
+DRC, which passed on all 804 windows with 385,169 markers, every one in the
+13 rules that sign-off shows but does not judge, in 32.2 min, and its test on
+a planted spacing fault. ``make signoff`` took 1 h 54 min in all and ended
+with exit 0.
+
+The release run then judged the same build against the release bars, on five
+jobs and with an output folder of its own, started while the whole-die DRC of
+``make signoff`` was still running::
+
+   signoff run signoff/pgu.toml --release -j 5 --out build/signoff/release
+   SIGNOFF PASS pgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the locked limits and testbench beside the checkout, the lock check
+passed, the goals passed again, and the record check found every figure
+within 2% of ``runs/signoff.csv`` as ``make signoff`` had written it. The run
+took 49.8 min and held at most 10.9 GB in one process.
+
+``make views``, with the scripts of the release commit, wrote the hand-off
+views of closure-5 at 666 ps, each SDC with the period as a number. Their
+readbacks pass at every corner in both modes, and the abstract's size, pins
+and every statement outside its obstructions equal release 1.3's and 1.4's.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+==========================================  ===================  ===================
+Figure                                      1.4 (closure-4)      1.5 (closure-5)
+==========================================  ===================  ===================
+clock period (ps)                           709                  666
+power at TT, workload (mW)                  97.9                 101.5
+energy per tuple (pJ)                       694.5                676.0
+standard cells and clock wires (mW)         61.8                 65.2
+setup slack, func SS, TT, FF (ps)           +35.0, +116.4,       +15.6, +85.5,
+                                            +156.6               +123.0
+hold slack, func SS, TT, FF (ps)            +22.1, +13.4, +6.7   +21.7, +13.2, +6.0
+clock skew, sign-off (ps)                   29.7                 27.4
+port registers from the mean (ps)           10.6, 8.9, 7.6       13.1, 12.9, 11.9
+mean clock arrival at SS (ps)               435.4                431.1
+IR drop                                     0.64%, 0.53%         0.77%, 0.56%
+placed cells after routing                  134,348              129,002
+hold buffers                                16,392               10,168
+clock-tree buffers                          2,045                993
+synthesized cells (sign-off's count)        107,372              108,442
+SLVT share                                  17.4%                22.6%
+overflowed global-route cells at columns    0                    0
+==========================================  ===================  ===================
+
+The function, the port traces, the throughput, the outline, the pins, the
+grid, the spare cells and their map, the scan chains' lengths and the mutant
+and coverage figures did not move. The abstract's size and pins equal
+releases 1.3's and 1.4's (``make views``, ``scripts/lef_compare.py``); its
+obstructions differ, because the layout is new. The scan chains were stitched
+anew, so test patterns of release 1.4 do not apply.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The held-back fixes (an output FIFO with a read pointer, a retimed
+partial-product stage and SRAM clocks scheduled early) were not tried, since
+the grade closed without them. The census counts endpoints within 100 ps of
+failing for setup and 20 ps for hold. The equivalence run against release
+1.3's RTL was not repeated, because the RTL did not change.
+
 Release 1.4
 -----------
 

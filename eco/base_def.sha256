@@ -1,1 +1,1 @@
-fd82a102c85b8e1aba6493da0c4a7bc45356d6e3954a5b83a189fac35081107d  release 1.4 (run closure-4)
+a4b085eafa667808357d1c8b15cce4237d9b505dd9ace856b49441e3efd96081  release 1.5 (run closure-5)

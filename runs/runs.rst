@@ -371,6 +371,46 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 45,264, 65%
      - :doc:`closure-4`
+   * - speed-1
+     - closure-4's layout timed at 666 ps (commit c6de86c)
+     - sign-off timing group
+     - −8.0 (sign-off)
+     - −205.3
+     - +6.7
+     - as closure-4
+     - as closure-4
+     - as closure-4
+     - :doc:`speed-1`
+   * - speed-2
+     - as closure-4, flow at 666 ps (commit c6de86c)
+     - ECO route, sign-off timing group
+     - +14.8
+     - 0
+     - +5.3
+     - 1 at SRAM columns, 21 elsewhere
+     - 0, 0 after ECO route
+     - 45,019, 65%
+     - :doc:`speed-1`
+   * - speed-3
+     - as closure-4, flow at 666 ps, scan order by gate (commit 9d7e2bc)
+     - ECO route, sign-off timing, power and IR
+     - +14.8
+     - 0
+     - +5.6
+     - 0 at SRAM columns, 3 elsewhere
+     - 0, 0 after ECO route
+     - 44,802, 64%
+     - :doc:`speed-1`
+   * - closure-5
+     - as closure-4, flow at 666 ps, scan order by gate (commit aae1752)
+     - GDS, full sign-off, whole-die DRC
+     - +14.8
+     - 0
+     - +5.6
+     - 0 at SRAM columns, 3 elsewhere
+     - 0, 0 after ECO route
+     - 44,802, 64%
+     - :doc:`closure-5`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -417,3 +457,13 @@ and +0.9 ps after the tree. At global route gates-1 read −9.5 ps on one path
 mean) and control-1 and closure-4 +28.4 and +27.3 ps. Cells of control-1:
 106,711 synthesized, 115,647 placed; of gates-1, 109,818 and 118,897; of
 closure-4, 107,388 and 116,310, the 1,360 spares included in each.
+
+Closure-5 is speed-3's flow with 666 ps as the default, and its routed DEF is
+speed-3's byte for byte. Speed-1 is no layout run: it is sign-off's timing of closure-4's routed layout
+at 666 ps, and its slack and TNS are sign-off's. Speed-2 and speed-3 are the
+flow at 666 ps. They placed at +9.2 and +13.6 ps with ideal clocks, read
+−39.4 and −23.1 ps after the tree (against repair's target of +20 ps) and
+−13.8 and −18.4 ps at global route (TNS −22.3 and −1,227.2 ps), and ended at
++14.8 ps after routing. Sign-off read +12.0 and +15.6 ps at SS on them. Cells
+of speed-2: 108,458 synthesized, 117,393 placed; of speed-3, 108,458 and
+118,055, the 1,360 spares included in each.

@@ -6,13 +6,14 @@ product of n/d with n = w + β·id + γ and d = w + β·σ + γ, in the extensio
 field F_p[x]/(x^4 − 11) over p = 2^31 − 2^27 + 1. Four chunk lanes take 64-tuple
 chunks in turn, each with two modular multipliers and four fakeram7_64x256 slot
 memories, and a scan unit batch-inverts the chunk totals and runs the carry
-chain across chunks. The block is built flat in ASAP7 for 1.41 GHz (709 ps) at
-the slow corner (SS, 0.63 V, 100 C), in a 6:1 strip of 660.96 × 110.16 µm with
+chain across chunks. The block is built flat in ASAP7 for 1.502 GHz (666 ps)
+at the slow corner (SS, 0.63 V, 100 C), a speed grade above the 1.41 GHz
+(709 ps) that the requirements set, in a 6:1 strip of 660.96 × 110.16 µm with
 the ingress on the west edge and the egress on the east.
 
 ![Layout coloured by unit](runs/layout_units.png)
 
-The picture is the routed layout of run `closure-4`, release 1.4, with the
+The picture is the routed layout of run `closure-5`, release 1.5, with the
 cells coloured by unit: the ingress in orange, lanes 0 to 3 in blue, green,
 purple and red (their SRAMs in light tints of the same colours), the scan unit
 in black in the centre, the egress in cyan, the enable and reset control in
@@ -21,86 +22,83 @@ blank. `make picture` draws it.
 
 ## Status
 
-Release 1.4 is run `closure-4` of [runs/runs.rst](runs/runs.rst), a new full
-layout from the sources, in which release 1.3's first-result flag is now
-folded. It draws 97.9 mW at TT on the workload, against 112.5 mW for release
-1.3, with release 1.3's function, the ports' cycle behaviour, the outline and
-the pin plan.
+Release 1.5 is run `closure-5` of [runs/runs.rst](runs/runs.rst), a new full
+layout from the sources that closes the block at 666 ps (1.502 GHz) with
+release 1.4's RTL, the ports' cycle behaviour, the outline, the pin plan and
+the power budget. Timed at 666 ps, release 1.4's layout failed setup at SS by
+8.0 ps in the port paths and the multipliers
+([runs/speed-1.rst](runs/speed-1.rst)). Synthesis, placement, the tree and
+repair at 666 ps closed it, and the scan chains, now stitched gate by gate,
+dropped 5,841 hold buffers ([runs/closure-5.rst](runs/closure-5.rst)).
 
-The block is signed off on run `closure-4`, released as 1.4. `make signoff`
-on a clean checkout of commit cc0120b, with an empty build folder, rebuilt
-closure-4, passed the project's own checks, each with its failing case, and
-ended with SIGNOFF PASS (28 checks passed in both modes at SS, TT and FF, the
-power goal among them). It then ran the kit's DRC
-deck over all 804 windows of the die with no marker outside the rules that
-sign-off does not judge. It took 1 h 44 min and ended with exit 0. Its figures
-are recorded in `runs/signoff.csv`. The release run (`signoff run
-signoff/pgu.toml --release`) on the same build also ended with SIGNOFF PASS
-(29 checks, lock and record included), and
-[doc/release.rst](doc/release.rst) describes release 1.4 and what changed
-from 1.3.
+The block is signed off on run `closure-5`, released as 1.5. `make signoff`
+on a clean checkout of commit aae1752, with an empty build folder, rebuilt
+closure-5, passed the project's own checks, each with its failing case, and
+ended with SIGNOFF PASS (28 checks passed in both modes at SS, TT and FF, with
+the period goal of 0.666 ns and the power goal among the goals). It then ran
+the kit's DRC deck over all 804 windows of the die with no marker outside the
+13 rules that sign-off does not judge. It took 1 h 54 min and ended with exit
+0. Its figures are recorded in `runs/signoff.csv`. The release run (`signoff
+run signoff/pgu.toml --release`) on the same build also ended with SIGNOFF
+PASS (29 checks, lock, goals and record included), and
+[doc/release.rst](doc/release.rst) describes release 1.5 and what changed
+from 1.4.
 
 | Target | Limit | Measured | Run and source |
 |---|---|---|---|
-| Power at TT, workload | 105.0 mW | 97.9 mW, SRAMs 36.1 mW (estimate); 112.5 mW on release 1.3 | sign-off power, closure-4 and eco-1 |
+| Clock period | 666 ps (709 ps in the requirements) | 666 ps, every check at that period | sign-off goals, closure-5 |
+| Power at TT, workload, 666 ps | 105.0 mW | 101.5 mW, SRAMs 36.3 mW (estimate); 676.0 pJ per tuple (694.5 on release 1.4) | sign-off power, closure-5 |
 | Port traces | equal to release 1.3 | equal in every cycle of all 12 testbench runs | `make test_trace`, commit 175e3dc on |
 | Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | bench `+test=workload`, `make test_lanes` |
-| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-4 |
-| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans; abstract size and pins equal to release 1.3's | floorplan check, views check and `lef_compare`, closure-4 |
-| Setup slack, both modes, all corners | ≥ 0 | +35.0 ps (func, SS) | sign-off, closure-4 |
-| Hold slack, both modes, all corners | ≥ 0 | +6.7 ps (FF) | sign-off, closure-4 |
-| TNS | 0 | 0 | sign-off, closure-4 |
-| Static IR drop per rail | ≤ 2% | 0.64% VDD, 0.53% VSS (estimate) | sign-off ir, closure-4 |
-| Router violations and DRC markers | 0 | 0 and 0 judged in sign-off's 161 windows; 0 outside the 12 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, closure-4 |
-| Clock skew | 60 ps | 29.7 ps (sign-off); 26.9, 24.9 and 27.2 ps at SS, TT and FF (clock report) | sign-off clocks and clock report, closure-4 |
-| Port registers from the mean | 35.45 ps | within 10.6, 8.9 and 7.6 ps at SS, TT and FF | sign-off clocks, closure-4 |
-| SLVT share of cells | ≤ 32% | 17.4% | `vt_share`, closure-4 |
-| Utilization at placement | 62% sizing | 62.3% | floorplan check, closure-4 |
-| Spare cells | about 1% | 1,360 in 85 groups (1.0%), all free | `check_spares`, closure-4 |
-| Scan chains | eight, balanced | 4 of 2,872 and 4 of 2,873 flops, every chain flushed | scan flush, closure-4 |
-| Overflow at the SRAM columns | none (design review R7) | 0, and 2 elsewhere | flow global route, closure-4 |
-| Stall test, RTL and netlist | passes | passes, 3 profiles each, 265 clock gates probed | `tests/stall/run.sh`, closure-4 |
-| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, closure-4 |
-| Enable and broadcast group | reported | +84.2 ps setup SS, +12.2 ps hold FF | `path_group_report`, closure-4 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, commit 175e3dc on |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95% | sign-off mutants, commit 175e3dc on |
+| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-5 |
+| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans; abstract size and pins equal to releases 1.3 and 1.4 | floorplan check, views check and `lef_compare`, closure-5 |
+| Setup slack, both modes, all corners | ≥ 0 | +15.6 ps (func, SS) | sign-off, closure-5 |
+| Hold slack, both modes, all corners | ≥ 0 | +6.0 ps (FF) | sign-off, closure-5 |
+| TNS | 0 | 0 | sign-off, closure-5 |
+| Static IR drop per rail | ≤ 2% | 0.77% VDD, 0.56% VSS (estimate) | sign-off ir, closure-5 |
+| Router violations and DRC markers | 0 | 0 and 0 judged in sign-off's 161 windows; 0 outside the 13 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, closure-5 |
+| Clock skew | 60 ps | 27.4 ps (sign-off); 28.0, 22.2 and 23.8 ps at SS, TT and FF (clock report) | sign-off clocks and clock report, closure-5 |
+| Port registers from the mean | 5% of the period, 33.3 ps | within 13.1, 12.9 and 11.9 ps at SS, TT and FF | sign-off clocks, closure-5 |
+| SLVT share of cells | ≤ 32% | 22.6% | `vt_share`, closure-5 |
+| Utilization at placement | 62% sizing | 62.4% | floorplan check, closure-5 |
+| Spare cells | about 1% | 1,360 in 85 groups (1.1% of placed cells), all free | `check_spares`, closure-5 |
+| Scan chains | eight, balanced | 4 of 2,872 and 4 of 2,873 flops, every chain flushed | scan flush, closure-5 |
+| Overflow at the SRAM columns | none (design review R7) | 0, and 3 elsewhere | flow global route, closure-5 |
+| Stall test, RTL and netlist | passes | passes, 3 profiles each, 265 clock gates probed | `tests/stall/run.sh`, closure-5 |
+| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, closure-5 |
+| Enable and broadcast group | reported | +47.2 ps setup SS, +14.9 ps hold FF | `path_group_report`, closure-5 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, closure-5 |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95% | sign-off mutants, closure-5 |
 
 Every figure that involves the SRAMs is an estimate, because the SRAM's timing
 view is typical only (scaled to each corner from the kit's own cells) and its
 power is the 2 mW per active SRAM of the requirements.
 
-Release 1.4 lowers the power with the function, the ports' cycle behaviour,
-the outline and the pin plan of release 1.3. The power breakdown of release
-1.3 ([runs/power-1.rst](runs/power-1.rst)) showed that every lane register
-took every edge of the clock, although most change in 1% of the cycles or
-less. Each lane now puts nine groups of such registers behind clock gates of
-their own, enabled by the lane's enable copy AND the group's loads, OR reset
-(specification, Power). The registers keep their own load conditions, so the
-port traces of every testbench run equal release 1.3's. On the same flow the
-gates took 13.9 mW off (run control-1, 111.9 mW, against closure-4), 12.6 mW
-of it at the registers' clock pins and 2.2 mW in the clock tree. The new
-layout has 1,156 more clock buffers, mostly behind the new gates, and 5,448
-more hold buffers, on paths between registers of different gates
-([runs/closure-4.rst](runs/closure-4.rst)).
+The port budgets stay in picoseconds, so at 666 ps the block keeps 311 ps of
+each cycle for `egress_tready` and 381 ps for the ingress inputs, less the
+uncertainty. The ports are now the limit of the grade: the census at 666 ps
+has no failing class, the port paths at +15.8 ps and every other class at
++29.7 ps or more (specification, Timing). Release 1.5 draws 3.6 mW more than
+release 1.4, at a 6.5% higher clock, so the energy per tuple falls by 2.7%.
 
 The block is larger than the requirements' estimate of about 90,000 placed
-cells: its synthesized netlist has 107,388 cells with 22,980 registers, and
-closure-4 holds 134,348 standard cells after routing, 1,360 of them spares.
+cells: its synthesized netlist has 108,458 cells with 22,980 registers, and
+closure-5 holds 129,002 standard cells after routing, 1,360 of them spares.
 The specification gives the size of each unit under Size by unit, and nothing
 was cut or added to reach the estimate.
 
 What stays open is listed in `signoff/pending`: two mutants that survive
 because they cannot change a port (each argued there, the same two ingress
-mutants as in release 1.3), and the row `drc_coverage`, whose reason starts
-with 'tool:' because sign-off's drc check draws 161 of the die's 804 windows
-and cannot reach the rest (tried again on closure-4, with the same 161). The
-project's own whole-die run of the same deck (`make drc_full`, part of `make
-signoff`) stands in for it. The rtl check rests 2,262 of 73,328 compare points
-in the multipliers on random cycles rather than a proof, which its note says;
-the project's own equivalence run on the routed netlist passes. An
-equivalence run of closure-4's netlist against release 1.3's RTL did not
-prove them equal, so the port traces stand in for that proof
-([runs/closure-4.rst](runs/closure-4.rst)).
+mutants as in releases 1.3 and 1.4), and the row `drc_coverage`, whose reason
+starts with 'tool:' because sign-off's drc check draws 161 of the die's 804
+windows and cannot reach the rest (tried again on closure-5). The project's
+own whole-die run of the same deck (`make drc_full`, part of `make signoff`)
+stands in for it. The rtl check rests 2,271 of 73,328 compare points in the
+multipliers on random cycles rather than a proof, which its note says; the
+project's own equivalence run on the routed netlist passes. The held-back
+fixes of the plan (an output FIFO with a read pointer, a retimed
+partial-product stage, SRAM clocks scheduled early) were not needed and not
+tried.
 
 ## Using it
 
@@ -118,20 +116,26 @@ detailed and ECO routing, the floorplan and scan checks on the placed design,
 the early sign-off run, the equivalence check of the routed netlist against
 the RTL, the SLVT share and the path-group report.
 
+The clock period is a variable of the constraints, the flow and sign-off. Its
+default is 666 ps, and `make PERIOD_PS=709 ...` builds and signs off the block
+at another period (sign-off takes it as `-D period=709`), where the period
+goal of release 1.5 then fails by design.
+
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the
 project's own checks on the routed layout and the whole sign-off, records its
 figures in `runs/signoff.csv`, breaks sign-off's power down by class and unit,
 and then runs the kit's DRC deck over every window of the die against
 sign-off's report of the same layout. `make views` builds the hand-off views
 (GDS, LEF, Liberty, netlist, SPEF and one SDC per mode and corner), checks
-them and holds the abstract's size and pins to release 1.3's;
+them and holds the abstract's size and pins to release 1.3's, which release 1.4
+kept;
 [doc/integration.rst](doc/integration.rst) describes them.
 
 After a release the sources and flow stay frozen, and a later change can be
 made in the metal layers alone on the spare cells. You write the change as a
 patch in `eco/` and run `make eco ECO_PATCH=eco/NAME.patch`. The flow rebuilds
 the released routed layout in `build/flow` and holds its DEF to
-`eco/base_def.sha256` (closure-4). The patch is applied to a copy of the
+`eco/base_def.sha256` (closure-5). The patch is applied to a copy of the
 sources, the copy is synthesized, and the changed cones are found against the
 released netlist, mapped onto the spare masters, bound to free spares and
 wired into the routed layout, with only the nets that they touch rerouted.
@@ -161,8 +165,9 @@ The project needs these tools on the path:
   chip, and the hand-off views.
 - [doc/design_review.rst](doc/design_review.rst): the review's findings and
   the runs that cover them.
-- [doc/release.rst](doc/release.rst): releases 1.4 back to 1.0, their
+- [doc/release.rst](doc/release.rst): releases 1.5 back to 1.0, their
   figures, views and open items.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
-  [runs/closure-4.rst](runs/closure-4.rst) for the layout handed off and
-  [runs/power-1.rst](runs/power-1.rst) for the power breakdown behind it.
+  [runs/closure-5.rst](runs/closure-5.rst) for the layout handed off,
+  [runs/speed-1.rst](runs/speed-1.rst) for the census at 666 ps behind it and
+  [runs/power-1.rst](runs/power-1.rst) for the power breakdown of release 1.3.
