@@ -560,7 +560,7 @@ specification, with release 1.3's power report to measure on.
      - design.json's period and target move to 666 ps with the default
        period. Trials were measured on a copy with the same change.
      - Sign-off power on speed-3 (copy) and closure-5.
-     - passes: 101.5 mW on speed-3
+     - passes: 101.5 mW on speed-3 and on closure-5, goal met
    * - R42
      - The plan expects the new scan order to clear the global-route overflow
        at the SRAM columns, but at the SRAM pin edges the trial's hold buffers
@@ -577,8 +577,8 @@ specification, with release 1.3's power report to measure on.
        needed, so it was not taken.
      - Global route and the census on speed-3 and closure-5,
        ``make sram_paths``, ``make clock_report``.
-     - done: 0 overflowed gcells at the columns on speed-3; SRAM schedule
-       not taken
+     - done: 0 overflowed gcells at the columns on speed-3 and closure-5;
+       SRAM schedule not taken
    * - R43
      - The trial's +12.0 ps rests on a flow that reads up to 20 ps away from
        sign-off, and fix 2 changes the placement, so the released layout is not
@@ -589,7 +589,8 @@ specification, with release 1.3's power report to measure on.
        from the sources. The held-back fixes stay ready if the rebuilt layout
        misses.
      - Sign-off timing on speed-3 and on closure-5.
-     - passes: +15.6 ps at SS on speed-3
+     - passes: +15.6 ps at SS on speed-3 and on closure-5, whose DEF is
+       speed-3's byte for byte
    * - R44
      - The held-back fixes aim at the wrong cells. Of closure-4's failing
        endpoints at 666 ps, 49 of the 54 in the multipliers are partial-product
