@@ -1371,3 +1371,164 @@ setup and hold slack is reported at the slow and fast corners.
 
 The SLVT share is at most 32% of cells. The multipliers close mostly in LVT,
 and SLVT is kept for repair.
+
+Derivative pgu_deep
+-------------------
+
+The derivative ``pgu_deep`` is the same unit in a shorter strip. Each lane
+holds its four chunk slots in one fakeram7_256x256 (256 words of 256 bits,
+single port, 33.25 × 84.0 µm) in place of four fakeram7_64x256. The function,
+the ports, the port protocol and the cycle of every beat are those of ``pgu``,
+and so are the clock, the lane count, the modes and the limits. It is built
+from the same sources with ``PGU_DEEP`` defined, from its own design file
+``design_deep.json``, and is signed off by ``signoff/pgu_deep.toml``. You
+build it with ``DESIGN=pgu_deep`` on any make target, into ``build/deep``.
+Its runs are named deep-N.
+
+Memory map
+~~~~~~~~~~
+
+A lane makes at most one SRAM access per cycle over its four slots, and the
+slots already share the address, the write enable and the write data. The
+slot number therefore becomes the top two bits of the deep SRAM's address, and
+no access moves:
+
+============  ==========================================
+Address bits  Meaning
+============  ==========================================
+[7:6]         slot, 0 to 3, from the lane's one-hot access register
+[5:0]         word, the chunk position as in ``pgu``
+============  ==========================================
+
+Word w of slot s is therefore address 64·s + w, and each word keeps the layout
+given under Memories. The lane's access register is one-hot, so the slot bits
+are two OR gates after it, and the SRAM's enable is the OR of its four bits
+under ``run``. One clock gate serves the SRAM, opened only for an access in a
+running cycle, as each slot's gate was. The read data goes straight to the
+lane's capture registers, so the slot multiplexer and its select register are
+not built. The SRAM's read data holds until its next read, because its clock
+is gated off in every cycle without an access, so a freeze between a read and
+its capture loses nothing. Every write stores the whole word, as in ``pgu``,
+since the macro has no write mask.
+
+``rtl/pgu_sram_deep.sv`` wraps the deep SRAM with its clock gate. The lane
+chooses between the two wrappers by the package constant ``DEEP_SLOTS``, which
+``PGU_DEEP`` sets, and the shallow build elaborates exactly the logic that it
+did before. The bench model of the macro is ``tb/models/fakeram7_256x256.sv``.
+
+Size by unit
+~~~~~~~~~~~~
+
+The derivative's first synthesis (run deep-1, before the scan swap) against
+the same synthesis of ``pgu``, with cell area from the cells' LEF sizes and the
+SRAMs left out:
+
+==========  ======================  ======================  ======================
+Unit        Cells (pgu / deep)      Registers (pgu / deep)  Cell area µm² (pgu / deep)
+==========  ======================  ======================  ======================
+ingress     3,461 / 3,445           897 / 897               494.8 / 493.0
+lane 0      21,492 / 19,949         3,813 / 3,811           2,960.1 / 2,808.4
+lane 1      21,780 / 20,844         3,813 / 3,811           2,997.6 / 2,890.7
+lane 2      22,547 / 20,269         3,813 / 3,811           3,096.5 / 2,851.7
+lane 3      20,659 / 19,316         3,813 / 3,811           2,940.9 / 2,811.8
+scan unit   16,407 / 16,882         6,183 / 6,183           3,015.5 / 3,050.4
+egress      2,085 / 2,015           636 / 636               328.9 / 327.0
+other       27 / 26                 12 / 12                 4.7 / 4.4
+total       108,458 / 102,746       22,980 / 22,972         15,839.1 / 15,237.4
+==========  ======================  ======================  ======================
+
+Each lane loses its 256-bit slot multiplexer, the fan-out of the address,
+write enable and write data to three more SRAMs, three clock gates and the
+two flops of the slot select, about 1,500 cells on average. The scan unit and the
+ports are those of ``pgu`` within synthesis's spread.
+
+Outline
+~~~~~~~
+
+The derivative keeps the strip's height of 110.16 µm, 392 rows and the same
+margins, because a 6:1 outline at 62% would be about 92 µm high and leave
+about 4 µm of rows beside an 84 µm SRAM and its halos. Only the length is
+set at its freeze, from 62% utilization counted as for ``pgu``. The netlist
+with scan flops, taps and spare cells holds 17,197.2 µm² of standard cells
+beside 11,172 µm² of SRAM, 28,369.2 µm² in all (run deep-1). At 62% that asks
+for 45,756.8 µm² of core, which is 432.32 µm at 105.84 µm, or 8,006 sites of
+0.054 µm:
+
+===========  ========================  ===========  =================
+Outline      Size (µm)                 Area (µm²)   Against ``pgu``
+===========  ========================  ===========  =================
+die          434.484 × 110.16 (3.9:1)  47,863       72,811, −34.3%
+core         432.324 × 105.84          45,757       69,727
+SRAM         4 × 33.25 × 84.0          11,172       24,898, −55.1%
+===========  ========================  ===========  =================
+
+The outline is a goal of the derivative's configuration, a die of at most
+47,900 µm².
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ============  ======================================================
+Region             Width (µm)    Contents
+=================  ============  ======================================================
+ingress            19.08         as in ``pgu``
+lane 0             83.5          SRAM (MY) at the west end, logic column east of it
+lane 1             83.5          same as lane 0
+centre             60            scan unit, enable registers, reset fan-out
+lane 2             83.5          logic column, SRAM (R0) at the east end
+lane 3             83.5          same as lane 2
+egress             19.08         as in ``pgu``
+=================  ============  ======================================================
+
+Each SRAM stands flush with the south core edge at the outer end of its lane,
+with a halo of 2 µm. The SRAMs of the west lanes are mirrored so that their
+pins face east, and those of the east lanes are not, so every SRAM faces its
+pins into its own lane's logic column and the logic columns of lanes 1 and 2
+border the centre, where the chunk totals and starting factors go. The pins
+lie on the macro's edge from the read data at the south end (0 to 37 µm) over
+the write data (40 to 77 µm) to the address, enables and clock at the north
+end (79 to 84 µm), at a pitch of 0.144 µm, three times that of the shallow
+SRAM's pins. The logic column beside an SRAM is about 46 µm wide over the full
+height.
+
+The 19.8 µm of rows north of the SRAMs form one channel along the whole strip.
+The tuple bus, β and γ, the result bus, the enables and the reset pass the
+SRAMs there and over them, because the SRAM obstructs only M1 to M4. An SRAM
+centred in the height would split the channel into two of about 9 µm, and
+one at the north edge would serve as well as the south, so the south was
+taken. A lane's SRAM control pins then lie next to the channel, where the
+enable and the address arrive. The M4 pins of an SRAM flush with the core edge
+stand on the M4 track grid, as the south SRAMs of ``pgu`` do.
+
+The grid is that of ``pgu``: rails on M1 and M2, M5 straps every 2.7 µm, and
+M8 and M9 above. The M5 straps cross each SRAM and join its M4 supply rails
+through the macro grid, and the stacks from M5 to M8 are cleared beside the
+SRAM pins as in ``pgu``. Each deep SRAM is estimated at 8.0 mW, the four
+shallow SRAMs' 2 mW each, since the lane's accesses are unchanged. That is
+12.7 mA at 0.63 V into one macro, where ``pgu`` spread it over four, and the
+static drop is judged by sign-off with that estimate.
+
+Spare cells stand on the same grid in every region, about 1% of the placed
+cells, and a grid point that falls on an SRAM or its halo is left out, so the
+lanes' groups sit in the logic columns and in the channel.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deep SRAM's Liberty view has the same typical delays as the shallow
+SRAM's, so its paths are estimates. The constraints scale its arcs at each
+corner by the same factors (SRAM corners), which the SDC applies to any
+fakeram7 cell. Against ``pgu``, the read data reaches the capture registers
+without the slot multiplexer, the write data and address drive one SRAM pin
+each in place of four, and the address gains the two OR gates of the slot
+bits. The SRAM inputs number 266 a lane against 1,056, which bounds the hold
+buffers that the fast corner asks for there. The port regions, the port
+registers and the pin positions are those of ``pgu``, and only the east edge
+moves to the new length.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Power at TT on the workload at 666 ps is held to release 1.5's 101.5 mW, with
+the four deep SRAMs at the 32 mW that the sixteen shallow ones were given.
+Any saving therefore comes from the standard cells and the wires.
