@@ -614,3 +614,110 @@ specification, with release 1.3's power report to measure on.
        ends with ``done`` and the count.
      - The comparison on closure-4 (run speed-1).
      - done
+
+Derivative pgu_deep
+-------------------
+
+The plan of the derivative (specification, Derivative pgu_deep) was reviewed
+before its RTL and flow were committed, on the cases that a deep SRAM brings:
+the read-data hold and the freeze, the stall, resets with the new address
+bits, every lane count, the SRAM paths at SS and FF, the channel, IR with the
+SRAM power in four places, the port registers at the new length and the
+unchanged build of ``pgu``. The cases that held are the read and its capture
+(every read is captured on the next edge, and a freeze stops the SRAM's gate
+and the capture gates on the same enable), the stall (the SRAM enable is 0
+from the third edge), resets (the address is 0 and the enable off from the
+second reset edge, and a pending access writes its own slot), the pins (0.144
+µm pitch on the M4 tracks), the channel (about 443 wires across the worst SRAM
+against about 1,490 tracks) and the outline's arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R46
+     - Both SDCs scale only ``*/fakeram7_64x256``, which matches nothing in
+       the derivative, so its SRAM is timed with the typical view. On the
+       first layout (deep-2) the worst SRAM-input hold at FF reads +16.1 ps
+       against a check that should be 20 ps larger, so at least 16 pins fail
+       by up to 3.9 ps, and the read path at SS reads about 144 ps too good.
+     - high
+     - The SDCs scale every fakeram7 cell and stop with an error when no SRAM
+       is loaded. The layout was rebuilt with the scales (deep-3).
+     - Sign-off timing on deep-3 and later, ``make sram_paths
+       DESIGN=pgu_deep``, and the SDC's error on a session without an SRAM.
+     - planned
+   * - R47
+     - The derivative's configuration includes the locked limits, whose SRAM
+       power names fakeram7_64x256, and included files cannot override one
+       another. Sign-off's power and ir checks then stop with
+       "power.macro_mw: fakeram7_64x256 must be a macro of the layout", so
+       neither the power goal nor the drop at 8 mW a deep SRAM is measured.
+     - high
+     - The locked limits stay included unchanged. Power and ir stay open for
+       the derivative in ``signoff/pending`` as faults of sign-off, and the
+       project's own checks stand in: the power breakdown on sign-off's power
+       table with 8 mW a deep SRAM, and an own static drop analysis with the
+       same powers.
+     - ``make power_breakdown`` and ``make ir_drop`` with
+       ``DESIGN=pgu_deep``, each seen to fail on a bad input.
+     - planned
+   * - R48
+     - The build of ``pgu`` was shown unchanged only for the RTL: the changed
+       floorplan, spare, grid and set-up scripts had not been run for ``pgu``,
+       and one byte of difference would make ``make eco`` refuse release
+       1.5's base.
+     - medium
+     - ``pgu`` was rebuilt from the changed sources and its routed DEF
+       compared with ``eco/base_def.sha256``. ``make signoff`` now runs that
+       comparison (``make base_check``) after the layout.
+     - ``make base_check`` in ``make signoff``.
+     - planned
+   * - R49
+     - The plan's reason for the strip's height says a 6:1 outline would be
+       about 92 µm high. It would be 89.7 µm with an 85.4 µm core, less than
+       the 86 µm of the SRAM and its halo. The derivative's 3.9:1 departs from
+       the requirements' 6:1 without a written reason, and run deep-1 has no
+       row in the runs table.
+     - low
+     - The specification gives the correct figures and the reason, the
+       integration guide states the outline, and the runs table lists every
+       deep run.
+     - Specification, Derivative pgu_deep; ``runs/runs.rst``.
+     - planned
+   * - R50
+     - The derivative's outline is fixed at 8,006 sites for every lane count.
+       At 5 lanes the core would be about 76% full and each lane's logic
+       column about 30 µm wide.
+     - low
+     - No change. As for ``pgu``, only four lanes are laid out, and the other
+       lane counts are built and tested on the RTL. A layout at another lane
+       count would take its outline from its own freeze.
+     - ``make test_lanes DESIGN=pgu_deep``.
+     - planned
+   * - R51
+     - The deep SRAM's Liberty view has the leakage (128.9 µW) and clock
+       energy of the shallow one, so four of them show about 1.5 mW less
+       SRAM power than sixteen, a saving that no data supports.
+     - low
+     - The power record gives the standard cells and wires against release
+       1.5's, and the derivative's total is also given with each deep SRAM's
+       Liberty power counted four times. The goal is judged on that figure.
+     - ``make power_breakdown DESIGN=pgu_deep``.
+     - planned
+   * - R52
+     - In the derivative the slot select register ``read_slot`` drives
+       nothing, which is dead code, and a mutant there would survive.
+     - low
+     - No change. Moving it into the shallow branch renames ``pgu``'s
+       registers and so changes release 1.5's layout. Synthesis removes it
+       from the derivative's netlist (no cell remains), and sign-off replaces
+       a mutant that changes no output once a proof shows it.
+     - The derivative's netlist and sign-off's mutants on it.
+     - planned

@@ -1419,22 +1419,22 @@ did before. The bench model of the macro is ``tb/models/fakeram7_256x256.sv``.
 Size by unit
 ~~~~~~~~~~~~
 
-The derivative's first synthesis (run deep-1, before the scan swap) against
-the same synthesis of ``pgu``, with cell area from the cells' LEF sizes and the
-SRAMs left out:
+The derivative's synthesis at its freeze (run deep-3, before the scan swap)
+against the same synthesis of ``pgu``, with cell area from the cells' LEF
+sizes and the SRAMs left out:
 
 ==========  ======================  ======================  ======================
 Unit        Cells (pgu / deep)      Registers (pgu / deep)  Cell area µm² (pgu / deep)
 ==========  ======================  ======================  ======================
-ingress     3,461 / 3,445           897 / 897               494.8 / 493.0
-lane 0      21,492 / 19,949         3,813 / 3,811           2,960.1 / 2,808.4
-lane 1      21,780 / 20,844         3,813 / 3,811           2,997.6 / 2,890.7
-lane 2      22,547 / 20,269         3,813 / 3,811           3,096.5 / 2,851.7
-lane 3      20,659 / 19,316         3,813 / 3,811           2,940.9 / 2,811.8
-scan unit   16,407 / 16,882         6,183 / 6,183           3,015.5 / 3,050.4
-egress      2,085 / 2,015           636 / 636               328.9 / 327.0
+ingress     3,461 / 3,459           897 / 897               494.8 / 492.7
+lane 0      21,492 / 19,890         3,813 / 3,811           2,960.1 / 2,803.8
+lane 1      21,780 / 20,868         3,813 / 3,811           2,997.6 / 2,891.7
+lane 2      22,547 / 20,306         3,813 / 3,811           3,096.5 / 2,853.3
+lane 3      20,659 / 19,297         3,813 / 3,811           2,940.9 / 2,813.7
+scan unit   16,407 / 16,846         6,183 / 6,183           3,015.5 / 3,048.1
+egress      2,085 / 2,006           636 / 636               328.9 / 326.6
 other       27 / 26                 12 / 12                 4.7 / 4.4
-total       108,458 / 102,746       22,980 / 22,972         15,839.1 / 15,237.4
+total       108,458 / 102,698       22,980 / 22,972         15,839.1 / 15,234.4
 ==========  ======================  ======================  ======================
 
 Each lane loses its 256-bit slot multiplexer, the fan-out of the address,
@@ -1446,9 +1446,11 @@ Outline
 ~~~~~~~
 
 The derivative keeps the strip's height of 110.16 µm, 392 rows and the same
-margins, because a 6:1 outline at 62% would be about 92 µm high and leave
-about 4 µm of rows beside an 84 µm SRAM and its halos. Only the length is
-set at its freeze, from 62% utilization counted as for ``pgu``. The netlist
+margins, and so departs from the requirements' 6:1. A 6:1 die at 62% would be
+89.7 µm high with a core of 85.4 µm, less than the 86 µm that an 84 µm SRAM
+and its halo take, and 110.16 µm is also the height of the strip that the
+chip gives the unit between the NTT and hash arrays. Only the length is set at
+its freeze, from 62% utilization counted as for ``pgu``. The netlist
 with scan flops, taps and spare cells holds 17,197.2 µm² of standard cells
 beside 11,172 µm² of SRAM, 28,369.2 µm² in all (run deep-1). At 62% that asks
 for 45,756.8 µm² of core, which is 432.32 µm at 105.84 µm, or 8,006 sites of
