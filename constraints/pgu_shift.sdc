@@ -27,7 +27,10 @@ set sram_scales {
   all {0.62 1.71 2.02 1.40}
 }
 lassign [dict get $sram_scales $sram_corner] sram_early sram_late sram_setup sram_hold
-set srams [get_lib_cells */fakeram7_64x256]
+set srams [get_lib_cells */fakeram7_*]
+if {![llength $srams]} {
+  error "no SRAM cell is loaded, so the SRAM scales would apply to nothing"
+}
 set_timing_derate -early $sram_early -cell_delay $srams
 set_timing_derate -late $sram_late -cell_delay $srams
 set_timing_derate -late $sram_setup -cell_check $srams

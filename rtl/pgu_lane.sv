@@ -538,7 +538,7 @@ module pgu_lane
   logic [1:0]              read_slot;
   logic [255:0]            read_word;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
+  for (genvar slot = 0; slot < (DEEP_SLOTS ? 0 : SLOTS); slot++) begin : slots
     pgu_sram u_sram (
       .clk       (clk),
       .run       (run),
@@ -551,6 +551,26 @@ module pgu_lane
     );
   end
 
+  // Hold the four slots in one deep SRAM, the slot number as the top address bits
+  if (DEEP_SLOTS) begin : deep
+    logic [1:0] slot_number;
+
+    assign slot_number = {sram_access[3] || sram_access[2], sram_access[3] || sram_access[1]};
+
+    pgu_sram_deep u_sram (
+      .clk       (clk),
+      .run       (run),
+      .scan_en   (scan_en),
+      .access    (|sram_access),
+      .write     (sram_write),
+      .address   ({slot_number, sram_address}),
+      .write_data(sram_write_data),
+      .read_data (read_word)
+    );
+  end else begin : shallow
+    assign read_word = sram_read_data[read_slot];
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       read_slot <= '0;
@@ -558,8 +578,6 @@ module pgu_lane
       read_slot <= {sram_access[3] || sram_access[2], sram_access[3] || sram_access[1]};
     end
   end
-
-  assign read_word = sram_read_data[read_slot];
 
   // Register the words read for the two passes
   logic [30:0]      forward_w;

@@ -42,4 +42,13 @@ package pgu_pkg;
       reduce_word = word[30:0];
   endfunction
 
+  // Slot memory of a lane
+  // The pgu_deep derivative holds a lane's four chunk slots in one deep SRAM, the slot number in the top
+  // address bits, and is built with PGU_DEEP defined.
+`ifdef PGU_DEEP
+  localparam bit DEEP_SLOTS = 1'b1;
+`else
+  localparam bit DEEP_SLOTS = 1'b0;
+`endif
+
 endpackage
