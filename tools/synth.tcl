@@ -11,10 +11,11 @@ foreach vt {LVT RVT SLVT} {
   }
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+set sram $::env(SRAM_MACRO)
+read_liberty $lib_dir/$sram.lib
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+read_lef $::env(PLATFORM_DIR)/lef/$sram.lef
 
 # Bar cells the flow cannot use
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which the scan swap replaces by SDFH.
@@ -34,7 +35,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top pgu -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top pgu -parameter LANES=$::env(LANES) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build for the clock
