@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment $column_layer $column_layer_adjustment
 # Route and keep the congestion map
 set report_dir $flow_dir/reports
 file mkdir $report_dir
+file delete -force $report_dir/global_route_congestion.rpt
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt -allow_congestion -verbose
 
 # Repair on routed wires

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the SRAMs' M4 supply pins from the M5 straps
-define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -halo 2.0
+define_pdn_grid -name sram -macro -cells $sram_macro -voltage_domains CORE -halo 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -11,7 +11,14 @@ foreach inst [$block getInsts] {
 }
 set at_columns 0
 set elsewhere 0
-set congestion [open $report_dir/global_route_congestion.rpt]
+
+# The router writes the report only where overflow is left, and the stage removes an old one first
+set report_file $report_dir/global_route_congestion.rpt
+if {![file exists $report_file]} {
+  puts "global route: no congestion report, so no overflow is left"
+  set report_file /dev/null
+}
+set congestion [open $report_file]
 while {[gets $congestion line] >= 0} {
   if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> lx ly ux uy]} continue
   set x [expr {($lx + $ux) / 2.0 * $dbu}]

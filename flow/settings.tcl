@@ -15,6 +15,7 @@ set core_margin_y 2.16
 set ingress_region_width 19.08
 set egress_region_width 19.08
 set centre_region_width 64.0
+set sram_layout columns
 set sram_name_pattern {region\[(\d+)\].*\[(\d+)\]}
 set sram_halo 2.0
 set tap_distance 25
@@ -95,4 +96,10 @@ foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# Derivative
+# The derivative's own file overrides the settings that differ.
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "pgu"} {
+  source [file join [file dirname [info script]] settings_[string map {pgu_ {}} $::env(DESIGN)].tcl]
 }

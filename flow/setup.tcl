@@ -10,7 +10,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
+read_lef $platform_dir/lef/$sram_macro.lef
 
 # Setup is judged at SS and hold at FF
 define_corners slow fast
@@ -21,7 +22,7 @@ foreach {corner suffix} {slow SS fast FF} {
     }
     read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_*.lib]
   }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x256.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$sram_macro.lib
 }
 
 # Load the previous stage
@@ -61,6 +62,9 @@ proc repair_design_with_scan_enable {} {
 # Span of each unit's region along the strip, in database units
 # The ingress, the egress and the centre lie between the SRAM columns, and each lane's logic between its own two.
 proc unit_spans {block} {
+  if {$::sram_layout eq "deep"} {
+    return [deep_unit_spans $block]
+  }
   set halo [expr {round($::sram_halo * [$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set columns {}
@@ -80,5 +84,32 @@ proc unit_spans {block} {
   set centre_east [lindex [dict get $columns [expr {$lanes / 2}] 0] 0]
   dict set spans centre [list [expr {$centre_west + $halo}] [expr {$centre_east - $halo}]]
   dict set spans egress [list [expr {[lindex [dict get $columns [expr {$lanes - 1}] 1] 1] + $halo}] [$core xMax]]
+  return $spans
+}
+
+# Span of each unit's region in the derivative, in database units
+# The regions follow from the core and the settings alone: the ingress, the lanes west of the centre, the centre,
+# the lanes east of it and the egress. Each lane's region holds its SRAM and its logic column.
+proc deep_unit_spans {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set lanes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr lanes }
+  }
+  set core_lx [expr {[$core xMin] / double($dbu)}]
+  set core_ux [expr {[$core xMax] / double($dbu)}]
+  set lane_width [expr {($core_ux - $core_lx - $::ingress_region_width - $::egress_region_width - $::centre_region_width) / $lanes}]
+  set x [expr {$core_lx + $::ingress_region_width}]
+  set spans [dict create ingress [list [$core xMin] [expr {round($x * $dbu)}]]]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {$lane == $lanes / 2} {
+      dict set spans centre [list [expr {round($x * $dbu)}] [expr {round(($x + $::centre_region_width) * $dbu)}]]
+      set x [expr {$x + $::centre_region_width}]
+    }
+    dict set spans lane$lane [list [expr {round($x * $dbu)}] [expr {round(($x + $lane_width) * $dbu)}]]
+    set x [expr {$x + $lane_width}]
+  }
+  dict set spans egress [list [expr {round($x * $dbu)}] [$core xMax]]
   return $spans
 }

@@ -24,6 +24,16 @@ foreach inst [$block getInsts] {
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
+# Collect the SRAMs with their halos
+set halo_dbu [expr {round($sram_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+
 # Place one cell at the first free sites east of x in a row, and return the x after it
 proc place_spare {inst y orient x} {
   global taken site_dbu
@@ -70,6 +80,19 @@ dict for {unit span} $spans {
       set group [format "spare_%s_%d_%d" $label $column $grid_row]
       set first_row [expr {$grid_row * $group_rows + $group_rows / 2}]
       set x0 [expr {round($span_lx + ($column + 0.5) * $column_width - $spare_group_width * $dbu / 2)}]
+
+      # Leave out a grid point on an SRAM or its halo, which only a region that holds an SRAM has
+      set group_ly [lindex $rows $first_row 0]
+      set group_uy [expr {[lindex $rows [expr {$first_row + 1}] 0] + $row_height_dbu}]
+      set group_ux [expr {$x0 + round($spare_group_width * $dbu)}]
+      set on_sram 0
+      foreach box $macro_boxes {
+        lassign $box lx ly ux uy
+        if {$x0 < $ux && $group_ux > $lx && $group_ly < $uy && $group_uy > $ly} {
+          set on_sram 1
+        }
+      }
+      if {$on_sram} continue
       set tie_nets {}
       for {set tie 0} {$tie < 2} {incr tie} {
         set tie_inst [odb::dbInst_create $block [$db findMaster $spare_tie_cell] ${group}_tie$tie]

@@ -24,7 +24,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $layout
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,13 +34,22 @@ set core [$block getCoreArea]
 puts "check_floorplan: reading $layout"
 
 # Check the outline
-# The die is 6:1 with its long axis east-west, to within one row of height or one site of width.
+# The die is 6:1 with its long axis east-west, to within one row of height or one site of width. The derivative
+# keeps the strip's height and takes the length of its own freeze.
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set aspect_tolerance [expr {6 * 0.27}]
-set aspect_error [expr {$die_width - 6 * $die_height}]
-report aspect [expr {abs($aspect_error) <= $aspect_tolerance}] [format "die %.2f x %.2f um is %.3f:1, %.2f um from 6:1 in width (at most %.2f)" \
-  $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $aspect_tolerance]
+if {$sram_layout eq "deep"} {
+  set want_width [expr {$core_sites * $site_width + 2 * $core_margin_x}]
+  set want_height [expr {$core_rows * $row_height + 2 * $core_margin_y}]
+  set outline_ok [expr {abs($die_width - $want_width) < 0.001 && abs($die_height - $want_height) < 0.001 && $die_width > $die_height}]
+  report aspect $outline_ok [format "die %.3f x %.3f um is %.3f:1, the frozen outline is %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $want_width $want_height]
+} else {
+  set aspect_tolerance [expr {6 * 0.27}]
+  set aspect_error [expr {$die_width - 6 * $die_height}]
+  report aspect [expr {abs($aspect_error) <= $aspect_tolerance}] [format "die %.2f x %.2f um is %.3f:1, %.2f um from 6:1 in width (at most %.2f)" \
+    $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $aspect_tolerance]
+}
 
 # Sum cell and macro area over the core
 # The outline is sized for 62% at RTL freeze, and taps, repair and the tree add up to ten points.
@@ -55,7 +65,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp $sram_name_pattern $name -> lane slot]} {
+    if {$sram_layout eq "deep" && [regexp $sram_name_pattern $name -> lane]} {
+      dict set srams $lane 0 $inst
+    } elseif {$sram_layout ne "deep" && [regexp $sram_name_pattern $name -> lane slot]} {
       dict set srams $lane $slot $inst
     } else {
       report macros 0 "SRAM $name has no lane and slot in its name"
@@ -77,55 +89,88 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report utilization [expr {$utilization <= $max_utilization}] [format "%.1f%%, at most %.0f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $max_utilization $cell_area $macro_area $core_area]
 
-# Check the SRAM columns
-# The west column of a lane is mirrored so that the pins on the master's west edge face the lane's logic.
-set sram_count 0
-set columns {}
-dict for {lane slots} $srams {
-  dict for {slot inst} $slots {
+# Check the derivative's SRAMs: one a lane, flush with the south edge, pins facing the lane's logic, halo clear
+# The lanes west of the centre are mirrored so that the pins on the master's west edge face east.
+if {$sram_layout eq "deep"} {
+  set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+  set sram_count 0
+  set halo [expr {round($sram_halo * $dbu)}]
+  dict for {lane slots} $srams {
+    set inst [dict get $slots 0]
     incr sram_count
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_side [expr {[$pin_box xMin] > $centre ? "east" : "west"}]
-    set want_orient [expr {$slot < 2 ? "MY" : "R0"}]
-    set want_side [expr {$slot < 2 ? "east" : "west"}]
+    set want_orient [expr {$lane < $lanes / 2 ? "MY" : "R0"}]
+    set want_side [expr {$lane < $lanes / 2 ? "east" : "west"}]
     set orient [$inst getOrient]
     report orientation [expr {$orient eq $want_orient && $pin_side eq $want_side}] \
-      "lane $lane slot $slot is $orient with pins $pin_side (wanted $want_orient, $want_side)"
-    dict lappend columns [list $lane [expr {$slot / 2}]] $box
+      "lane $lane is $orient with pins $pin_side (wanted $want_orient, $want_side)"
+    report flush [expr {[$box yMin] == [$core yMin]}] "lane $lane SRAM touches the south core edge"
+    set intruders 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > [$box xMin] - $halo && [$other_box xMin] < [$box xMax] + $halo
+          && [$other_box yMax] > [$box yMin] - $halo && [$other_box yMin] < [$box yMax] + $halo} {
+        incr intruders
+      }
+    }
+    report keepout [expr {$intruders == 0}] "lane $lane SRAM halo of $sram_halo um: $intruders cells inside"
   }
-}
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
-report macros [expr {$sram_count == 4 * $lanes}] "$sram_count SRAMs for $lanes lanes"
+  report macros [expr {$sram_count == $lanes}] "$sram_count SRAMs for $lanes lanes"
+} else {
+  # Check the SRAM columns
+  # The west column of a lane is mirrored so that the pins on the master's west edge face the lane's logic.
+  set sram_count 0
+  set columns {}
+  dict for {lane slots} $srams {
+    dict for {slot inst} $slots {
+      incr sram_count
+      set box [$inst getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_box [[$inst findITerm clk] getBBox]
+      set pin_side [expr {[$pin_box xMin] > $centre ? "east" : "west"}]
+      set want_orient [expr {$slot < 2 ? "MY" : "R0"}]
+      set want_side [expr {$slot < 2 ? "east" : "west"}]
+      set orient [$inst getOrient]
+      report orientation [expr {$orient eq $want_orient && $pin_side eq $want_side}] \
+        "lane $lane slot $slot is $orient with pins $pin_side (wanted $want_orient, $want_side)"
+      dict lappend columns [list $lane [expr {$slot / 2}]] $box
+    }
+  }
+  set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+  report macros [expr {$sram_count == 4 * $lanes}] "$sram_count SRAMs for $lanes lanes"
 
-# Check each column: flush with both long edges, and its gap blocked
-set blockages [$block getBlockages]
-dict for {key boxes} $columns {
-  lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] south north
-  set flush [expr {[$south yMin] == [$core yMin] && [$north yMax] == [$core yMax]}]
-  report flush $flush "lane [lindex $key 0] column [lindex $key 1] touches both long core edges"
-  set gap_lx [$south xMin]
-  set gap_ux [$south xMax]
-  set gap_ly [$south yMax]
-  set gap_uy [$north yMin]
-  set covered 0
-  foreach blockage $blockages {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= $gap_lx && [$box xMax] >= $gap_ux && [$box yMin] <= $gap_ly && [$box yMax] >= $gap_uy} {
-      set covered 1
+  # Check each column: flush with both long edges, and its gap blocked
+  set blockages [$block getBlockages]
+  dict for {key boxes} $columns {
+    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] south north
+    set flush [expr {[$south yMin] == [$core yMin] && [$north yMax] == [$core yMax]}]
+    report flush $flush "lane [lindex $key 0] column [lindex $key 1] touches both long core edges"
+    set gap_lx [$south xMin]
+    set gap_ux [$south xMax]
+    set gap_ly [$south yMax]
+    set gap_uy [$north yMin]
+    set covered 0
+    foreach blockage $blockages {
+      set box [$blockage getBBox]
+      if {[$box xMin] <= $gap_lx && [$box xMax] >= $gap_ux && [$box yMin] <= $gap_ly && [$box yMax] >= $gap_uy} {
+        set covered 1
+      }
     }
-  }
-  set intruders 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] > $gap_lx && [$box xMin] < $gap_ux && [$box yMax] > $gap_ly && [$box yMin] < $gap_uy} {
-      incr intruders
+    set intruders 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $gap_lx && [$box xMin] < $gap_ux && [$box yMax] > $gap_ly && [$box yMin] < $gap_uy} {
+        incr intruders
+      }
     }
+    report keepout [expr {$covered && $intruders == 0}] \
+      "lane [lindex $key 0] column [lindex $key 1] gap: blockage [expr {$covered ? "present" : "missing"}], $intruders cells inside"
   }
-  report keepout [expr {$covered && $intruders == 0}] \
-    "lane [lindex $key 0] column [lindex $key 1] gap: blockage [expr {$covered ? "present" : "missing"}], $intruders cells inside"
 }
 
 # Check pin sides and layers

@@ -12,7 +12,7 @@ mkdir -p "$bad_dir"
 
 # Turn one west-column SRAM
 echo "bad_orientation: turning the first MY SRAM of $good to R0"
-awk '!done && /fakeram7_64x256/ && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' "$good" > "$bad"
+awk -v sram="${SRAM_MACRO:-fakeram7_64x256}" '!done && index($0, sram) && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' "$good" > "$bad"
 if cmp -s "$good" "$bad"; then
   echo "bad_orientation: FAIL, no mirrored SRAM found in $good"
   exit 1
