@@ -15,6 +15,7 @@ fail() {
 }
 
 [ -n "$layout" ] && [ -f "$layout" ] || fail "no layout at '$layout'"
+source tests/design.sh || fail "the design file or its bench models cannot be read"
 rm -rf "$work"
 mkdir -p "$work"
 start=$SECONDS
@@ -54,7 +55,7 @@ if [ -z "$simulator" ]; then
   build_start=$SECONDS
   timeout "$timeout_s" verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
     --top-module scan_flush_tb -Mdir "$work/obj" -I"$work" \
-    "$work/cells.v" "$work/clock_gates.sv" tb/models/fakeram7_64x256.sv "$work/netlist.v" \
+    "$work/cells.v" "$work/clock_gates.sv" "${design_models[@]}" "$work/netlist.v" \
     tests/scan/scan_flush_tb.sv > "$work/build.log" 2>&1 \
     || { tail -10 "$work/build.log"; fail "the build failed, see $work/build.log"; }
   echo "scan_flush: built in $((SECONDS - build_start)) s"
@@ -76,7 +77,7 @@ else
       echo "$copy" >> "$work/files.f"
     done
   done
-  printf '%s\n' tb/models/fakeram7_64x256.sv "$work/netlist.v" \
+  printf '%s\n' "${design_models[@]}" "$work/netlist.v" \
     tests/scan/scan_flush_tb.sv "+incdir+$work" >> "$work/files.f"
 
   # Shift in four states

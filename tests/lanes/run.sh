@@ -4,7 +4,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 tools=$(realpath "${TOOLS_MK:-$root/tools/tools.mk}")
-work=$root/build/bench/lanes
+source "$root/tests/design.sh" || exit 1
+work=$root/$design_build/bench/lanes
 jobs=${BENCH_JOBS:-4}
 counts=("$@")
 [ ${#counts[@]} -ne 0 ] || counts=(2 3 5)
@@ -12,9 +13,9 @@ mkdir -p "$work"
 cd "$root" || exit 1
 
 # Take the bench's own runs: short products, throttling, stalls, resets and the sustained workload
-mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$root/design.json")
+mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design_file")
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "lanes: no bench runs in design.json"
+  echo "lanes: no bench runs in $design_name"
   exit 1
 fi
 
@@ -22,15 +23,15 @@ fi
 {
   echo "$root/tb/pgu_ref_pkg.sv"
   echo "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
-  echo "$root/tb/models/fakeram7_64x256.sv"
-  python3 -c "import json, sys; print('\n'.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$root"
+  printf '%s\n' "${design_models[@]}"
+  design_rtl "$root"
   echo "$root/tb/pgu_tb.sv"
 } > "$work/design.f"
 
 # Take the simulator command for one lane count from the tool settings
 sim_command() {
   make --no-print-directory -s -f "$tools" \
-    --eval "print-command: ; @echo \$(call sim_run,$work/design.f,pgu_tb) \$(call sim_threads,1) \$(call sim_define,PGU_LANES,$1)" \
+    --eval "print-command: ; @echo \$(call sim_run,$work/design.f,pgu_tb) \$(call sim_threads,1) \$(call sim_define,PGU_LANES,$1)$(design_sim_defines)" \
     print-command
 }
 
@@ -55,7 +56,7 @@ run_case() {
 }
 
 # Run every case, at most the given number at once
-echo "lanes: ${#runs[@]} runs at each of ${counts[*]} lanes, $jobs at a time"
+echo "lanes: $design, ${#runs[@]} runs at each of ${counts[*]} lanes, $jobs at a time"
 start=$SECONDS
 rm -f "$work"/*.verdict
 for lanes in "${counts[@]}"; do

@@ -5,21 +5,22 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:+$(realpath -e "$1" 2>/dev/null || echo "$1")}
 tools=$(realpath "${TOOLS_MK:-$root/tools/tools.mk}")
-work=$root/build/bench/reset
+source "$root/tests/design.sh" || exit 1
+work=$root/$design_build/bench/reset
 mkdir -p "$work"
 cd "$work"
 
 # Take the simulator command from the tool settings
 simulate() {
-  make --no-print-directory -s -f "$tools" --eval "print-command: ; @echo \$(call $1,$2,$3)" print-command || true
+  make --no-print-directory -s -f "$tools" --eval "print-command: ; @echo \$(call $1,$2,$3)${4:-}" print-command || true
 }
 
-# List the design, from design.json or the netlist with the kit's cell models
+# List the design, from the design file or the netlist with the kit's cell models
 if [ -z "$netlist" ]; then
-  echo "reset check: RTL from design.json"
-  python3 -c "import json, sys; print('\n'.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$root" > design.f
+  echo "reset check: RTL from $design_name"
+  design_rtl "$root" > design.f
   echo "$root/tb/models/ICGx1_ASAP7_75t_L.sv" >> design.f
-  command=$(simulate sim_run design.f pgu_reset_tb)
+  command=$(simulate sim_run design.f pgu_reset_tb "$(design_sim_defines)")
 else
   if [ ! -s "$netlist" ]; then
     echo "reset check: no netlist at $netlist" >&2
@@ -45,7 +46,7 @@ if [ -z "$command" ]; then
   echo "reset check: $tools gives no simulator command" >&2
   exit 1
 fi
-echo "$root/tb/models/fakeram7_64x256.sv" >> design.f
+printf '%s\n' "${design_models[@]}" >> design.f
 echo "$root/tests/reset/pgu_reset_tb.sv" >> design.f
 
 # Run and keep the log

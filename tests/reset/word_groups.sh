@@ -7,19 +7,20 @@ netlist=${1:+$(realpath -e "$1" 2>/dev/null || echo "$1")}
 tools=$(realpath "${TOOLS_MK:-$root/tools/tools.mk}")
 rtl_dir=$(realpath -e "${RTL_DIR:-$root}")
 lanes=${LANES:-4}
-work=$root/build/bench/word_groups/$([ -z "$netlist" ] && echo rtl || echo netlist)
+source "$root/tests/design.sh" || exit 1
+work=$root/$design_build/bench/word_groups/$([ -z "$netlist" ] && echo rtl || echo netlist)
 mkdir -p "$work"
 cd "$work"
 rm -f word_groups_in.txt word_groups_out.txt model_out.txt
 start=$SECONDS
 
 bench=("$root/tb/pgu_ref_pkg.sv" "$root/tests/reset/pgu_word_group_probe.sv")
-models=("$root/tb/models/fakeram7_64x256.sv")
+models=("${design_models[@]}")
 top=$root/tests/reset/pgu_word_group_tb.sv
 
 if [ -z "$netlist" ]; then
-  rtl=($(python3 -c "import json, sys; print(' '.join(sys.argv[2] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$root" "$rtl_dir"))
-  echo "word groups: RTL from $rtl_dir, $lanes lanes"
+  mapfile -t rtl < <(design_rtl "$rtl_dir")
+  echo "word groups: $design RTL from $rtl_dir, $lanes lanes"
 
   # Bind the probe to the tuple bus registers, index 0 at the ingress
   {
@@ -33,8 +34,8 @@ if [ -z "$netlist" ]; then
   } > rtl_bind.sv
 
   # Build the bench on the RTL as sign-off does
-  define=()
-  [ "$lanes" -eq 4 ] || define=(-DPGU_LANES=$lanes)
+  define=("${design_defines[@]/#/-D}")
+  [ "$lanes" -eq 4 ] || define+=(-DPGU_LANES=$lanes)
   echo "word groups: building the bench"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module pgu_word_group_tb -Mdir rtl_obj \
     "${define[@]}" "${bench[@]}" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "${models[@]}" "${rtl[@]}" rtl_bind.sv \

@@ -5,7 +5,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:+$(realpath -e "$1" 2>/dev/null || echo "$1")}
 tools=$(realpath "${TOOLS_MK:-$root/tools/tools.mk}")
-work=$root/build/bench/stall
+source "$root/tests/design.sh" || exit 1
+work=$root/$design_build/bench/stall
 mkdir -p "$work"
 cd "$work"
 
@@ -18,8 +19,16 @@ profiles=(
 
 # Collect the bench and design files
 bench=("$root/tb/pgu_ref_pkg.sv" "$root/tb/pgu_tb.sv")
-rtl=($(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$root"))
-models=("$root/tb/models/fakeram7_64x256.sv")
+mapfile -t rtl < <(design_rtl "$root")
+models=("${design_models[@]}")
+
+# Count the SRAMs of a lane, which hold its four chunk slots of 64 words
+depth=$(sed -nE 's/^fakeram7_([0-9]+)x[0-9]+$/\1/p' <<< "$sram_macro")
+if [ -z "$depth" ] || [ $((256 % depth)) -ne 0 ]; then
+  echo "stall test: FAIL, no SRAM depth that divides 256 words in the macro name $sram_macro"
+  exit 1
+fi
+rams_per_lane=$((256 / depth))
 
 failed=0
 report() {
@@ -69,8 +78,8 @@ check_probe() {
 
 if [ -z "$netlist" ]; then
   # Build the bench on the RTL as sign-off does
-  echo "stall test: building the bench on the RTL"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module pgu_tb -Mdir rtl_obj \
+  echo "stall test: building the bench on the $design RTL"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module pgu_tb -Mdir rtl_obj "${design_defines[@]/#/-D}" \
     "${bench[0]}" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "${models[@]}" "${rtl[@]}" "${bench[1]}" > build.log 2>&1 || {
     tail -n 20 build.log
     echo "stall test: FAIL (build)"
@@ -104,7 +113,7 @@ else
   # Bind a probe of every clock-gate enable and SRAM enable into the netlist
   # The ingress stall condition is rebuilt from the product-open flop and the input FIFO head (valid bit and
   # the TUSER field, entry bits 129:128), not from the design's stall flag, so that a broken flag is caught.
-  awk '
+  awk -v macro="$sram_macro" -v per_lane="$rams_per_lane" '
     BEGIN {
       wanted["u_ingress.product_open"] = "product_open"
       wanted["u_ingress.u_fifo.valid[0]"] = "head_valid"
@@ -128,7 +137,7 @@ else
       if ($2 ~ /^\\(u_centre_clock_gate|(u_ingress\.|u_egress\.|u_carry\.|region\[[0-9]+\]\.(u_lane\.)?)u_clock_gate)\.u_cell$/)
         regions[++n] = $2
     }
-    $1 == "fakeram7_64x256" && $3 ~ /^\(/ { rams[++r] = $2 }
+    $1 == macro && $3 ~ /^\(/ { rams[++r] = $2 }
 
     # Find whether each state flop drives Q or QN
     current != "" && /\.QN\(/ { output[current] = "QN" }
@@ -137,8 +146,8 @@ else
 
     END {
       if (g == 0) { print "stall test: no clock gates found" > "/dev/stderr"; exit 1 }
-      if (r == 0 || r % 4 != 0) { print "stall test: found " r " SRAMs, not four a lane" > "/dev/stderr"; exit 1 }
-      if (n != 4 + 2 * r / 4) { print "stall test: found " n " region gates, expected " 4 + 2 * r / 4 > "/dev/stderr"; exit 1 }
+      if (r == 0 || r % per_lane != 0) { print "stall test: found " r + 0 " SRAMs " macro ", not " per_lane " a lane" > "/dev/stderr"; exit 1 }
+      if (n != 4 + 2 * r / per_lane) { print "stall test: found " n " region gates, expected " 4 + 2 * r / per_lane > "/dev/stderr"; exit 1 }
       for (name in wanted) {
         if (found[name] != 1) { print "stall test: found " found[name] + 0 " flops named " name > "/dev/stderr"; exit 1 }
         if (output[name] == "") { print "stall test: no Q or QN on " instance[name] > "/dev/stderr"; exit 1 }

@@ -3,10 +3,11 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
-copy=$root/build/bench/trace/source/bad_cycle
+source "$root/tests/design.sh" || exit 1
+copy=$root/$design_build/bench/trace/source/bad_cycle
 rm -rf "$copy"
 mkdir -p "$copy"
-cp -r "$root/rtl" "$root/design.json" "$copy/"
+cp -r "$root/rtl" "$design_file" "$copy/"
 
 # Hold the first product total after each reset back one cycle.
 # The testbench accepts this, because a total is off the tick grid that it holds results to.
@@ -34,7 +35,7 @@ awk '
 echo "bad cycle: first total after each reset held back one cycle in $copy/rtl/pgu_egress.sv"
 
 # Check the copy against the record
-log=$root/build/bench/trace/bad_cycle.log
+log=$root/$design_build/bench/trace/bad_cycle.log
 status=0
 "$root/tests/trace/run.sh" "$copy" 2>&1 | tee "$log" || status=$?
 

@@ -15,23 +15,24 @@ for argument in "$@"; do
   esac
 done
 start=$SECONDS
+source "$root/tests/design.sh" || exit 1
 
 # Find the RTL
 [ -d "$source" ] || { echo "trace: FAIL, no folder $source"; exit 1; }
 source=$(realpath "$source")
-if [ ! -f "$source/design.json" ] || [ ! -d "$source/rtl" ]; then
-  echo "trace: FAIL, $source holds no rtl/ and design.json"
+if [ ! -f "$source/$design_name" ] || [ ! -d "$source/rtl" ]; then
+  echo "trace: FAIL, $source holds no rtl/ and $design_name"
   exit 1
 fi
 label=rtl
 [ "$source" = "$root" ] || label=$(basename "$source")
-work=$root/build/bench/trace/$label
+work=$root/$design_build/bench/trace/$label
 mkdir -p "$work"
 cd "$root" || exit 1
 
-mapfile -t rtl < <(python3 -c "import json, sys; print('\n'.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$source")
+mapfile -t rtl < <(design_rtl "$source" "$source/$design_name")
 if [ ${#rtl[@]} -eq 0 ] || [ -z "${rtl[0]}" ]; then
-  echo "trace: FAIL, no RTL files in $source/design.json"
+  echo "trace: FAIL, no RTL files in $source/$design_name"
   exit 1
 fi
 
@@ -47,13 +48,13 @@ if [ $record -eq 1 ]; then
 fi
 
 # Take the runs and files of the locked bench from the repository
-mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$root/design.json")
-mapfile -t bench < <(python3 -c "import json, sys; print('\n'.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['bench']['files']))" "$root")
+mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design_file")
+mapfile -t bench < <(python3 -c "import json, sys; print('\n'.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[2]))['bench']['files']))" "$root" "$design_file")
 if [ ${#runs[@]} -eq 0 ] || [ -z "${runs[0]}" ] || [ ${#bench[@]} -eq 0 ]; then
-  echo "trace: FAIL, no bench runs or files in design.json"
+  echo "trace: FAIL, no bench runs or files in $design_name"
   exit 1
 fi
-echo "trace: RTL from $source, ${#runs[@]} runs, work in $work"
+echo "trace: $design RTL from $source, ${#runs[@]} runs, work in $work"
 
 # Bind the probe to the unit's ports
 cat > "$work/trace_bind.sv" << 'EOF'
@@ -75,7 +76,8 @@ EOF
 echo "trace: building the bench"
 rm -rf "$work/obj" "$work"/run_*.log
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module pgu_tb -Mdir "$work/obj" \
-  "${bench[@]}" "$root"/tb/models/*.sv "${rtl[@]}" "$root/tests/trace/pgu_trace_probe.sv" "$work/trace_bind.sv" \
+  "${design_defines[@]/#/-D}" "${bench[@]}" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "${design_models[@]}" "${rtl[@]}" \
+  "$root/tests/trace/pgu_trace_probe.sv" "$work/trace_bind.sv" \
   > "$work/build.log" 2>&1 || {
   tail -n 20 "$work/build.log"
   echo "trace: FAIL (build), see $work/build.log"

@@ -4,7 +4,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${LANE_BUILD:-$root/build/lane}
+source "$root/tests/design.sh" || exit 1
+build=${LANE_BUILD:-$root/$design_build/lane}
 simulator=${LANE_SIM:-}
 threads=${THREADS:-2}
 failures=0
@@ -12,13 +13,26 @@ failures=0
 cd "$root" || exit 1
 mkdir -p "$build"
 
+# List the lane's files, with the derivative's added RTL files and its SRAM models in place of the unit's
+list=tests/unit/lane/lane.f
+if [ "$design" != pgu ]; then
+  list=$build/lane.f
+  added=$(comm -13 <(design_list "$root/design.json" files | sort) <(design_list "$design_file" files | sort))
+  awk -v added="$added" -v models="${design_models[*]}" '
+    /^tb\/models\/fakeram/ { count = split(models, model, " "); for (i = 1; i <= count; i++) print model[i]; next }
+    { print }
+    $0 == "rtl/pgu_sram.sv" { count = split(added, file, "\n"); for (i = 1; i <= count; i++) print file[i] }' \
+    tests/unit/lane/lane.f > "$list"
+  echo "run: $design, files in $list, defines ${design_defines[*]}"
+fi
+
 # Build one Verilator binary for a lane count, lane index and file list
 build_bench() {
   local name=$1
   local list=$2
   shift 2
   echo "run: building $name"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" "${design_defines[@]/#/-D}" \
       -f "$list" --top pgu_lane_tb -Mdir "$build/obj_$name" -o pgu_lane_tb "$@" \
       > "$build/$name.build.log" 2>&1; then
     echo "run: $name failed to build, see $build/$name.build.log"
@@ -36,7 +50,7 @@ run_case() {
   if [ -z "$simulator" ]; then
     timeout 300 "$build/obj_${name%%.*}/pgu_lane_tb" "$@" > "$log" 2>&1
   else
-    timeout 600 $simulator -f tests/unit/lane/lane.f --top pgu_lane_tb "$@" > "$log" 2>&1
+    timeout 600 $simulator "${design_defines[@]/#/-D}" -f "$list" --top pgu_lane_tb "$@" > "$log" 2>&1
   fi
   local status=$?
   grep -E "lane_tb: .*(ERROR|FAIL|results \()|Assertion failed" "$log" | head -n 3
@@ -56,7 +70,7 @@ run_case() {
 
 # Four lanes, lane 0, with the project's multiplier
 if [ -z "$simulator" ]; then
-  build_bench base tests/unit/lane/lane.f
+  build_bench base "$list"
 fi
 run_case base.seed1 pass +seed=1
 run_case base.freeze pass +seed=2 +freeze=1
@@ -80,13 +94,13 @@ else
   # Other lane counts, the last lane of each
   for lanes in 2 3 5; do
     index=$((lanes - 1))
-    if build_bench "lanes$lanes" tests/unit/lane/lane.f -GLANES=$lanes -GLANE_INDEX=$index; then
+    if build_bench "lanes$lanes" "$list" -GLANES=$lanes -GLANE_INDEX=$index; then
       run_case "lanes$lanes.freeze" pass +seed=7 +freeze=1
       run_case "lanes$lanes.late_factor" pass +seed=8 +factor_delay=1
       run_case "lanes$lanes.groups" pass +seed=14 +freeze=2 +decoy_groups=1
     fi
   done
-  if build_bench lane3of4 tests/unit/lane/lane.f -GLANE_INDEX=3; then
+  if build_bench lane3of4 "$list" -GLANE_INDEX=3; then
     run_case lane3of4.freeze pass +seed=9 +freeze=1 +bus_latency=4
   fi
 
@@ -96,7 +110,7 @@ else
     sed "s/MUL_LATENCY = [0-9]*;/MUL_LATENCY = $latency;/" rtl/pgu_pkg.sv > "$build/latency$latency/pgu_pkg.sv"
     sed -e "s#^rtl/pgu_pkg.sv#$build/latency$latency/pgu_pkg.sv#" \
         -e "s#^rtl/pgu_modmul.sv#tests/unit/lane/pgu_modmul_latency.sv#" \
-        tests/unit/lane/lane.f > "$build/latency$latency/lane.f"
+        "$list" > "$build/latency$latency/lane.f"
     if build_bench "latency$latency" "$build/latency$latency/lane.f"; then
       run_case "latency$latency.freeze" pass +seed=10 +freeze=1
     fi
