@@ -1,30 +1,54 @@
 # Grand-product unit build
 
 SHELL := /bin/bash
+comma := ,
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
 include scripts/checks.mk
 
+# Design: the unit, or the derivative with one deep SRAM a lane
+# The derivative builds from the same sources into a folder of its own, with its own design file and settings.
+DESIGN ?= pgu
+ifeq ($(DESIGN),pgu)
+DESIGN_FILE := design.json
+DESIGN_BUILD := build
+DESIGN_SETTINGS :=
+DESIGN_FLOORPLAN :=
+DESIGN_SUFFIX :=
+else ifeq ($(DESIGN),pgu_deep)
+DESIGN_FILE := design_deep.json
+DESIGN_BUILD := build/deep
+DESIGN_SETTINGS := flow/settings_deep.tcl
+DESIGN_FLOORPLAN := flow/floorplan_deep.tcl
+DESIGN_SUFFIX := _deep
+else
+$(error unknown design $(DESIGN); give pgu or pgu_deep)
+endif
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_FILE)")); $(1)')
+
 LANES ?= 4
 PERIOD_PS ?= 666
 THREADS ?= 8
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(DESIGN_BUILD)/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(call design_field,print(" ".join(d["files"])))
+RTL_DEFINES := $(call design_field,print(" ".join(k + "=" + v for k, v in d.get("defines"$(comma) {}).items())))
+SRAM_MACRO := $(call design_field,print(d["macros"][0]))
 FUNC_SDC := constraints/pgu_func.sdc
-export FLOW_DIR PLATFORM_DIR THREADS LANES PERIOD_PS RTL_FILES
+export DESIGN DESIGN_FILE FLOW_DIR PLATFORM_DIR THREADS LANES PERIOD_PS RTL_FILES RTL_DEFINES SRAM_MACRO
 export SDC_FILE := $(FUNC_SDC)
 
 # Stage keys
 # Each stage is keyed on the content of its inputs and on the key of the stage before it,
 # so a stage reruns when and only when something that it reads has changed.
-key = $(firstword $(shell (echo $(1) $(LANES) $(PERIOD_PS); cat $(2)) | sha256sum))
-SETUP_FILES := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
-SYNTH_KEY := $(call key,,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl flow/spares.tcl flow/pin_plan.csv flow/pdn.tcl)
+key = $(firstword $(shell (echo $(1) $(DESIGN) $(LANES) $(PERIOD_PS); cat $(2)) | sha256sum))
+SETUP_FILES := flow/settings.tcl flow/setup.tcl $(FUNC_SDC) $(DESIGN_SETTINGS)
+SYNTH_KEY := $(call key,,$(RTL_FILES) $(DESIGN_FILE) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(SETUP_FILES) flow/floorplan.tcl $(DESIGN_FLOORPLAN) flow/spares.tcl flow/pin_plan.csv flow/pdn.tcl)
 SCAN_SWAP_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 GLOBAL_PLACE_KEY := $(call key,$(SCAN_SWAP_KEY),flow/global_place.tcl flow/scan_stitch.tcl scripts/unit_sizes.py)
 DETAIL_PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/detail_place.tcl flow/report_place.tcl)
@@ -269,22 +293,22 @@ test_eco: synth
 	ECO_TEST_DIR=$(ECO_TEST_DIR) ECO_SPARE_MASTERS="$(ECO_SPARE_MASTERS)" tests/eco/run.sh
 
 # Layout pictures, placed and routed
-image: runs/layout_placed.png runs/layout_routed.png
+image: runs/layout_placed$(DESIGN_SUFFIX).png runs/layout_routed$(DESIGN_SUFFIX).png
 
-runs/layout_placed.png: $(call stamp,detail_place,DETAIL_PLACE_KEY) flow/image.tcl
+runs/layout_placed$(DESIGN_SUFFIX).png: $(call stamp,detail_place,DETAIL_PLACE_KEY) flow/image.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/detail_place.def IMAGE_WIRES=false IMAGE_DENSITY=true IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_placed.log 2>&1
 
-runs/layout_routed.png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
+runs/layout_routed$(DESIGN_SUFFIX).png: $(call stamp,eco_route,ECO_ROUTE_KEY) flow/image.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/eco_route.def IMAGE_WIRES=true IMAGE_DENSITY=false IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 
 # Routed layout with the cells coloured by unit
-picture: runs/layout_units.png
+picture: runs/layout_units$(DESIGN_SUFFIX).png
 
-runs/layout_units.png: $(call stamp,eco_route,ECO_ROUTE_KEY) scripts/unit_sizes.py flow/image_units.py
+runs/layout_units$(DESIGN_SUFFIX).png: $(call stamp,eco_route,ECO_ROUTE_KEY) scripts/unit_sizes.py flow/image_units.py
 	@mkdir -p runs $(LOGS)
 	python3 scripts/unit_sizes.py $(FLOW_DIR)/eco_route.def --map $(FLOW_DIR)/units.map > $(LOGS)/unit_sizes_routed.log \
 	  || { tail $(LOGS)/unit_sizes_routed.log; exit 1; }
@@ -319,7 +343,7 @@ test_check_floorplan: $(call stamp,detail_place,DETAIL_PLACE_KEY)
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(call stamp,detail_place,DETAIL_PLACE_KEY)
-	signoff run signoff/pgu.toml -D period=$(PERIOD_PS) --early $(FLOW_DIR)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) -D period=$(PERIOD_PS) --early $(FLOW_DIR)/detail_place.def
 
 clean_flow:
 	rm -rf $(STAMPS) $(LOGS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.gds $(FLOW_DIR)/reports
@@ -329,7 +353,13 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: test test_model test_units test_lanes test_word_groups test_function test_flow
 
-test: check_sram_scale test_sram_scale test_model test_units test_lanes test_word_groups test_trace test_eco test_function test_flow
+test: check_sram_scale test_sram_scale test_sram_model test_sram_model_bad test_model test_units test_lanes test_word_groups \
+  test_trace test_eco test_function test_flow test_deep
+
+# The derivative's bench at every lane count, its port traces, its function checks and its flow
+.PHONY: test_deep
+test_deep:
+	$(MAKE) --no-print-directory DESIGN=pgu_deep test_lanes test_trace test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
@@ -352,6 +382,15 @@ test_lanes:
 test_word_groups:
 	tests/reset/word_groups.sh
 
+# SRAM models against the kit's views, and the same check on planted faults
+.PHONY: test_sram_model test_sram_model_bad
+
+test_sram_model:
+	tests/sram_model/run.sh
+
+test_sram_model_bad:
+	tests/sram_model/bad_model.sh
+
 # Ports against release 1.3's traces, and the check on a one-cycle change
 .PHONY: test_trace test_trace_bad
 
@@ -363,7 +402,7 @@ test_trace_bad:
 
 # Sign-off's function checks on the RTL and testbench
 test_function:
-	signoff run signoff/pgu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function$(DESIGN_SUFFIX)
 
 # Layout flow at full size and the checks on its results
 test_flow: eco_route gds check_floorplan test_check_floorplan early
@@ -379,7 +418,7 @@ SIGNOFF_JOBS ?= 3
 .PHONY: signoff own_checks
 
 signoff: gds own_checks
-	signoff run signoff/pgu.toml -D period=$(PERIOD_PS) -j $(SIGNOFF_JOBS) --record
+	signoff run $(SIGNOFF_CONFIG) -D period=$(PERIOD_PS) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) power_breakdown test_power_breakdown drc_full test_drc_full
 
 own_checks: gds check_floorplan test_check_floorplan
@@ -390,7 +429,7 @@ own_checks: gds check_floorplan test_check_floorplan
 	$(MAKE) --no-print-directory checks test_checks
 
 # Hand-off views, one corner a session
-VIEW_DIR ?= build/views
+VIEW_DIR ?= $(DESIGN_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_REFERENCE := flow/abstract_1.3.lef
 export VIEW_DIR

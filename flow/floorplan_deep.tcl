@@ -42,6 +42,18 @@ dict for {lane inst} $srams {
 }
 puts [format "floorplan: channel of %.2f um north of the SRAMs" [expr {$core_height - $sram_height - $sram_halo}]]
 
+# Keep the placer out of the channel above each SRAM
+# Every wire between neighbouring lanes passes there or over the SRAM, where M6 is the only horizontal layer.
+# With the lanes' logic placed in it, global route overflowed at the SRAMs' corners (runs deep-3 and deep-4).
+# The blockages are soft, so that repair and the tree may still put buffers there.
+dict for {lane inst} $srams {
+  set box [$inst getBBox]
+  set halo_dbu [expr {round($sram_halo * $dbu)}]
+  set channel [odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMax] + $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [[$block getCoreArea] yMax]]
+  $channel setSoft
+}
+
 # Insert taps
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L \

@@ -59,6 +59,13 @@ foreach inst [$block getInsts] {
   dict lappend columns [$box xMin] $box
 }
 dict for {x boxes} $columns {
+
+  # Clear a lone SRAM's north edge, where the channel north of it meets the macro as a gap's mouth does
+  if {[llength $boxes] == 1} {
+    set box [lindex $boxes 0]
+    lappend bands [list [expr {$x - $outside}] [expr {[$box yMax] - $into_sram}] [expr {[$box xMax] + $outside}] [expr {[$box yMax] + $outside}]]
+    continue
+  }
   set ly [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]
   set uy [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]
   set ux [[lindex $boxes 0] xMax]

@@ -2,7 +2,7 @@
 
 CHECK_STAGE ?= eco_route
 CHECK_THREADS ?= 4
-CHECK_DIR := build/checks
+CHECK_DIR := $(DESIGN_BUILD)/checks
 CHECK_DEF = $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_TIMEOUT := timeout 3600
 export CHECK_THREADS
@@ -73,7 +73,7 @@ test_checks: $(CHECK_STAGE)
 # Kit DRC deck over every window of the die, against sign-off's report of the same layout
 # It runs after sign-off, whose drc check names the rules that it does not judge. The run's time and peak
 # memory go to $(DRC_DIR)/record.txt.
-SIGNOFF_DIR ?= build/signoff/pgu
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 DRC_GDS ?= $(FLOW_DIR)/pgu.gds
 DRC_DEF ?= $(FLOW_DIR)/eco_route.def
 DRC_THREADS ?= 10
