@@ -6,7 +6,6 @@ comma := ,
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
-include scripts/checks.mk
 
 # Design: the unit, or the derivative with one deep SRAM a lane
 # The derivative builds from the same sources into a folder of its own, with its own design file and settings.
@@ -28,6 +27,8 @@ $(error unknown design $(DESIGN); give pgu or pgu_deep)
 endif
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_FILE)")); $(1)')
+
+include scripts/checks.mk
 
 LANES ?= 4
 PERIOD_PS ?= 666
@@ -417,9 +418,14 @@ SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff own_checks
 
-signoff: gds own_checks
+# The unit's routed DEF must be release 1.5's byte for byte. The derivative's power and IR drop are the project's
+# own, since sign-off's power and ir checks cannot run on it (signoff/pending).
+SIGNOFF_BASE_CHECK := $(if $(filter pgu,$(DESIGN)),base_check)
+SIGNOFF_OWN_POWER := $(if $(filter pgu_deep,$(DESIGN)),ir_drop test_ir_drop)
+
+signoff: gds $(SIGNOFF_BASE_CHECK) own_checks
 	signoff run $(SIGNOFF_CONFIG) -D period=$(PERIOD_PS) -j $(SIGNOFF_JOBS) --record
-	$(MAKE) power_breakdown test_power_breakdown drc_full test_drc_full
+	$(MAKE) power_breakdown test_power_breakdown $(SIGNOFF_OWN_POWER) drc_full test_drc_full
 
 own_checks: gds check_floorplan test_check_floorplan
 	tests/reset/run.sh $(FLOW_DIR)/eco_route.v

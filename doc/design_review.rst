@@ -708,7 +708,9 @@ against about 1,490 tracks) and the outline's arithmetic.
      - low
      - The power record gives the standard cells and wires against release
        1.5's, and the derivative's total is also given with each deep SRAM's
-       Liberty power counted four times. The goal is judged on that figure.
+       leakage counted four times, as for the four shallow SRAMs that it
+       replaces (its internal power per access already adds up to theirs).
+       The goal is judged on that figure.
      - ``make power_breakdown DESIGN=pgu_deep``.
      - planned
    * - R52

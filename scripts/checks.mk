@@ -131,3 +131,25 @@ timing_census: $(CHECK_STAGE)
 	    || status=1; \
 	  grep "^timing_census:" $(CENSUS_DIR)/$${mode}_$$corner.log | grep -v "started\|on \|groups" | cut -c1-250; \
 	done; done; exit $$status
+
+# Static IR drop per rail from sign-off's power table, each SRAM at the estimate of its sign-off configuration
+# It runs after sign-off's power check, which writes the table, and stands in for sign-off's ir check where that
+# cannot run, as on the derivative.
+IR_DIR := $(CHECK_DIR)/ir
+IR_MACRO_MW ?= $(shell python3 -c 'import tomllib; power = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("power", {}); \
+  macros = power.get("macro_mw") or tomllib.load(open("signoff/pgu.limits.toml", "rb"))["power"]["macro_mw"]; \
+  print(" ".join(f"{name}={mw}" for name, mw in macros.items()))')
+
+.PHONY: ir_drop test_ir_drop
+
+ir_drop:
+	@mkdir -p $(IR_DIR)
+	@echo "ir_drop: openroad scripts/ir_drop.tcl on $(CHECK_DEF) with $(SIGNOFF_DIR)/power/instances.tsv, $(IR_MACRO_MW)"
+	@IR_DEF=$(CHECK_DEF) IR_POWER=$(SIGNOFF_DIR)/power/instances.tsv IR_MACRO_MW="$(IR_MACRO_MW)" IR_DIR=$(IR_DIR) \
+	  $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/ir_drop.tcl > $(IR_DIR)/ir_drop.log 2>&1; \
+	  status=$$?; grep "^ir_drop:" $(IR_DIR)/ir_drop.log; \
+	  [ $$status -eq 0 ] || { echo "ir_drop: FAIL, openroad ended with $$status"; exit 1; }
+
+# IR drop check on SRAMs at 200 mW each
+test_ir_drop:
+	IR_DIR=$(IR_DIR) tests/ir/bad_grid.sh $(CHECK_DEF) $(SIGNOFF_DIR)
