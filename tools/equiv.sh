@@ -10,7 +10,10 @@ wall=${EQUIV_WALL_S:-900}
 flow_dir=${FLOW_DIR:-build/flow}
 platform_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 lanes=${LANES:-4}
-rtl_files=${EQUIV_RTL_FILES:-${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}}
+design_file=${DESIGN_FILE:-design.json}
+rtl_files=${EQUIV_RTL_FILES:-${RTL_FILES:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")}}
+rtl_defines=${RTL_DEFINES-$(python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' "$design_file")}
+sram_macro=${SRAM_MACRO:-fakeram7_64x256}
 synth=${SYNTH:-gatesyn}
 equiv=${EQUIV:-eqcheck}
 
@@ -46,18 +49,22 @@ for vt in LVT RVT SLVT; do
   done
   libraries+=("$(ls "$lib_dir"/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib | sort | head -1)")
 done
-libraries+=("$lib_dir/fakeram7_64x256.lib")
+libraries+=("$lib_dir/$sram_macro.lib")
 for library in "${libraries[@]}"; do
   [ -f "$library" ] || fail "missing library $library"
 done
 
 # Write the reference without scan_out
-echo "equiv: writing the reference, LANES = $lanes"
+echo "equiv: writing the reference, LANES = $lanes${rtl_defines:+, defines $rtl_defines}"
 lib_flags=()
 for library in "${libraries[@]}"; do
   lib_flags+=(--lib "$library")
 done
-$synth ref --top pgu -G LANES="$lanes" --threads "$threads" "${lib_flags[@]}" --remove-port scan_out \
+define_flags=()
+for define in $rtl_defines; do
+  define_flags+=(-D "$define")
+done
+$synth ref --top pgu -G LANES="$lanes" "${define_flags[@]}" --threads "$threads" "${lib_flags[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1 \
   || { tail -5 "$work/ref.log"; fail "reference not written, see $work/ref.log"; }
 grep -q '^stop' "$work/in/ref.findings" && fail "the reference was refused, see $work/in/ref.findings"
@@ -72,7 +79,7 @@ fi
 
 # Write the netlist without scan_out
 echo "equiv: writing the netlist"
-PLATFORM_DIR=$platform_dir EQUIV_DEF=$layout EQUIV_NETLIST=$work/in/net.v \
+PLATFORM_DIR=$platform_dir SRAM_MACRO=$sram_macro EQUIV_DEF=$layout EQUIV_NETLIST=$work/in/net.v \
   openroad -exit -no_init -threads "$threads" tools/equiv.tcl > "$work/netlist.log" 2>&1 \
   || { tail -5 "$work/netlist.log"; fail "netlist not written, see $work/netlist.log"; }
 grep "^equiv netlist:" "$work/netlist.log"
