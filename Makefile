@@ -438,6 +438,10 @@ own_checks: gds check_floorplan test_check_floorplan
 VIEW_DIR ?= $(DESIGN_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_REFERENCE := flow/abstract_1.3.lef
+
+# The derivative's abstract keeps the reference's height and pins, its east pins moved to its own width
+VIEW_WIDTH := $(shell DESIGN=$(DESIGN) tclsh <<< 'source flow/settings.tcl; puts [format %.3f [expr {$$core_sites * $$site_width + 2 * $$core_margin_x}]]')
+VIEW_WIDTH_OPTION := $(if $(filter pgu,$(DESIGN)),,--width $(VIEW_WIDTH))
 export VIEW_DIR
 
 .PHONY: views test_views
@@ -452,11 +456,11 @@ views: gds
 	    || { tail -20 $(LOGS)/views_$$corner.log; echo "views $$corner: failed, see $(LOGS)/views_$$corner.log"; exit 1; }; \
 	  echo "views $$corner: done in $$((SECONDS - start)) s"; \
 	done
-	cp $(FLOW_DIR)/pgu.gds $(VIEW_DIR)
+	cp $(FLOW_DIR)/pgu.gds $(VIEW_DIR)/$(DESIGN).gds
 	scripts/view_sdc.sh $(FLOW_DIR)/eco_route.def
-	VIEW_DEF=$(FLOW_DIR)/eco_route.def VIEW_LEF=$(VIEW_DIR)/pgu.lef \
+	VIEW_DEF=$(FLOW_DIR)/eco_route.def VIEW_LEF=$(VIEW_DIR)/$(DESIGN).lef \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl 2>&1 | grep "^check_views"
-	python3 scripts/lef_compare.py check $(VIEW_DIR)/pgu.lef --reference $(VIEW_REFERENCE)
+	python3 scripts/lef_compare.py check $(VIEW_DIR)/$(DESIGN).lef --reference $(VIEW_REFERENCE) $(VIEW_WIDTH_OPTION)
 	$(MAKE) --no-print-directory test_views
 	scripts/view_summary.sh $(VIEW_DIR)
 
@@ -467,4 +471,4 @@ test_views:
 	tests/views/bad_corner.sh
 	tests/views/bad_derate.sh
 	tests/views/bad_pins.sh $(FLOW_DIR)/eco_route.def
-	tests/views/bad_lef.sh $(VIEW_DIR)/pgu.lef $(VIEW_REFERENCE)
+	LEF_WIDTH="$(VIEW_WIDTH_OPTION)" tests/views/bad_lef.sh $(VIEW_DIR)/$(DESIGN).lef $(VIEW_REFERENCE)

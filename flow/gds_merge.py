@@ -18,7 +18,7 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [
     os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"),
     *[os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")],
-    os.path.join(platform_dir, "lef", "fakeram7_64x256.lef"),
+    os.path.join(platform_dir, "lef", os.environ.get("SRAM_MACRO", "fakeram7_64x256") + ".lef"),
 ]
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()

@@ -5,7 +5,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $::env(IMAGE_DEF)
 
 # Draw macros, blockages and wires or the cell density, with the upper grid hidden

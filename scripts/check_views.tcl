@@ -21,19 +21,21 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $layout
 set block [ord::get_db_block]
 read_lef $abstract
+set top [$block getName]
 set master ""
 foreach library [[ord::get_db] getLibs] {
-  set found [$library findMaster pgu]
+  set found [$library findMaster $top]
   if {$found ne "NULL"} {
     set master $found
   }
 }
 if {$master eq ""} {
-  finish 0 "$abstract holds no macro pgu"
+  finish 0 "$abstract holds no macro $top"
 }
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set misses {}

@@ -216,7 +216,7 @@ def process_tree_rss(pids):
 def main():
     parser = argparse.ArgumentParser(description="Run the kit's DRC deck over every window of the die")
     parser.add_argument("gds")
-    parser.add_argument("--signoff", default=os.environ.get("SIGNOFF_DIR", "build/signoff/pgu"),
+    parser.add_argument("--signoff", default=os.environ.get("SIGNOFF_DIR", f"build/signoff/{os.environ.get('DESIGN', 'pgu')}"),
                         help="sign-off's report folder of the same layout")
     parser.add_argument("--signoff-root", default=os.environ.get("SIGNOFF_ROOT"),
                         help="folder that the report's input paths start from (default: three above the report)")

@@ -83,11 +83,83 @@ def write_reference(arguments):
     print(f"lef compare: wrote {len(outside)} lines outside the obstructions of {arguments.lef} to {arguments.out}")
 
 
+# Read the size and each pin's use, direction and shapes from the text outside the obstructions
+def read_pins(lines, path):
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE" and len(words) >= 4:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = pins.setdefault(words[1], {"use": None, "direction": None, "shapes": []})
+        elif pin is not None and words[0] == "END" and len(words) == 2:
+            pin = None
+        elif pin is not None and words[0] in ("USE", "DIRECTION"):
+            pin[words[0].lower()] = words[1]
+        elif pin is not None and words[0] == "LAYER":
+            layer = words[1]
+        elif pin is not None and words[0] == "RECT":
+            try:
+                pin["shapes"].append((layer, *(float(word) for word in words[1:5])))
+            except ValueError:
+                print(f"lef compare: FAIL, cannot read the line '{line.strip()}' of {path}")
+                sys.exit(1)
+    if size is None:
+        print(f"lef compare: FAIL, {path} holds no macro size")
+        sys.exit(1)
+    return size, pins
+
+
+# Hold a shorter block to the reference: the same height, the given width, and every signal pin with its edge,
+# layer, size and y, the east pins moved with the east edge
+def compare_width(reference_lines, lines, width, shown):
+    (reference_width, reference_height), reference_pins = read_pins(reference_lines, "the reference")
+    (found_width, found_height), pins = read_pins(lines, "the abstract")
+    faults = []
+    if abs(found_height - reference_height) > 0.0005:
+        faults.append(f"height {found_height:g} um, the reference's is {reference_height:g} um")
+    if abs(found_width - width) > 0.0005:
+        faults.append(f"width {found_width:g} um, {width:g} um expected")
+    shift = found_width - reference_width
+    signals = {name: pin for name, pin in reference_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in sorted(signals.items()):
+        if name not in pins:
+            faults.append(f"pin {name} is missing")
+            continue
+        expected = []
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            moved = shift if x1 > reference_width / 2 else 0.0
+            expected.append((layer, round(x1 + moved, 3), y1, round(x2 + moved, 3), y2))
+        found = [(layer, round(x1, 3), y1, round(x2, 3), y2) for layer, x1, y1, x2, y2 in pins[name]["shapes"]]
+        if (pins[name]["use"], pins[name]["direction"]) != (pin["use"], pin["direction"]):
+            faults.append(f"pin {name} is {pins[name]['direction']} {pins[name]['use']}, the reference's {pin['direction']} {pin['use']}")
+        elif sorted(found) != sorted(expected):
+            faults.append(f"pin {name} has {found}, {expected} expected")
+    extra = sorted(name for name, pin in pins.items() if name not in signals and pin["use"] not in ("POWER", "GROUND"))
+    faults += [f"pin {name} is not in the reference" for name in extra]
+    supplies = sum(1 for pin in pins.values() if pin["use"] in ("POWER", "GROUND"))
+    print(f"lef compare: height {found_height:g} um, width {found_width:g} um, {len(signals)} signal pins against the "
+          f"reference, east pins moved by {shift:g} um; the {supplies} supply pins follow the grid and are not compared")
+    for fault in faults[:shown]:
+        print(f"lef compare:   {fault}")
+    if len(faults) > shown:
+        print(f"lef compare:   and {len(faults) - shown} more")
+    return len(faults)
+
+
 def check_reference(arguments):
     print(f"lef compare: {arguments.lef} against the reference {arguments.reference}")
     reference, _ = read_lef(arguments.reference)
     outside, _ = read_lef(arguments.lef)
-    faults = compare_outside(reference, outside, "the reference", arguments.shown)
+    if arguments.width is None:
+        faults = compare_outside(reference, outside, "the reference", arguments.shown)
+    else:
+        faults = compare_width(reference, outside, arguments.width, arguments.shown)
     print(f"lef compare: {'FAIL' if faults else 'PASS'}")
     sys.exit(1 if faults else 0)
 
@@ -103,6 +175,7 @@ def main():
     check.add_argument("lef")
     check.add_argument("--reference", required=True)
     check.add_argument("--shown", type=int, default=5)
+    check.add_argument("--width", type=float, help="the block's own width in um, for a block of the reference's height")
     arguments = parser.parse_args()
     {"write": write_reference, "check": check_reference}[arguments.command](arguments)
 

@@ -20,6 +20,7 @@ foreach file [list $layout $sdc] {
 puts "path_group_report: $group on $layout with $sdc"
 
 # Read the libraries of both corners
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
@@ -28,7 +29,7 @@ foreach {corner suffix} {slow SS fast FF} {
     }
     read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_*.lib]
   }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x256.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$sram_macro.lib
 }
 
 # Read the layout
@@ -36,7 +37,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $layout
 
 # Propagate the clock once a tree drives it

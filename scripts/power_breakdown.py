@@ -18,8 +18,10 @@ sys.path.insert(0, HERE)
 import unit_sizes
 
 REPOSITORY = os.path.dirname(HERE)
-SRAM = "fakeram7_64x256"
+DESIGN = os.environ.get("DESIGN", "pgu")
+SRAM = os.environ.get("SRAM_MACRO", "fakeram7_64x256")
 TOLERANCE = 0.01
+SRAM_REPLACES = {"fakeram7_256x256": 4}
 FULL_RATE = 0.99
 SPLIT = ("internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw", "sequential_power_mw",
          "combinational_power_mw", "macro_power_mw")
@@ -69,6 +71,29 @@ def read_instances(path):
     if not instances:
         raise Failure(f"{path}: no instances")
     return instances
+
+
+def read_macro_power(path):
+    # Follow the includes, which add up and cannot override one another
+    with open(need(path), "rb") as config_file:
+        config = tomllib.load(config_file)
+    macro_mw = dict(config.get("power", {}).get("macro_mw", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        macro_mw.update(read_macro_power(os.path.join(REPOSITORY, name)))
+    return macro_mw
+
+
+def read_power_goal(path):
+    # Take the tightest power goal of the configuration and its includes
+    with open(need(path), "rb") as config_file:
+        config = tomllib.load(config_file)
+    bounds = [goal["max"] for goal in config.get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        bound = read_power_goal(os.path.join(REPOSITORY, name))
+        bounds += [bound] if bound is not None else []
+    return min(bounds) if bounds else None
 
 
 def read_activity(path, pins):
@@ -274,7 +299,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", help="sign-off output folder of the block (holds power/ and report.json)")
     parser.add_argument("--out", help="write the report here too")
-    parser.add_argument("--limits", default=os.path.join(REPOSITORY, "signoff", "pgu.limits.toml"))
+    parser.add_argument("--limits", default=os.path.join(REPOSITORY, "signoff", f"{DESIGN}.toml"),
+                        help="sign-off configuration that gives the SRAM power estimate, its includes read too")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--tables", help="reuse the register tables of an earlier run in this folder instead of running openroad")
     parser.add_argument("--work", help="folder for the register tables and the openroad log")
@@ -304,11 +330,10 @@ def build_report(args):
     power = read_instances(instances_path)
     with open(report_path) as report_file:
         figures = json.load(report_file).get("figures", {})
-    if not isinstance(figures.get("power_mw"), (int, float)):
-        raise Failure(f"{report_path}: no figure power_mw")
-    with open(need(args.limits), "rb") as limits_file:
-        limits = tomllib.load(limits_file)
-    macro_mw = limits.get("power", {}).get("macro_mw", {}).get(SRAM)
+    macro_mw = read_macro_power(args.limits).get(SRAM)
+    goal_mw = read_power_goal(args.limits)
+    if not isinstance(figures.get("power_mw"), (int, float)) and goal_mw is None:
+        raise Failure(f"{report_path}: no figure power_mw, and {args.limits} gives no power goal to judge the total by")
 
     # Take the period from the power check's own SDC where a run of the power check alone reports none
     if not isinstance(figures.get("period_clk_ns"), (int, float)):
@@ -327,13 +352,28 @@ def build_report(args):
     estimate = srams * macro_mw * 1e-3
     cell_total = sum(internal + switching + leakage for _, internal, switching, leakage in power.values())
     total = cell_total + estimate
-    signoff_total = figures["power_mw"] * 1e-3
-    difference = (total - signoff_total) / signoff_total
-    agreement = (f"cells {milliwatts(cell_total)} mW + {srams} SRAMs x {macro_mw} mW = {milliwatts(total)} mW, "
-                 f"sign-off power_mw {milliwatts(signoff_total)} mW, difference {difference * 100:+.4f}%")
-    progress(agreement)
-    if abs(difference) > TOLERANCE:
-        raise Failure(f"the total is {difference * 100:+.2f}% off the sign-off figure, more than {TOLERANCE * 100:.0f}%")
+    if isinstance(figures.get("power_mw"), (int, float)):
+        signoff_total = figures["power_mw"] * 1e-3
+        difference = (total - signoff_total) / signoff_total
+        agreement = (f"cells {milliwatts(cell_total)} mW + {srams} SRAMs x {macro_mw} mW = {milliwatts(total)} mW, "
+                     f"sign-off power_mw {milliwatts(signoff_total)} mW, difference {difference * 100:+.4f}%")
+        progress(agreement)
+        if abs(difference) > TOLERANCE:
+            raise Failure(f"the total is {difference * 100:+.2f}% off the sign-off figure, more than {TOLERANCE * 100:.0f}%")
+
+    # Judge the total by the goal where sign-off gives no power figure
+    # A deep SRAM's view has the leakage of a shallow one, so its leakage is counted once for each of the shallow
+    # SRAMs that it replaces, and the goal is judged on that total.
+    else:
+        replaces = SRAM_REPLACES.get(SRAM, 1)
+        sram_leakage = sum(leakage for cell, _, _, leakage in power.values() if cell == SRAM)
+        held = total + (replaces - 1) * sram_leakage
+        agreement = (f"cells {milliwatts(cell_total)} mW + {srams} SRAMs x {macro_mw} mW = {milliwatts(total)} mW; "
+                     f"sign-off gives no power figure; with each SRAM's leakage counted {replaces} times "
+                     f"{milliwatts(held)} mW against the goal of {goal_mw} mW")
+        progress(agreement)
+        if held * 1e3 > goal_mw:
+            raise Failure(f"the total of {milliwatts(held)} mW is over the goal of {goal_mw} mW")
 
     # Split the register power with a second OpenSTA run
     libraries = read_libraries(need(os.path.join(signoff, "power", "power.tcl")))
@@ -432,7 +472,8 @@ def build_report(args):
         ("Leakage", milliwatts(classes["leakage"]), sign_off_run),
         ("  SRAM leakage", milliwatts(leakage_sram), sign_off_run),
         ("SRAM, Liberty view", milliwatts(classes["sram"]), sign_off_run),
-        ("SRAM, estimate", milliwatts(estimate), f"{srams} x {macro_mw} mW from the limits, added by sign-off"),
+        ("SRAM, estimate", milliwatts(estimate), f"{srams} x {macro_mw} mW from the limits, added by "
+         + ("sign-off" if isinstance(figures.get("power_mw"), (int, float)) else "this breakdown")),
         ("Total", milliwatts(class_total), ""),
     ]
 
@@ -507,7 +548,8 @@ def build_report(args):
         "",
         f"Agreement: {agreement}.",
         f"Reproduction: {reproduction}.",
-        "Sign-off's own split (mW): " + ", ".join(f"{key.removesuffix('_power_mw')} {figures[key]:.3f}" for key in SPLIT if isinstance(figures.get(key), (int, float))) + ".",
+        "Sign-off's own split (mW): " + (", ".join(f"{key.removesuffix('_power_mw')} {figures[key]:.3f}" for key in SPLIT
+                                                    if isinstance(figures.get(key), (int, float))) or "none, since it gives no power figure") + ".",
         "",
         "Power by class",
         "--------------",

@@ -217,6 +217,14 @@ def box_of(component, sizes, dbu):
     return x, y, x + round(width * dbu), y + round(height * dbu)
 
 
+def core_box(rows):
+    # Take the core's top as the top of the highest row, one row pitch above its origin
+    heights = sorted({row[1] for row in rows})
+    pitch = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0)
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] * row[4] for row in rows), max(row[1] for row in rows) + pitch)
+
+
 def unit_spans(components, sizes, dbu, rows, pattern, halo):
     columns = defaultdict(dict)
     for name, (master, status, place) in components.items():
@@ -228,11 +236,7 @@ def unit_spans(components, sizes, dbu, rows, pattern, halo):
             columns[int(match.group(1))][int(match.group(2)) // 2] = (box[0], box[2])
     if not columns:
         raise CheckError("no placed SRAMs to find the regions by")
-    # Take the core's top as the top of the highest row, one row pitch above its origin
-    heights = sorted({row[1] for row in rows})
-    pitch = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0)
-    core = (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[0] + row[2] * row[4] for row in rows), max(row[1] for row in rows) + pitch)
+    core = core_box(rows)
     lanes = len(columns)
     spans = {"ingress": (core[0], columns[0][0][0] - halo)}
     for lane in sorted(columns):
@@ -242,7 +246,27 @@ def unit_spans(components, sizes, dbu, rows, pattern, halo):
     return spans, core
 
 
-def planned_groups(spans, dbu, pitch, grid_rows):
+def deep_unit_spans(components, blocks, dbu, rows, settings):
+    # Split the core by the region widths alone, one SRAM a lane, with the centre after the western half
+    core = core_box(rows)
+    lanes = sum(1 for master, _, _ in components.values() if master in blocks)
+    if not lanes:
+        raise CheckError("no SRAMs to count the lanes by")
+    ingress, egress, centre = (float(settings[f"{unit}_region_width"]) for unit in ("ingress", "egress", "centre"))
+    lane_width = (core[2] / dbu - core[0] / dbu - ingress - egress - centre) / lanes
+    x = core[0] / dbu + ingress
+    spans = {"ingress": (core[0], tcl_round(x * dbu))}
+    for lane in range(lanes):
+        if lane == lanes // 2:
+            spans["centre"] = (tcl_round(x * dbu), tcl_round((x + centre) * dbu))
+            x += centre
+        spans[f"lane{lane}"] = (tcl_round(x * dbu), tcl_round((x + lane_width) * dbu))
+        x += lane_width
+    spans["egress"] = (tcl_round(x * dbu), core[2])
+    return spans, core
+
+
+def planned_groups(spans, dbu, pitch, grid_rows, group_box, macro_boxes):
     groups = {}
     columns_of = {}
     for unit, (west, east) in spans.items():
@@ -250,6 +274,11 @@ def planned_groups(spans, dbu, pitch, grid_rows):
         columns_of[unit] = columns
         for column in range(columns):
             for grid_row in range(grid_rows):
+
+                # Leave out a grid point on an SRAM or its halo, as the flow does
+                lx, ly, ux, uy = group_box(west, (east - west) / columns, column, grid_row)
+                if any(lx < right and ux > left and ly < top and uy > bottom for left, bottom, right, top in macro_boxes):
+                    continue
                 label = unit
                 if unit == "centre":
                     middle = column == columns // 2 and grid_row == grid_rows // 2
@@ -307,7 +336,8 @@ def main():
     parser.add_argument("--map", help="write the spare map CSV here")
     parser.add_argument("--used", help="ECO patch whose spare cells the layout uses")
     parser.add_argument("--base", help="DEF before the ECO, to compare the spares' places with")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", default="flow/settings.tcl",
+                        help="flow settings, with the derivative's own file beside it read over them where DESIGN names one")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
     if bool(args.used) != bool(args.base):
@@ -322,10 +352,18 @@ def main():
 def check(args):
     failures = []
 
-    # Read the plan
+    # Read the plan, and the derivative's settings over it as the flow reads them
     settings = read_settings(args.settings)
+    design = os.environ.get("DESIGN", "pgu")
+    if design != "pgu":
+        overrides = os.path.join(os.path.dirname(args.settings), f"settings_{design.replace('pgu_', '')}.tcl")
+        settings.update(read_settings(overrides))
+        print(f"check_spares: {design} settings from {overrides}")
+    deep = settings.get("sram_layout") == "deep"
     wanted = ["spare_cells", "spare_tie_cell", "spare_grid_rows", "spare_pitch", "spare_max_distance", "sram_halo",
-              "sram_name_pattern"]
+              "sram_name_pattern", "spare_group_width", "core_rows", "row_height"]
+    if deep:
+        wanted += ["ingress_region_width", "egress_region_width", "centre_region_width"]
     missing = [name for name in wanted if name not in settings]
     if missing:
         raise CheckError(f"{args.settings} does not set {' '.join(missing)}")
@@ -344,7 +382,7 @@ def check(args):
     # Read the layout
     lef_dir = os.path.join(args.platform, "lef")
     lef_files = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
-    lef_files.append(os.path.join(lef_dir, "fakeram7_64x256.lef"))
+    lef_files.append(os.path.join(lef_dir, os.environ.get("SRAM_MACRO", "fakeram7_64x256") + ".lef"))
     sizes, blocks, directions = read_lef(lef_files)
     print(f"check_spares: reading {args.design}")
     dbu, rows, components, nets = read_def(args.design)
@@ -377,8 +415,26 @@ def check(args):
 
     # Work out the regions and the planned groups
     halo = round(float(settings["sram_halo"]) * dbu)
-    spans, core = unit_spans(components, sizes, dbu, rows, settings["sram_name_pattern"], halo)
-    groups, columns_of = planned_groups(spans, dbu, pitch, grid_rows)
+    if deep:
+        spans, core = deep_unit_spans(components, blocks, dbu, rows, settings)
+    else:
+        spans, core = unit_spans(components, sizes, dbu, rows, settings["sram_name_pattern"], halo)
+    row_ys = sorted({row[1] for row in rows})
+    group_rows = (int(settings["core_rows"]) - 2) // grid_rows
+    group_width = float(settings["spare_group_width"])
+    row_height = tcl_round(float(settings["row_height"]) * dbu)
+
+    def group_box(west, column_width, column, grid_row):
+        first_row = grid_row * group_rows + group_rows // 2
+        x0 = tcl_round(west + (column + 0.5) * column_width - group_width * dbu / 2)
+        return x0, row_ys[first_row], x0 + tcl_round(group_width * dbu), row_ys[first_row + 1] + row_height
+
+    macro_boxes = []
+    for component in components.values():
+        if component[0] in blocks and component[2]:
+            box = box_of(component, sizes, dbu)
+            macro_boxes.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+    groups, columns_of = planned_groups(spans, dbu, pitch, grid_rows, group_box, macro_boxes)
     for unit, (west, east) in spans.items():
         print(f"check_spares: region {unit} {west / dbu:.2f} to {east / dbu:.2f} um, {columns_of[unit]} columns")
 

@@ -24,20 +24,21 @@ foreach file [list $layout $sdc $spef] {
 puts "sram_paths: $corner setup and hold on $layout with $sdc and $spef"
 
 # Read the corner's libraries
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
 foreach vt {LVT RVT SLVT} {
   foreach kind {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib.gz]] 0]
   }
   read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform_dir/lib/NLDM/$sram_macro.lib
 
 # Read the layout
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $layout
 
 # Read the constraints on the routed tree
@@ -54,9 +55,9 @@ if {[info exists ::sram_hold]} {
 read_spef $spef
 
 # Find the SRAM pins
-set srams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
+set srams [get_cells -hierarchical -filter "ref_name == $sram_macro"]
 if {[llength $srams] == 0} {
-  finish 0 "no fakeram7_64x256 in $layout"
+  finish 0 "no $sram_macro in $layout"
 }
 set clock_pins [get_pins -of_objects $srams -filter "name == clk"]
 set input_pins [get_pins -of_objects $srams -filter "direction == input && name != clk"]

@@ -32,18 +32,19 @@ file mkdir $out_dir
 puts "timing_census: $mode $corner on $layout with $spef"
 
 # Read the corner's libraries and the layout
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
 foreach vt {LVT RVT SLVT} {
   foreach kind {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib.gz]] 0]
   }
   read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform_dir/lib/NLDM/$sram_macro.lib
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $layout
 
 # Time the built tree on the extracted wires

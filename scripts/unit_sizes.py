@@ -285,7 +285,7 @@ def main():
 
     lef_dir = os.path.join(args.platform, "lef")
     lef_files = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
-    lef_files.append(os.path.join(lef_dir, "fakeram7_64x256.lef"))
+    lef_files.append(os.path.join(lef_dir, os.environ.get("SRAM_MACRO", "fakeram7_64x256") + ".lef"))
     for path in [args.design] + lef_files:
         if not os.path.isfile(path):
             print(f"unit_sizes: missing {path}")

@@ -44,5 +44,6 @@ proc read_corner_liberty {platform_dir corner liberty_dir} {
     file rename -force $partial $copy
     read_liberty $copy
   }
-  read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+  set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_64x256"}]
+  read_liberty $platform_dir/lib/NLDM/$sram_macro.lib
 }

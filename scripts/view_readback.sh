@@ -2,6 +2,7 @@
 # Read one hand-off SDC back on the views
 
 set -uo pipefail
+design=${DESIGN:-pgu}
 sdc=${1:-}
 corner=${2:-}
 log=${3:-}
@@ -15,10 +16,10 @@ if [ -z "$sdc" ] || [ -z "$corner" ] || [ -z "$log" ]; then
   exit 1
 fi
 mkdir -p "$(dirname "$log")"
-echo "$label: sta on $view_dir/pgu.v and $view_dir/pgu_$corner.spef"
+echo "$label: sta on $view_dir/$design.v and $view_dir/${design}_$corner.spef"
 
 # Time the views under the SDC in a session of its own
-VIEW_NETLIST=$view_dir/pgu.v VIEW_SPEF=$view_dir/pgu_$corner.spef VIEW_SDC=$sdc VIEW_CORNER=$corner \
+VIEW_NETLIST=$view_dir/$design.v VIEW_SPEF=$view_dir/${design}_$corner.spef VIEW_SDC=$sdc VIEW_CORNER=$corner \
   VIEW_LIBERTY_DIR=${view_dir}_work/liberty \
   timeout "$timeout_s" sta -no_init -no_splash -threads 1 -exit scripts/view_readback.tcl > "$log" 2>&1
 status=$?

@@ -2,6 +2,7 @@
 # Hand-off SDC of each mode and corner, resolved on the routed layout
 
 set -uo pipefail
+design=${DESIGN:-pgu}
 layout=${1:-}
 view_dir=${VIEW_DIR:-build/views}
 work_dir=${view_dir}_work
@@ -20,7 +21,7 @@ fi
 for mode in func shift; do
   for corner in $corners; do
     echo "view_sdc: measuring the arrival of $mode at $corner"
-    VIEW_DEF=$layout VIEW_SPEF=$view_dir/pgu_$corner.spef VIEW_SDC=constraints/pgu_$mode.sdc \
+    VIEW_DEF=$layout VIEW_SPEF=$view_dir/${design}_$corner.spef VIEW_SDC=constraints/pgu_$mode.sdc \
       VIEW_LIBERTY_DIR=$work_dir/liberty VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_ARRIVAL=$work_dir/arrival_${mode}_$corner.txt \
       timeout "$timeout_s" openroad -exit -no_init -threads 1 scripts/view_arrival.tcl \
       > "$work_dir/arrival_${mode}_$corner.log" 2>&1 &
@@ -38,11 +39,11 @@ echo "view_sdc: arrivals measured in $((SECONDS - start)) s"
 
 # Write one SDC for each mode and corner with that corner's arrival
 # The single file of each mode that older builds wrote is removed, so that no stale copy is handed off.
-rm -f "$view_dir/pgu_func.sdc" "$view_dir/pgu_shift.sdc"
+rm -f "$view_dir/${design}_func.sdc" "$view_dir/${design}_shift.sdc"
 for mode in func shift; do
   for corner in $corners; do
     tclsh scripts/view_sdc.tcl constraints/pgu_$mode.sdc "$work_dir/arrival_${mode}_$corner.txt" $corner \
-      "$view_dir/pgu_${mode}_$corner.sdc" || exit 1
+      "$view_dir/${design}_${mode}_$corner.sdc" || exit 1
   done
 done
 
@@ -57,7 +58,7 @@ for mode in func shift; do
       compare=""
     fi
     env $compare VIEW_DIR="$view_dir" VIEW_TIMEOUT_S="$timeout_s" \
-      scripts/view_readback.sh "$view_dir/pgu_${mode}_$corner.sdc" $corner "$work_dir/readback_${mode}_$corner.log" \
+      scripts/view_readback.sh "$view_dir/${design}_${mode}_$corner.sdc" $corner "$work_dir/readback_${mode}_$corner.log" \
       > "$work_dir/readback_${mode}_$corner.out" 2>&1 &
   done
   wait
@@ -70,4 +71,4 @@ if [ $failed -gt 0 ]; then
   echo "view_sdc: FAIL, $failed of 6 readbacks failed, after $((SECONDS - start)) s"
   exit 1
 fi
-echo "view_sdc: PASS, pgu_func and pgu_shift at SS, TT and FF each read back at its own corner in $((SECONDS - start)) s"
+echo "view_sdc: PASS, ${design}_func and ${design}_shift at SS, TT and FF each read back at its own corner in $((SECONDS - start)) s"

@@ -7,9 +7,10 @@
 set -uo pipefail
 good=${1:-${FLOW_DIR:-build/flow}/pgu.gds}
 def=${2:-${FLOW_DIR:-build/flow}/eco_route.def}
-signoff_dir=${SIGNOFF_DIR:-build/signoff/pgu}
+signoff_dir=${SIGNOFF_DIR:-build/signoff/${DESIGN:-pgu}}
+sram=${SRAM_MACRO:-fakeram7_64x256}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-bad_dir=build/checks/faults/drc
+bad_dir=${CHECK_DIR:-build/checks}/faults/drc
 bad=$bad_dir/pgu_bad_spacing.gds
 rm -rf "$bad_dir"
 mkdir -p "$bad_dir/signoff/drc"
@@ -19,13 +20,14 @@ done
 
 # Plant the wire in a copy of the layout
 echo "bad_spacing: planting an M5 wire over the first SRAM of $def in a copy of $good"
-place=$(python3 - "$good" "$def" "$platform_dir/lef/fakeram7_64x256.lef" "$bad" <<'EOF'
+place=$(python3 - "$good" "$def" "$platform_dir/lef/$sram.lef" "$bad" <<'EOF'
 import re
 import sys
 
 import klayout.db as db
 
 good, def_path, lef_path, bad = sys.argv[1:]
+sram_name = lef_path.rsplit("/", 1)[-1].removesuffix(".lef")
 M5 = (50, 0)
 GAP = 0.012
 WIDTH = 0.024
@@ -39,7 +41,7 @@ for line in open(def_path):
     words = line.split()
     if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
         units = float(words[3])
-    match = re.match(r"\s*- (\S+) fakeram7_64x256 .*(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+    match = re.match(r"\s*- (\S+) " + sram_name + r" .*(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
     if match:
         sram = match
         break

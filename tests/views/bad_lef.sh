@@ -2,7 +2,8 @@
 # Abstract comparison on a moved pin and on new obstructions
 
 set -uo pipefail
-lef=${1:-${VIEW_DIR:-build/views}/pgu.lef}
+design=${DESIGN:-pgu}
+lef=${1:-${VIEW_DIR:-build/views}/$design.lef}
 reference=${2:-flow/abstract_1.3.lef}
 bad_dir=${VIEW_DIR:-build/views}_work/bad_lef
 mkdir -p "$bad_dir"
@@ -11,8 +12,9 @@ for file in "$lef" "$reference"; do
 done
 
 # Compare one copy with the reference, keeping the log
+# LEF_WIDTH holds --width and the block's width for a block shorter than the reference.
 compare() {
-  python3 scripts/lef_compare.py check "$bad_dir/$1.lef" --reference "$reference" > "$bad_dir/$1.log" 2>&1
+  python3 scripts/lef_compare.py check "$bad_dir/$1.lef" --reference "$reference" ${LEF_WIDTH:-} > "$bad_dir/$1.log" 2>&1
 }
 
 # Move the first rectangle of egress_tuser by one database unit
@@ -29,7 +31,7 @@ if compare moved_pin; then
   exit 1
 fi
 grep "^lef compare: " "$bad_dir/moved_pin.log"
-if ! grep -q "^lef compare:   in pin egress_tuser," "$bad_dir/moved_pin.log"; then
+if ! grep -q "^lef compare:   \(in \)\?pin egress_tuser[ ,]" "$bad_dir/moved_pin.log"; then
   echo "bad_lef: FAIL, the comparison failed without naming egress_tuser"
   exit 1
 fi
