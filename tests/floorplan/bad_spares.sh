@@ -9,6 +9,12 @@ group=spare_lane1_1_2
 mkdir -p "$bad_dir"
 [ -f "$good" ] || { echo "bad_spares: FAIL, no layout at $good"; exit 1; }
 
+# Take lane 1's first group where the floorplan left that grid point out over an SRAM
+if ! grep -q -- "- ${group}_" "$good"; then
+  group=$(awk '$1 == "-" && match($2, /^spare_lane1_[0-9]+_[0-9]+_/) { print substr($2, 1, RLENGTH - 1); exit }' "$good")
+  [ -n "$group" ] || { echo "bad_spares: FAIL, no spare group of lane 1 in $good"; exit 1; }
+fi
+
 # Pass the layout as it is
 echo "bad_spares: checking $good"
 if ! python3 scripts/spare_map.py "$good" > "$bad_dir/good_spares.log" 2>&1; then
