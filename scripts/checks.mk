@@ -26,7 +26,7 @@ vt_share: $(CHECK_STAGE)
 path_group_report: $(CHECK_STAGE)
 	@mkdir -p $(CHECK_DIR)
 	@echo "path_group_report: openroad scripts/path_group_report.tcl on $(CHECK_DEF)"
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(check_spef) $(CHECK_TIMEOUT) \
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(check_spef) CHECK_LOG_DIR=$(CHECK_DIR) $(CHECK_TIMEOUT) \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/path_group_report.tcl > $(CHECK_DIR)/path_group_report.log 2>&1; \
 	  status=$$?; grep "^path_group_report:" $(CHECK_DIR)/path_group_report.log; \
 	  [ $$status -eq 0 ] || { echo "path_group_report: FAIL, openroad ended with $$status"; exit 1; }
@@ -64,7 +64,7 @@ hold_kinds: $(CHECK_STAGE)
 test_checks: $(CHECK_STAGE)
 	tests/faults/vt_share.sh $(CHECK_DEF)
 	tests/faults/path_group.sh $(CHECK_DEF)
-	tests/faults/sram_paths.sh $(CHECK_DEF)
+	CHECK_SPEF=$(CHECK_DIR)/path_group_report.spef tests/faults/sram_paths.sh $(CHECK_DEF)
 	tests/faults/clock_report.sh $(CHECK_DEF)
 	SCAN_SIM="$(SCAN_SIM)" tests/faults/scan_flush.sh $(CHECK_DEF)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tests/faults/equiv_gate.sh $(CHECK_DEF)
