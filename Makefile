@@ -79,13 +79,15 @@ endef
 pin_plan:
 	python3 scripts/pin_plan.py
 
-# SRAM scales of both SDCs against the kit's cell libraries, and the check on an optimistic row
+# SRAM scales of both SDCs against the kit's cell libraries, the check on an optimistic row, and both SDCs read
+# with no SRAM loaded, where they must stop
 .PHONY: check_sram_scale test_sram_scale
 check_sram_scale:
 	python3 scripts/sram_scale.py --check constraints/pgu_func.sdc constraints/pgu_shift.sdc
 
 test_sram_scale:
 	tests/sram_scale/bad_table.sh
+	tests/sram_scale/no_sram.sh
 
 synth: $(call stamp,synth,SYNTH_KEY)
 floorplan: $(call stamp,floorplan,FLOORPLAN_KEY)
