@@ -9,7 +9,7 @@ mkdir -p "$work/power"
 
 # Without a sign-off power figure the total is judged by the goal, so one SRAM takes 5 mW more
 cp "$signoff/report.json" "$work/report.json" || { echo "power test: FAIL, no $signoff/report.json"; exit 1; }
-if ! grep -q '"power_mw"' "$signoff/report.json"; then
+if ! python3 -c 'import json, sys; sys.exit("power_mw" not in json.load(open(sys.argv[1])).get("figures", {}))' "$signoff/report.json"; then
   echo "power test: copying $signoff with its first SRAM 5 mW higher in power/instances.tsv"
   cp "$signoff/power/mode.sdc" "$work/power/mode.sdc" || { echo "power test: FAIL, no $signoff/power/mode.sdc"; exit 1; }
   awk -F'\t' -v OFS='\t' -v sram="$sram" '$2 == sram && !raised { $3 += 0.005; $6 += 0.005; raised = 1 } { print } END { exit !raised }' \
