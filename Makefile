@@ -360,9 +360,11 @@ test: check_sram_scale test_sram_scale test_sram_model test_sram_model_bad test_
   test_trace test_eco test_function test_flow test_deep
 
 # The derivative's bench at every lane count, its port traces, its function checks and its flow
+# The folders and file lists that this make exports for pgu are dropped, so that the derivative sets its own.
 .PHONY: test_deep
 test_deep:
-	$(MAKE) --no-print-directory DESIGN=pgu_deep test_lanes test_trace test_function test_flow
+	env -u FLOW_DIR -u RTL_FILES -u VIEW_DIR -u SIGNOFF_DIR \
+	  $(MAKE) --no-print-directory DESIGN=pgu_deep test_lanes test_trace test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
