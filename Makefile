@@ -28,8 +28,6 @@ endif
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_FILE)")); $(1)')
 
-include scripts/checks.mk
-
 LANES ?= 4
 PERIOD_PS ?= 666
 THREADS ?= 8
@@ -42,6 +40,8 @@ SRAM_MACRO := $(call design_field,print(d["macros"][0]))
 FUNC_SDC := constraints/pgu_func.sdc
 export DESIGN DESIGN_FILE FLOW_DIR PLATFORM_DIR THREADS LANES PERIOD_PS RTL_FILES RTL_DEFINES SRAM_MACRO
 export SDC_FILE := $(FUNC_SDC)
+
+include scripts/checks.mk
 
 # Stage keys
 # Each stage is keyed on the content of its inputs and on the key of the stage before it,
