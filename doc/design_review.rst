@@ -652,7 +652,10 @@ against about 1,490 tracks) and the outline's arithmetic.
        is loaded. The layout was rebuilt with the scales (deep-3).
      - Sign-off timing on deep-3 and later, ``make sram_paths
        DESIGN=pgu_deep``, and the SDC's error on a session without an SRAM.
-     - planned
+     - passes: deep-3 on are timed at the SRAM's corner; on deep-closure-1
+       sign-off's hold at FF is +5.3 ps, the SRAM write data +12.9 ps
+       (census) and the SRAM inputs +12.2 ps (``make sram_paths``),
+       and ``tests/sram_scale/no_sram.sh`` stops both SDCs with no SRAM
    * - R47
      - The derivative's configuration includes the locked limits, whose SRAM
        power names fakeram7_64x256, and included files cannot override one
@@ -667,7 +670,9 @@ against about 1,490 tracks) and the outline's arithmetic.
        same powers.
      - ``make power_breakdown`` and ``make ir_drop`` with
        ``DESIGN=pgu_deep``, each seen to fail on a bad input.
-     - planned
+     - open: the three rows stay in ``signoff/pending``; own checks on
+       deep-closure-1 give 99.0 mW (97.5 mW unadjusted) and 0.76% VDD,
+       0.65% VSS, and each fails its bad input
    * - R48
      - The build of ``pgu`` was shown unchanged only for the RTL: the changed
        floorplan, spare, grid and set-up scripts had not been run for ``pgu``,
@@ -678,7 +683,8 @@ against about 1,490 tracks) and the outline's arithmetic.
        compared with ``eco/base_def.sha256``. ``make signoff`` now runs that
        comparison (``make base_check``) after the layout.
      - ``make base_check`` in ``make signoff``.
-     - planned
+     - passes: the base check on ``make signoff`` at commit 6aa59ea found
+       closure-5's DEF (a4b085ea...)
    * - R49
      - The plan's reason for the strip's height says a 6:1 outline would be
        about 92 µm high. It would be 89.7 µm with an 85.4 µm core, less than
@@ -690,7 +696,7 @@ against about 1,490 tracks) and the outline's arithmetic.
        integration guide states the outline, and the runs table lists every
        deep run.
      - Specification, Derivative pgu_deep; ``runs/runs.rst``.
-     - planned
+     - done
    * - R50
      - The derivative's outline is fixed at 8,006 sites for every lane count.
        At 5 lanes the core would be about 76% full and each lane's logic
@@ -700,7 +706,7 @@ against about 1,490 tracks) and the outline's arithmetic.
        lane counts are built and tested on the RTL. A layout at another lane
        count would take its outline from its own freeze.
      - ``make test_lanes DESIGN=pgu_deep``.
-     - planned
+     - done: the bench passes at 2, 3 and 5 lanes on the derivative's RTL
    * - R51
      - The deep SRAM's Liberty view has the leakage (128.9 µW) and clock
        energy of the shallow one, so four of them show about 1.5 mW less
@@ -712,7 +718,7 @@ against about 1,490 tracks) and the outline's arithmetic.
        replaces (its internal power per access already adds up to theirs).
        The goal is judged on that figure.
      - ``make power_breakdown DESIGN=pgu_deep``.
-     - planned
+     - done: 97.467 mW becomes 99.014 mW, against 101.5 mW
    * - R52
      - In the derivative the slot select register ``read_slot`` drives
        nothing, which is dead code, and a mutant there would survive.
@@ -722,4 +728,5 @@ against about 1,490 tracks) and the outline's arithmetic.
        from the derivative's netlist (no cell remains), and sign-off replaces
        a mutant that changes no output once a proof shows it.
      - The derivative's netlist and sign-off's mutants on it.
-     - planned
+     - done: no cell of it in the derivative's netlist (22,972 registers
+       against 22,980), and no mutant was drawn there

@@ -3,7 +3,8 @@ Integration guide
 
 The grand-product unit is delivered as a flat hard block named ``pgu``. It has
 one clock, one synchronous reset and one supply pair, and it holds sixteen
-fakeram7_64x256 SRAMs. You place sixteen copies on the prover chip, each in a
+fakeram7_64x256 SRAMs. A shorter derivative, ``pgu_deep``, holds four
+fakeram7_256x256 with the same ports (Derivative pgu_deep, below). You place sixteen copies on the prover chip, each in a
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
@@ -488,3 +489,65 @@ is still an estimate. The power figure and the drop analysis add 2 mW of
 internal power for each active SRAM, which is also an estimate. With every
 SRAM clock gated, each access costs the SRAM clock pin 2.69 pJ by the Liberty
 view.
+
+
+Derivative pgu_deep
+-------------------
+
+``pgu_deep`` is the same unit in a shorter strip, for a prover chip that needs
+less area. It is meant as release 1.6 and is not released yet (see the
+release notes), so its figures here are those of its candidate layout. It holds each lane's four chunk slots in one
+fakeram7_256x256 in place of four fakeram7_64x256. Its ports, their protocol,
+the cycle of every beat, the clock, the modes, the reset and the scan
+interface are those of ``pgu``, and everything above applies to it except the
+figures given here. Every figure is from run deep-closure-1.
+
+=========================  ==============================  ==============================
+Item                       ``pgu`` (closure-5)             ``pgu_deep`` (deep-closure-1)
+=========================  ==============================  ==============================
+outline                    660.96 × 110.16 µm, 72,811 µm²  434.484 × 110.16 µm, 47,863 µm²
+SRAMs                      16 fakeram7_64x256              4 fakeram7_256x256
+supply straps on M9        30 VDD, 31 VSS                  20 VDD, 20 VSS
+power at TT, workload      101.5 mW                        97.5 mW (99.0 mW with the SRAM
+                                                           leakage counted as ``pgu``'s)
+static drop                0.77% VDD, 0.56% VSS            0.76% VDD, 0.65% VSS (own
+                                                           analysis)
+mean clock arrival, views  423.5, 334.1, 282.5 ps          317.3, 247.2, 207.7 ps
+(SS, TT, FF)
+scan chains                4 × 2,872 and 4 × 2,873         4 × 2,871 and 4 × 2,872
+spare cells                85 groups, 1,360 cells          73 groups, 1,168 cells
+=========================  ==============================  ==============================
+
+The derivative keeps the strip's height of 110.16 µm and is 3.9:1 rather than
+the requirements' 6:1. A 6:1 outline at the utilization that sizes it would be
+89.7 µm high with a core of 85.4 µm, less than the 86 µm that the 84 µm SRAM
+and its halo need, and 110.16 µm is the height that the chip's strip gives.
+Every signal pin keeps its name, edge, layer, size and y position. The west
+pins are where ``pgu`` has them, and the east pins stand on the east edge at
+x = 434.484 µm. The abstract is held to release 1.3's (and so 1.5's) height
+and signal pins with the east pins moved by −226.476 µm
+(``scripts/lef_compare.py --width``). The supply straps follow the grid's
+pitch, so there are fewer of them.
+
+The views carry the derivative's name in their file names: ``pgu_deep.gds``,
+``pgu_deep.lef``, ``pgu_deep_SS.lib`` (and TT and FF), ``pgu_deep.v``,
+``pgu_deep_SS.spef`` (and the others) and ``pgu_deep_func_SS.sdc`` (and the
+other modes and corners), which ``make views DESIGN=pgu_deep`` writes to
+``build/deep/views``. The cell inside them is still named ``pgu``: the GDS top
+cell, the LEF macro, the Liberty cell and the netlist module. The locked
+testbench instantiates ``pgu``, and sign-off reads the layout under the
+design's top name, so the derivative's RTL top stays ``pgu``. A chip that uses
+both designs must rename one of them in its own libraries.
+
+The derivative's power and drop figures are the project's own. Sign-off's
+power and IR checks stop on it, because its configuration includes the unit's
+locked limits, which name only the shallow SRAM's estimate, and those items
+stay open in ``signoff/pending`` as faults of sign-off. The power figure is
+sign-off's own table of every instance's power with 8.0 mW added for each deep
+SRAM, and the drop is solved from the same powers by ``make ir_drop``, which
+gives sign-off's own figures on ``pgu``'s layout. At 0.7 V the 97.5 mW are
+139 mA. The SRAM estimate of 8.0 mW per deep SRAM is the 2 mW of each of the
+four shallow SRAMs that it replaces, since the lane's accesses are the same,
+and like them it is an estimate. The deep SRAM's timing view has the same
+typical delays as the shallow one's and is scaled to the corners in the same
+way, so every figure that involves it is an estimate too.

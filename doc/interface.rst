@@ -8,6 +8,11 @@ has no other functional interface. The arithmetic behind the results is given
 in the specification, and ``model/pgu_model.py`` gives the expected egress
 beats for any ingress stream.
 
+Everything on this page holds for both designs, the unit ``pgu`` and its
+derivative ``pgu_deep``, which differ only in their slot memories and
+outline. The derivative's port traces equal the unit's in every cycle of all
+12 testbench runs (``make test_trace DESIGN=pgu_deep``).
+
 
 Ports
 -----

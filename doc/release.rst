@@ -4,6 +4,214 @@ Releases
 Each release of the permutation grand-product unit is one routed layout,
 built from one commit and signed off there. The newest comes first.
 
+Release 1.6, not cut
+--------------------
+
+Release 1.6 was to add the derivative ``pgu_deep`` beside the unit ``pgu``. It
+is not cut, and release 1.5 stays the released design. The derivative's
+layout, run deep-closure-1, meets its timing, power, outline, pin and drop
+targets, but the project's whole-die DRC finds 55 markers of a judged rule on
+it, and sign-off's power and ir checks cannot run on it (Sign-off, below). The
+unit's layout is release 1.5's, run closure-5, rebuilt byte for byte from
+today's sources and signed off again. The derivative is built from the same
+sources with ``DESIGN=pgu_deep``. The unit was built and signed off at
+commit 6aa59ea and the derivative at commit ef57048. The later commits add a
+check that the SDCs stop without an SRAM, mend the derivative's make steps and
+one failing case, and write the documents.
+
+What was added and why
+~~~~~~~~~~~~~~~~~~~~~~
+
+A cost-reduced prover chip asks for the unit in less area. Each lane of the
+derivative holds its four chunk slots in one fakeram7_256x256 instead of four
+fakeram7_64x256, with the slot number as the top two address bits, so no
+access and no port cycle moves (specification, Derivative pgu_deep). The
+lane's wrapper is chosen by ``PGU_DEEP``, which leaves the unit's synthesized
+netlist byte for byte as it was. The derivative keeps the strip's height and
+takes its length from 62% utilization at its own freeze: 434.484 × 110.16 µm,
+34.3% less area than the unit.
+
+The plan, the cell count by unit and the outline came first, and a fresh
+review (R46 to R52 in the design review) read them before the RTL and flow
+were committed. Its two high findings changed the work: the SDCs now scale
+every fakeram7 cell (the deep SRAM had been timed at its typical view), and
+sign-off cannot measure the derivative's power or drop while its configuration
+includes the unit's locked limits.
+
+========================================================  ===================================  ==============
+Fix                                                       Gain                                 Measured on
+========================================================  ===================================  ==============
+SRAM scales reach the deep SRAM (R46)                     the deep SRAM timed at its corner    deep-2, deep-3
+grid stacks cleared at each SRAM's north edge             overflow at the SRAMs 2 to 4         deep-3, deep-4
+                                                          (no gain alone)
+soft blockages over the channel above each SRAM           overflow at the SRAMs 4 to 0         deep-4, deep-5
+========================================================  ===================================  ==============
+
+Build of both designs
+~~~~~~~~~~~~~~~~~~~~~
+
+You rebuild every result from a clean checkout with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_JOBS=6
+   signoff run signoff/pgu.toml --release
+   make views
+   make signoff DESIGN=pgu_deep SIGNOFF_JOBS=6
+   signoff run signoff/pgu_deep.toml --release --out build/signoff/release_deep
+   make views DESIGN=pgu_deep
+
+Release 1.5 stays buildable from its commit, c52e9b5, whose build is that of
+commit aae1752: check it out and follow its release notes below.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` ran on a clean checkout of commit 6aa59ea
+with an empty build folder. It rebuilt closure-5's routed DEF byte for byte
+(``make base_check``: a4b085ea..., release 1.5's), ran the project's own
+checks on it, each with its failing case, and the whole sign-off, which ended
+as release 1.5's did, with the same figures::
+
+   SIGNOFF PASS pgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The power breakdown agreed with sign-off to 0.0%, and the whole-die DRC passed
+on all 804 windows with 385,169 markers, all in the 13 rules that sign-off
+does not judge (31.0 min). ``make signoff`` took 1 h 36 min, held at most
+12.5 GB and ended with exit 0. The release run on that build, started once the
+sign-off run had ended, also passed::
+
+   signoff run signoff/pgu.toml --release -j 5 --out build/signoff/release
+   SIGNOFF PASS pgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 51.6 min and held at most 12.3 GB. The lock check found the limits and
+the testbench equal to the locked copies, and the record check found every
+figure as ``runs/signoff.csv`` gives it.
+
+``make signoff DESIGN=pgu_deep SIGNOFF_JOBS=6`` ran on a clean checkout with an
+empty build folder. It built deep-closure-1, whose routed DEF is run deep-5's
+byte for byte (3b4919fd...). Its first two starts stopped in the project's own
+checks: the spare check's failing case named a group that only ``pgu`` has,
+and the SRAM path check looked for the path-group report's wires in ``pgu``'s
+folder. Both were mended (commits 57034cb and ef57048), and the same build
+folder, whose layout stages no input of theirs had changed, went on at commit
+ef57048. The project's own checks passed, each with its failing case, and the
+whole sign-off ended::
+
+   SIGNOFF OPEN pgu_deep (not signed off): 25 passed; open: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three open items are the rows of ``signoff/pending`` whose reasons start
+with 'tool:': sign-off's power and ir checks stop with "power.macro_mw:
+fakeram7_64x256 must be a macro of the layout", because the configuration
+includes the unit's locked limits, and the power goal has no figure to judge.
+Every other goal passed: the period (0.666 ns), the outline (47,863 µm²,
+at most 47,900 and the locked 73,030) and the throughput. The project's own
+checks stand in for the open ones: the power breakdown on sign-off's power
+table held the total to the goal (99.014 mW against 101.5 mW, 97.467 mW
+before the SRAM leakage is counted four times), and the drop analysis gave
+0.76% on VDD and 0.65% on VSS, each also seen failing on its bad input.
+After the sign-off run, ``make signoff`` stopped in the power breakdown's
+failing case, which mistook the power goal's name in sign-off's report for a
+power figure (mended in commit 0a25537). The steps that follow the sign-off
+run in ``make signoff`` were then run by make in the same checkout, at commits
+0a25537 and dabbf87: the power breakdown and its failing case, the drop
+analysis and its failing case, and the whole-die DRC and its failing case.
+The whole-die DRC then ran the kit's deck over all 528 windows of the
+derivative's die in 28.3 min and failed::
+
+   windows run: 528 of 528
+   markers: 292610 in 13 rule(s), 292555 in rules that sign-off does not judge, 55 judged
+
+The 55 judged markers are GATE.S.1, 11 at each of five places, every one in
+row 319, the first row above an SRAM's halo, which is a flipped row (FS) whose
+row below is cut over the SRAM. At three places the cell beside the marker is
+an OA332x1, at the others a BUFx2 or an INVx1 beside a filler. Sign-off's own
+drc check drew 106 of the 528 windows and none of these five. The row is
+``deep_drc_full`` in ``signoff/pending``. Its failing case, a planted spacing
+fault, which make did not reach after the failure, was run on its own
+(``make test_drc_full DESIGN=pgu_deep``) and refused as on the unit.
+
+The release run judged the derivative's build against the release bars, on
+five jobs and with an output folder of its own, and failed on the three open
+items alone, because the release bars allow no open item::
+
+   signoff run signoff/pgu_deep.toml --release -j 5 --out build/signoff/release_deep
+   SIGNOFF FAIL pgu_deep (not signed off): 26 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its lock check found the limits and the testbench equal to the locked copies,
+and its record check every figure as ``runs/signoff.csv`` gives it. It took
+43.5 min and held at most 13.2 GB.
+
+``make views`` wrote the unit's views in the checkout of its sign-off, with the
+scripts of commit 2f2fd52, and ``make views DESIGN=pgu_deep`` the derivative's
+on the working build of deep-5, whose DEF deep-closure-1 repeats. Their
+readbacks pass at every corner in both modes. The unit's abstract equals
+release 1.3's outside its obstructions, and the derivative's holds release
+1.3's height and signal pins with its east pins at 434.484 µm.
+
+Figures against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ===================  ===================
+Figure                                      ``pgu`` (closure-5)  ``pgu_deep``
+                                                                 (deep-closure-1)
+==========================================  ===================  ===================
+die (µm)                                    660.96 × 110.16      434.484 × 110.16
+die area (µm²)                              72,811               47,863 (−34.3%)
+SRAM footprint (µm²)                        24,898               11,172 (−55.1%)
+standard-cell area, sign-off (µm²)          19,687               18,580
+synthesized cells                           108,458              102,698
+placed cells after routing                  129,002              118,020
+hold buffers                                10,168               5,659
+  scan links, into SRAMs, same gate         689, 7,321, 59       481, 1,305, 14
+  across gates, ports                       1,026, 1,073         3,603, 256
+clock-tree buffers                          993                  1,022
+setup slack, func SS, TT, FF (ps)           +15.6, +85.5,        +21.4, +99.3,
+                                            +123.0               +138.0
+hold slack, func SS, TT, FF (ps)            +21.7, +13.2, +6.0   +19.6, +10.2, +5.3
+clock skew, sign-off (ps)                   27.4                 21.6
+port registers from the mean (ps)           13.1, 12.9, 11.9     10.0, 11.0, 11.4
+mean clock arrival, views (ps)              423.5, 334.1, 282.5  317.3, 247.2, 207.7
+SLVT share                                  22.6%                24.9%
+power at TT, workload (mW)                  101.5                97.5 (99.0 held)
+standard cells and clock wires (mW)         65.2                 62.7
+energy per tuple (pJ)                       676.0                649.1 (659.4 held)
+IR drop, VDD and VSS                        0.77%, 0.56%         0.76%, 0.65% (own)
+overflowed global-route cells at SRAMs      0                    0
+spare cells                                 1,360 in 85 groups   1,168 in 73 groups
+==========================================  ===================  ===================
+
+The unit's figures are those of release 1.5, which the rebuild at release 1.6
+repeats. The derivative's power and drop are the project's own (review R47).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The derivative is not signed off: sign-off's power and ir checks cannot
+  run on it while its configuration includes the unit's locked limits, and
+  the project's own power breakdown and drop analysis stand in. Its release
+  run fails on those items alone.
+* Only four lanes are laid out. The derivative's bench passes at 2, 3 and 5
+  lanes on the RTL, as the unit's does, and no layout was made at those
+  counts (review R50).
+* The derivative's census used the wires of sign-off's timing run on deep-5,
+  whose DEF deep-closure-1 repeats byte for byte.
+* No power figure was computed at SS. The kit's behavioural view of the SRAMs
+  shows the old word on ``rd_out`` after a write and an unknown value after
+  an edge with ``ce_in`` low, where the project's models hold the last read
+  word; the design never captures read data across either (review, cases
+  that held), and ``tests/sram_model/run.sh`` reports both as notes.
+* The cell in the derivative's views is named ``pgu``, as the locked bench
+  and sign-off need (integration guide, Derivative pgu_deep).
+* The unit's own checks ran at commit 6aa59ea. The later commits change the
+  checks' scripts for the derivative, and CI ran the unit's floorplan,
+  equivalence, SLVT and path-group checks with them.
+* The rtl check rests 2,271 (``pgu``) and 2,274 (``pgu_deep``)
+  compare points of 73,328 and 70,120 in the multipliers on random cycles, as
+  its notes say.
+* The held-back fixes of release 1.5 were not tried on the derivative either,
+  since it closed without them.
+
 Release 1.5
 -----------
 

@@ -1381,7 +1381,7 @@ single port, 33.25 × 84.0 µm) in place of four fakeram7_64x256. The function,
 the ports, the port protocol and the cycle of every beat are those of ``pgu``,
 and so are the clock, the lane count, the modes and the limits. It is built
 from the same sources with ``PGU_DEEP`` defined, from its own design file
-``design_deep.json``, and is signed off by ``signoff/pgu_deep.toml``. You
+``design_deep.json``, and is judged by ``signoff/pgu_deep.toml``. You
 build it with ``DESIGN=pgu_deep`` on any make target, into ``build/deep``.
 Its runs are named deep-N.
 
@@ -1439,8 +1439,8 @@ total       108,458 / 102,698       22,980 / 22,972         15,839.1 / 15,234.4
 
 Each lane loses its 256-bit slot multiplexer, the fan-out of the address,
 write enable and write data to three more SRAMs, three clock gates and the
-two flops of the slot select, about 1,500 cells on average. The scan unit and the
-ports are those of ``pgu`` within synthesis's spread.
+two flops of the slot select, about 1,500 cells on average. The scan unit
+and the ports are those of ``pgu`` within synthesis's spread.
 
 Outline
 ~~~~~~~
@@ -1450,11 +1450,11 @@ margins, and so departs from the requirements' 6:1. A 6:1 die at 62% would be
 89.7 µm high with a core of 85.4 µm, less than the 86 µm that an 84 µm SRAM
 and its halo take, and 110.16 µm is also the height of the strip that the
 chip gives the unit between the NTT and hash arrays. Only the length is set at
-its freeze, from 62% utilization counted as for ``pgu``. The netlist
-with scan flops, taps and spare cells holds 17,197.2 µm² of standard cells
-beside 11,172 µm² of SRAM, 28,369.2 µm² in all (run deep-1). At 62% that asks
-for 45,756.8 µm² of core, which is 432.32 µm at 105.84 µm, or 8,006 sites of
-0.054 µm:
+its freeze, from 62% utilization counted as for ``pgu``. The netlist with
+scan flops, taps and spare cells holds 17,194.2 µm² of standard cells beside
+11,172 µm² of SRAM, 28,366.2 µm² in all (run deep-3). At 62% that asks for
+45,751.9 µm² of core, which is 432.27 µm at 105.84 µm, rounded up to 8,006
+sites of 0.054 µm:
 
 ===========  ========================  ===========  =================
 Outline      Size (µm)                 Area (µm²)   Against ``pgu``
@@ -1495,7 +1495,12 @@ height.
 
 The 19.8 µm of rows north of the SRAMs form one channel along the whole strip.
 The tuple bus, β and γ, the result bus, the enables and the reset pass the
-SRAMs there and over them, because the SRAM obstructs only M1 to M4. An SRAM
+SRAMs there and over them, because the SRAM obstructs only M1 to M4. A soft
+placement blockage covers the channel above each SRAM and its halo, so that
+global placement keeps the lanes' logic in their logic columns and leaves the
+channel to these wires, while repair and the clock tree may still put buffers
+there. With the logic placed in it, global route overflowed at the SRAMs'
+north corners (runs deep-3 and deep-4). An SRAM
 centred in the height would split the channel into two of about 9 µm, and
 one at the north edge would serve as well as the south, so the south was
 taken. A lane's SRAM control pins then lie next to the channel, where the
@@ -1504,11 +1509,13 @@ stand on the M4 track grid, as the south SRAMs of ``pgu`` do.
 
 The grid is that of ``pgu``: rails on M1 and M2, M5 straps every 2.7 µm, and
 M8 and M9 above. The M5 straps cross each SRAM and join its M4 supply rails
-through the macro grid, and the stacks from M5 to M8 are cleared beside the
-SRAM pins as in ``pgu``. Each deep SRAM is estimated at 8.0 mW, the four
+through the macro grid. The stacks from M5 to M8 are cleared beside the SRAM
+pins as in ``pgu``, and along each SRAM's north edge, where the channel meets
+the macro as a column gap's mouth does in ``pgu``. Each deep SRAM is estimated at 8.0 mW, the four
 shallow SRAMs' 2 mW each, since the lane's accesses are unchanged. That is
-12.7 mA at 0.63 V into one macro, where ``pgu`` spread it over four, and the
-static drop is judged by sign-off with that estimate.
+12.7 mA at 0.63 V into one macro, where ``pgu`` spread it over four. The
+static drop with that estimate is solved by the project's own analysis
+(Power of the derivative).
 
 Spare cells stand on the same grid in every region, about 1% of the placed
 cells, and a grid point that falls on an SRAM or its halo is left out, so the
@@ -1533,4 +1540,15 @@ Power of the derivative
 
 Power at TT on the workload at 666 ps is held to release 1.5's 101.5 mW, with
 the four deep SRAMs at the 32 mW that the sixteen shallow ones were given.
-Any saving therefore comes from the standard cells and the wires.
+Any saving therefore comes from the standard cells and the wires. The deep
+SRAM's Liberty view gives the leakage of a shallow one (128.9 µW), so four of
+them would show 1.5 mW less than sixteen. Its leakage is therefore counted
+four times when the total is held to the goal.
+
+Sign-off's power and IR checks cannot run on the derivative, because its
+configuration includes the unit's locked limits, which name the shallow
+SRAM's estimate. The project's power breakdown takes sign-off's table of each
+instance's power, adds 8.0 mW to each deep SRAM and holds the total to the
+goal, and its own static drop analysis (``make ir_drop``) solves each rail
+with the same powers. On ``pgu``'s layout that analysis gives sign-off's own
+figures.

@@ -1,8 +1,8 @@
 Layout runs
 ===========
 
-Each row is one run of the flow at full size (LANES = 4, sixteen SRAMs) on
-8 threads. Slack is the flow's own figure at SS with 5% derates and 21 ps of
+Each row is one run of the flow at full size (LANES = 4, sixteen SRAMs, or
+four deep SRAMs for the derivative's runs deep-N) on 8 threads. Slack is the flow's own figure at SS with 5% derates and 21 ps of
 setup uncertainty (hold at the fast corner). Overflow is the count of
 overflowed global-route cells, and area is the standard-cell and SRAM area
 with the utilization of the core. The record of each run that decided
@@ -411,6 +411,76 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 44,802, 64%
      - :doc:`closure-5`
+   * - deep-1
+     - derivative RTL of commit be7acf1 with the SDCs before review R46, core of 8,000 sites
+     - ECO route
+     - +25.6
+     - 0
+     - +5.9
+     - 0
+     - 0, 0 after ECO route
+     - 29,726, 65%
+     - :doc:`deep-1`
+   * - deep-2
+     - as deep-1, core of 8,006 sites (frozen outline)
+     - ECO route, sign-off timing, power and IR
+     - +23.4
+     - 0
+     - +7.2
+     - 0
+     - 0, 0 after ECO route
+     - 29,729, 65%
+     - :doc:`deep-1`
+   * - deep-3
+     - SRAM scales on the deep SRAM (commits be7acf1 and 00ba3c4)
+     - ECO route
+     - +29.1
+     - 0
+     - +5.4
+     - 2 at SRAM columns, 0 elsewhere
+     - 0, 0 after ECO route
+     - 29,878, 65%
+     - :doc:`deep-1`
+   * - deep-4
+     - as deep-3, grid stacks cleared at the SRAMs' north edges
+     - ECO route
+     - +22.3
+     - 0
+     - +5.4
+     - 4 at SRAM columns, 1 elsewhere
+     - 0, 0 after ECO route
+     - 29,762, 65%
+     - :doc:`deep-1`
+   * - deep-5
+     - as deep-4, soft blockages over the channel (commit b3bdb25)
+     - ECO route, sign-off timing, power and IR
+     - +21.6
+     - 0
+     - +5.7
+     - 0 at SRAM columns, 2 elsewhere
+     - 0, 0 after ECO route
+     - 29,905, 65%
+     - :doc:`deep-1`
+   * - deep-closure-1
+     - as deep-5 (commit ef57048), rebuilt by make signoff DESIGN=pgu_deep
+     - GDS, full sign-off (power and ir open), whole-die DRC
+     - +21.6
+     - 0
+     - +5.7
+     - 0 at SRAM columns, 2 elsewhere
+     - 0, 0 after ECO route
+     - 29,905, 65%
+     - :doc:`deep-closure-1`
+   * - deep-6
+     - as deep-closure-1, one more halo row north of each SRAM (working copy, not committed)
+     - ECO route, targeted DRC
+     - +13.5
+     - 0
+     - +6.2
+     - 0 at SRAM columns, 2 elsewhere
+     - 0, 0 after ECO route
+     - 29,959, 65%
+     - :doc:`deep-closure-1`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
