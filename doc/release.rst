@@ -127,7 +127,9 @@ row 319, the first row above an SRAM's halo, which is a flipped row (FS) whose
 row below is cut over the SRAM. At three places the cell beside the marker is
 an OA332x1, at the others a BUFx2 or an INVx1 beside a filler. Sign-off's own
 drc check drew 106 of the 528 windows and none of these five. The row is
-``deep_drc_full`` in ``signoff/pending``. Its failing case, a planted spacing
+``deep_drc_full`` in ``signoff/pending``, and run deep-6 (a working copy with
+one more halo row north of each SRAM) left no judged marker in the 84 windows
+along that row (run record deep-closure-1). Its failing case, a planted spacing
 fault, which make did not reach after the failure, was run on its own
 (``make test_drc_full DESIGN=pgu_deep``) and refused as on the unit.
 

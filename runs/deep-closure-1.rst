@@ -282,6 +282,13 @@ is row 320, an unflipped one. It was run on a working copy of the flow and is
 not committed, because its layout has not been signed off. The flow met
 timing with less margin (+13.5 ps setup at SS and +6.2 ps hold, against +21.6
 and +5.7 ps) and left no overflow at the SRAMs and no router violation.
-The whole-die DRC's windows along row 319 were not finished on deep-6 in
-this session, so the attempt is not judged yet.
+The whole-die DRC on the 84 windows that touch the band from 86 to 92 µm
+across the whole die, which hold all five places of deep-closure-1's markers,
+found no judged marker::
+
+   drc_full: only the 84 windows that touch (20,86;430,92)
+   drc_full: PASS, 84 of 528 windows through the kit's deck, 53256 markers, all in rules that sign-off does not judge
+
+The other 444 windows and the rest of sign-off were not run on deep-6, so the
+change waits for its own full sign-off before it is committed.
 

@@ -53,7 +53,8 @@ signed off, and release 1.6 is not cut:
   first row above the SRAMs' halos (row 319, flipped), which sign-off's own
   drc check did not draw. It is listed in `signoff/pending` as `deep_drc_full`
   with its cause. A first attempt that takes that row out over the SRAMs
-  (run deep-6) is recorded in the run record.
+  (run deep-6, not committed) left no judged marker in the 84 windows along
+  that row, and waits for a full DRC and sign-off.
 - Sign-off's power and ir checks stop on the derivative, because its
   configuration must include the unit's locked limits, whose SRAM power
   estimate names only the shallow SRAM, and included files cannot override
