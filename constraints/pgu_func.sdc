@@ -70,7 +70,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Enable and broadcast endpoints
 # The global enable and the buses to every lane cross the strip, so they are reported as a group of their own.
 set enable_registers [get_cells {u_control.run_* u_ingress.run$* u_egress.run$*}]
-set gate_enables [get_pins {*.u_clock_gate.u_cell/ENA}]
+# Every clock gate is the cell u_cell of the gate wrapper, whatever the wrapper's own instance is called.
+set gate_enables [get_pins {*.u_cell/ENA}]
 set sram_enables [get_pins {*.u_sram.u_ram/ce_in}]
 set bus_registers [get_cells {*.tuple_control_q* *.tuple_data_q* lane_factor_*}]
 set lane_captures [get_cells {*.u_lane.capture_* *.u_lane.beta_next* *.u_lane.gamma_next* *.u_lane.factor_words*}]

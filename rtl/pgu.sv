@@ -128,6 +128,7 @@ module pgu #(
     .LANES(LANES)
   ) u_ingress (
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset_ahead      (reset_ahead),
     .egress_stall_flag(egress_stall_flag),
     .run              (run_ingress),
@@ -336,6 +337,7 @@ module pgu #(
   // East port
   pgu_egress u_egress (
     .clk                (clk),
+    .rst_n              (rst_n),
     .reset_ahead        (reset_ahead),
     .ingress_stall_flag (ingress_stall_flag),
     .run                (run_egress),

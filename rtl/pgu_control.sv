@@ -28,7 +28,7 @@ module pgu_control #(
   end
 
   // Carry it to the centre
-  // Ports use this stage to drop ready and valid one cycle before their region enters reset.
+  // The ports keep ready and valid low with this stage until their region leaves reset.
   always_ff @(posedge clk) begin
     reset_ahead <= reset_edge;
   end

@@ -2,6 +2,7 @@
 
 module pgu_egress (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset_ahead,
   input  logic         ingress_stall_flag,
   output logic         run,
@@ -136,13 +137,15 @@ module pgu_egress (
   assign push_data = total_pending ? {1'b1, total_data} : {1'b0, capture_data};
   assign pop = egress_tvalid && egress_tready;
 
-  // Empty the queue one edge before the region reset, so that valid stays low all through it.
+  // Empty the queue from the first edge that samples rst_n low until the region leaves reset
+  // rst_n comes straight from its west pin across the strip, because valid must fall at that first edge and the
+  // region's own reset copy arrives two edges later.
   pgu_fifo #(
     .WIDTH(125),
     .DEPTH(DEPTH)
   ) u_fifo (
     .clk       (clk),
-    .clear     (reset || reset_ahead),
+    .clear     (!rst_n || reset_ahead || reset),
     .push      (push),
     .push_data (push_data),
     .pop       (pop),

@@ -4,6 +4,7 @@ module pgu_ingress #(
   parameter int LANES = 4
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset_ahead,
   input  logic         egress_stall_flag,
   output logic         run,
@@ -52,6 +53,18 @@ module pgu_ingress #(
 
   localparam logic [63:0] TICK_START = tick_starts();
 
+  // Mark each pop slot and the two frame cycles before it
+  function automatic logic [63:0] slot_windows();
+    logic [63:0] mask;
+    mask = '0;
+    for (int f = 0; f < 40; f++) begin
+      mask[f] = TICK_START[f] || TICK_START[(f + 1) % 40] || TICK_START[(f + 2) % 40];
+    end
+    return mask;
+  endfunction
+
+  localparam logic [63:0] SLOT_WINDOW = slot_windows();
+
   // Count the multiples of p in a port word
   function automatic logic [1:0] word_multiple(input logic [31:0] word);
     if (word >= {P[30:0], 1'b0}) begin
@@ -92,10 +105,12 @@ module pgu_ingress #(
   logic [2:0]   chunk_lane;
   logic         product_open;
   logic         slot;
+  logic         slot_near;
   logic         chunk_start;
   logic         opening;
   logic         take;
   logic         tuple_pop;
+  logic         tuple_taken;
 
   logic [123:0] next_beta;
   logic [123:0] next_gamma;
@@ -150,9 +165,9 @@ module pgu_ingress #(
     .full_next (full_next)
   );
 
-  // Hold ready low through the cycles in which the region is in reset
+  // Close the port from the first edge that samples rst_n low until the region leaves reset
   always_ff @(posedge clk) begin
-    ingress_tready <= !reset_ahead && !full_next;
+    ingress_tready <= rst_n && !reset_ahead && !full_next;
   end
 
   // Decode the head
@@ -192,7 +207,11 @@ module pgu_ingress #(
   assign pop = head_parameter || tuple_pop;
 
   // Raise the stall condition and sample it at the port
-  assign stall = product_open && !head_tuple;
+  // The freeze lands on the third edge, so the condition is raised only from two cycles before a pop slot, the
+  // latest cycle that still holds the slot. A tuple at the head or taken at the port then is at the head by the
+  // slot, because only a pop slot takes a tuple out and every other beat leaves the head in its first cycle there.
+  assign tuple_taken = push && ingress_tuser == USER_TUPLE;
+  assign stall = product_open && slot_near && !head_tuple && !tuple_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -209,11 +228,13 @@ module pgu_ingress #(
     if (reset) begin
       frame_cycle <= '0;
       slot <= 1'b1;
+      slot_near <= 1'b1;
       position <= '0;
       chunk_lane <= '0;
     end else begin
       frame_cycle <= frame_next;
       slot <= TICK_START[frame_next];
+      slot_near <= SLOT_WINDOW[frame_next];
       if (slot) begin
         position <= position + 6'd1;
       end

@@ -118,6 +118,7 @@ module ports_tb;
     .LANES(LANES)
   ) u_ingress (
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset_ahead      (reset_ahead),
     .egress_stall_flag(egress_stall_flag),
     .run              (run_ingress),
@@ -143,6 +144,7 @@ module ports_tb;
 
   pgu_egress u_egress (
     .clk                (clk),
+    .rst_n              (rst_n),
     .reset_ahead        (reset_ahead),
     .ingress_stall_flag (ingress_stall_flag),
     .run                (run_egress),
