@@ -356,15 +356,15 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: test test_model test_units test_lanes test_word_groups test_function test_flow
 
-test: check_sram_scale test_sram_scale test_sram_model test_sram_model_bad test_model test_units test_lanes test_word_groups \
-  test_trace test_eco test_function test_flow test_deep
+test: check_sram_scale test_sram_scale test_sram_model test_sram_model_bad test_model test_units test_port_reset \
+  test_throughput test_lanes test_word_groups test_trace test_eco test_function test_flow test_deep
 
 # The derivative's bench at every lane count, its port traces, its function checks and its flow
 # The folders and file lists that this make exports for pgu are dropped, so that the derivative sets its own.
 .PHONY: test_deep
 test_deep:
 	env -u FLOW_DIR -u RTL_FILES -u VIEW_DIR -u SIGNOFF_DIR \
-	  $(MAKE) --no-print-directory DESIGN=pgu_deep test_lanes test_trace test_function test_flow
+	  $(MAKE) --no-print-directory DESIGN=pgu_deep test_port_reset test_throughput test_lanes test_trace test_function test_flow
 
 # Model against the hand-worked and generated cases
 test_model:
@@ -375,6 +375,26 @@ test_units:
 	tests/unit/arith/run.sh
 	tests/unit/lane/run.sh
 	tests/unit/ports/run.sh
+
+# Ports closed from the first edge of a reset, and full rate with beats between the tuples of a product
+.PHONY: test_port_reset test_throughput test_port_faults_old throughput_sweep
+
+test_port_reset:
+	tests/port_reset/run.sh
+
+test_throughput:
+	tests/throughput/run.sh
+
+# The same tests and the ports unit test on release 1.5's RTL, where each must fail; outside CI, since they read
+# that commit from the history
+test_port_faults_old:
+	tests/unit/ports/old_rtl.sh
+	tests/port_reset/old_rtl.sh
+	tests/throughput/old_rtl.sh
+
+# Cycles per tuple against the beats between tuples at 2 to 5 lanes, for the interface specification's figure
+throughput_sweep:
+	tests/throughput/sweep.sh
 
 # Testbench runs at the other lane counts, four at once
 BENCH_LANES ?= 2 3 5

@@ -182,6 +182,10 @@ module ports_tb;
   logic         held_last;
   int           held_checks = 0;
   int           first_out = 0;
+  int           closing_edges = 0;
+  int           closed_checks = 0;
+  int           reset_count = 0;
+  int           resets_held = 0;
 
   beat_t        send_queue [$];
   beat_t        current;
@@ -440,7 +444,7 @@ module ports_tb;
         held_checks++;
       end
     end
-    held_valid <= egress_tvalid && !egress_tready;
+    held_valid <= egress_tvalid && !egress_tready && rst_n;
     held_data <= egress_tdata;
     held_user <= egress_tuser;
     held_last <= egress_tlast;
@@ -474,6 +478,28 @@ module ports_tb;
       if (u_egress.u_fifo.valid[k] && egress_fifo_peak < k + 1) begin
         egress_fifo_peak = k + 1;
       end
+    end
+  end
+
+  // Keep both ports closed from the first edge that samples rst_n low until the regions leave reset
+  always @(posedge clk) begin
+    if (closing_edges > 0) begin
+      closed_checks++;
+      if (ingress_tready !== 1'b0) begin
+        fail($sformatf("ingress_tready %b after an edge of a reset", ingress_tready));
+      end
+      if (egress_tvalid !== 1'b0 || egress_tuser !== 1'b0 || egress_tlast !== 1'b0) begin
+        fail($sformatf("egress_tvalid %b egress_tuser %b egress_tlast %b after an edge of a reset", egress_tvalid,
+                       egress_tuser, egress_tlast));
+      end
+    end
+    if (!rst_n && closing_edges == 0) begin
+      reset_count++;
+    end
+    if (!rst_n) begin
+      closing_edges = 3;
+    end else if (closing_edges > 0) begin
+      closing_edges--;
     end
   end
 
@@ -743,7 +769,36 @@ module ports_tb;
       fail($sformatf("only %0d totals and first results held", edges_held));
     end
 
+    // Hold a result, then a total, at the egress into a reset
+    egress_ready_percent = 100;
+    for (int held_total = 0; held_total < 2; held_total++) begin
+      egress_hold = 1'b1;
+      send_product(1);
+      wait (egress_tvalid && egress_tuser);
+      if (held_total != 0) begin
+        @(negedge clk);
+        egress_hold = 1'b0;
+        @(negedge clk);
+        egress_hold = 1'b1;
+        wait (egress_tvalid && egress_tlast);
+      end
+      repeat (20) @(negedge clk);
+      if (egress_tvalid !== 1'b1 || egress_tuser !== (held_total == 0) || egress_tlast !== (held_total != 0)) begin
+        fail($sformatf("no beat held before the reset: egress_tvalid %b tuser %b tlast %b", egress_tvalid,
+                       egress_tuser, egress_tlast));
+      end
+      ignore_output = 1'b1;
+      apply_reset(8);
+      repeat (3) @(negedge clk);
+      ignore_output = 1'b0;
+      egress_hold = 1'b0;
+      resets_held++;
+      send_product(2);
+      drain(held_total != 0 ? "total held into a reset" : "result held into a reset");
+    end
+
     // Reset in mid-traffic
+    egress_ready_percent = 50;
     send_product(200, 30);
     repeat (1500) @(posedge clk);
     ignore_output = 1'b1;
@@ -760,8 +815,10 @@ module ports_tb;
     $display("ports unit test: beta and gamma checked in the word groups of %0d chunks", groups_checked);
     $display("ports unit test: %0d first results flagged, beats held stable in %0d stalled cycles", first_out,
              held_checks);
+    $display("ports unit test: ports closed after %0d edges of %0d resets, %0d of them with a beat held at the egress",
+             closed_checks, reset_count, resets_held);
     if (errors == 0 && null_chunks > 0 && neutral_after_last > 0 && groups_checked > 0 && first_out > 0 &&
-        held_checks > 0) begin
+        held_checks > 0 && reset_count == 4 && closed_checks >= 10 * reset_count && resets_held == 2) begin
       $display("ports unit test: PASS");
     end else begin
       $fatal(1, "ports unit test: FAIL, %0d errors", errors);

@@ -20,7 +20,7 @@ if [ "$simulator" = verilator ]; then
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module ports_tb -GLANES="$lanes" -f "$files" --Mdir "$build/lanes$lanes" -o ports_tb > "$build/build.log" 2>&1 \
     || { cat "$build/build.log"; exit 1; }
-  "$build/lanes$lanes/ports_tb" | tee "$build/run.log"
+  "$build/lanes$lanes/ports_tb" ${PORTS_ARGS:-} | tee "$build/run.log"
 else
   $simulator -f "$files" --top ports_tb --timescale 1ns/1ps -GLANES="$lanes" | tee "$build/run.log"
 fi
