@@ -1,14 +1,19 @@
 // Freeze bound at the clock gates
 
 module pgu_freeze_probe #(
+  parameter int LANES = 4,
   parameter int GATES = 1,
   parameter int RAMS = 1,
   parameter int REGIONS = 1
 ) (
   input logic               clk,
   input logic               rst_n,
+  input logic               ingress_tvalid,
+  input logic               ingress_tready,
+  input logic [1:0]         ingress_tuser,
   input logic               egress_tvalid,
   input logic               egress_tready,
+  input logic [5:0]         frame_cycle,
   input logic               product_open,
   input logic               head_valid,
   input logic [1:0]         head_user,
@@ -17,6 +22,21 @@ module pgu_freeze_probe #(
   input logic [RAMS-1:0]    ram_enables,
   input logic [REGIONS-1:0] region_enables
 );
+  // Mark each pop slot and the two frame cycles before it
+  function automatic logic [39:0] slot_windows();
+    logic [39:0] window;
+    int          slot;
+    window = '0;
+    for (int k = 0; k < LANES; k++) begin
+      slot = (k * 40) / LANES;
+      for (int back = 0; back <= 2; back++)
+        window[(slot + 40 - back) % 40] = 1'b1;
+    end
+    return window;
+  endfunction
+
+  localparam logic [39:0] SLOT_WINDOW = slot_windows();
+
   logic [1:0] ingress_stalled = '0;
   logic [1:0] egress_stalled = '0;
   int         high_cycles = 0;
@@ -51,8 +71,16 @@ module pgu_freeze_probe #(
   always @(negedge clk) begin
     logic checking;
     logic ingress_now;
+    logic slot_near;
+    logic tuple_taken;
     checking = rst_n && high_cycles > 8;
-    ingress_now = product_open && !(head_valid && head_user == 2'd0);
+
+    // Rebuild the ingress stall condition
+    // A frame cycle past 39 is read as unknown, so that a broken counter is reported rather than taken as outside
+    // the window.
+    slot_near = frame_cycle < 6'd40 ? SLOT_WINDOW[frame_cycle] : 1'bx;
+    tuple_taken = ingress_tvalid && ingress_tready && ingress_tuser == 2'd0;
+    ingress_now = product_open && slot_near && !(head_valid && head_user == 2'd0) && !tuple_taken;
 
     // Check the cycle two after a stall condition
     if (checking && $isunknown({ingress_stalled[1], egress_stalled[1]})) begin

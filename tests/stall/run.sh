@@ -111,8 +111,9 @@ else
   done
 
   # Bind a probe of every clock-gate enable and SRAM enable into the netlist
-  # The ingress stall condition is rebuilt from the product-open flop and the input FIFO head (valid bit and
-  # the TUSER field, entry bits 129:128), not from the design's stall flag, so that a broken flag is caught.
+  # The ingress stall condition is rebuilt from the frame-cycle and product-open flops, the input FIFO head (valid
+  # bit and the TUSER field, entry bits 129:128) and the port pins, not from the design's slot window or stall
+  # flag, so that a broken window or flag is caught.
   awk -v macro="$sram_macro" -v per_lane="$rams_per_lane" '
     BEGIN {
       wanted["u_ingress.product_open"] = "product_open"
@@ -120,6 +121,8 @@ else
       wanted["u_ingress.u_fifo.entry[129]"] = "head_user[1]"
       wanted["u_ingress.u_fifo.entry[128]"] = "head_user[0]"
       wanted["u_ingress.stall_flag"] = "ingress_stall_flag"
+      for (bit = 0; bit < 6; bit++)
+        wanted["u_ingress.frame_cycle[" bit "]"] = "frame_cycle[" bit "]"
     }
 
     # Collect the gates, the SRAMs and the ingress state flops
@@ -139,6 +142,10 @@ else
     }
     $1 == macro && $3 ~ /^\(/ { rams[++r] = $2 }
 
+    # Count every gated clock output, whatever the cell
+    $3 ~ /^\(/ { cell = $1 }
+    /\.GCLK\(/ { gated_outputs++; if (cell ~ /^ICGx/) gate_outputs++ }
+
     # Find whether each state flop drives Q or QN
     current != "" && /\.QN\(/ { output[current] = "QN" }
     current != "" && /\.Q\(/ { output[current] = "Q" }
@@ -146,6 +153,7 @@ else
 
     END {
       if (g == 0) { print "stall test: no clock gates found" > "/dev/stderr"; exit 1 }
+      if (gate_outputs != gated_outputs) { print "stall test: " gated_outputs - gate_outputs " GCLK pins outside the " g " clock gates" > "/dev/stderr"; exit 1 }
       if (r == 0 || r % per_lane != 0) { print "stall test: found " r + 0 " SRAMs " macro ", not " per_lane " a lane" > "/dev/stderr"; exit 1 }
       if (n != 4 + 2 * r / per_lane) { print "stall test: found " n " region gates, expected " 4 + 2 * r / per_lane > "/dev/stderr"; exit 1 }
       for (name in wanted) {
@@ -156,15 +164,22 @@ else
 
       print "// Freeze probe"
       print ""
+      print "// " g - gate_outputs " clock gates without a gated clock output"
       for (i = 1; i <= g; i++) print "// clock gate " i ": " gates[i]
       for (i = 1; i <= r; i++) print "// SRAM " i ": " rams[i]
       for (i = 1; i <= n; i++) print "// region gate " i ": " regions[i]
       print ""
-      print "bind pgu pgu_freeze_probe #(.GATES(" g "), .RAMS(" r "), .REGIONS(" n ")) freeze_probe ("
+      print "bind pgu pgu_freeze_probe #(.LANES(" r / per_lane "), .GATES(" g "), .RAMS(" r "), .REGIONS(" n ")) freeze_probe ("
       print "  .clk (clk),"
       print "  .rst_n (rst_n),"
+      print "  .ingress_tvalid (ingress_tvalid),"
+      print "  .ingress_tready (ingress_tready),"
+      print "  .ingress_tuser (ingress_tuser),"
       print "  .egress_tvalid (egress_tvalid),"
       print "  .egress_tready (egress_tready),"
+      printf "  .frame_cycle ({"
+      for (bit = 5; bit >= 0; bit--) printf "%s%s", (bit < 5 ? ", " : ""), pin["frame_cycle[" bit "]"]
+      print "}),"
       print "  .product_open (" pin["product_open"] "),"
       print "  .head_valid (" pin["head_valid"] "),"
       print "  .head_user ({" pin["head_user[1]"] ", " pin["head_user[0]"] "}),"
@@ -184,7 +199,8 @@ else
     exit 1
   }
   echo "stall test: probing $(grep -c '^// clock gate' freeze_bind.sv) clock gates, $(grep -c '^// SRAM' freeze_bind.sv) SRAMs and $(grep -c '^// region gate' freeze_bind.sv) region gates"
-  grep -E '^  \.(product_open|head_valid|head_user|ingress_stall_flag) ' freeze_bind.sv | sed -E 's/^  \.([a-z_]+) \((.*)\),$/stall test: \1 from \2/'
+  sed -nE 's|^// ([0-9]+ clock gates without a gated clock output)$|stall test: \1|p' freeze_bind.sv
+  grep -E '^  \.(frame_cycle|product_open|head_valid|head_user|ingress_stall_flag) ' freeze_bind.sv | sed -E 's/^  \.([a-z_]+) \((.*)\),$/stall test: \1 from \2/'
 
   { echo "$netlist"; printf '%s\n' "${models[@]}" "${bench[@]}" "$root/tests/stall/pgu_freeze_probe.sv" "$work/freeze_bind.sv"; } >> design.f
 
