@@ -280,21 +280,24 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low. You must hold it low for at least 8
-rising edges of ``clk`` with the clock running. The block registers it at the
-west edge and takes it to every region on the third edge, so counting the
-first edge that samples ``rst_n`` low as edge 1, ``ingress_tready`` and
-``egress_tvalid`` fall at edge 3. Counting the first edge that samples it high
-as edge 1, ``ingress_tready`` rises at edge 3 and the first beat is taken at
-edge 4. Beats offered before then are not taken, and beats taken at edges 1 to
-3 of a reset are discarded. Everything held in the block is lost, so you must
-resend any product that had not fully left the egress. ``egress_tuser`` stays
-low with ``egress_tvalid`` through the reset, and the first result after it
-has ``egress_tuser`` 1 even if the reset cut a product. A result with TUSER 1
-right behind a result, with no total between them, therefore shows you that
-a reset cut the product before it.
+rising edges of ``clk`` with the clock running. Counting the first edge that
+samples ``rst_n`` low as edge 1, ``ingress_tready`` and ``egress_tvalid`` are
+low from edge 1, so neither port takes or offers a beat while the logic behind
+it is in reset. A beat can still be transferred at edge 1 itself, because both signals
+are registered. An ingress beat taken there is discarded, and an egress beat
+sent there is a result from before the reset. The block registers ``rst_n``
+at the west edge and takes it to every region on the third edge, so counting
+the first edge that samples it high as edge 1, ``ingress_tready`` rises at
+edge 3 and the first beat is taken at edge 4. Hold a beat that you offer
+during the reset until then. Everything held in the block is lost, so you
+must resend any product that had not fully left the egress. ``egress_tuser``
+stays low with ``egress_tvalid`` through the reset, and the first result after
+it has ``egress_tuser`` 1 even if the reset cut a product. A result with
+TUSER 1 right behind a result, with no total between them, therefore shows
+you that a reset cut the product before it.
 
 If a neighbour shares ``rst_n``, allow for the block's three-edge delay at
-both ends of the reset.
+the end of the reset.
 
 
 Stalls at the ports
@@ -306,10 +309,11 @@ as you like. The block freezes three edges after the first cycle in which
 reorders nothing. The output FIFO holds the results that are still in flight.
 
 On the ingress, once a product has started, the block waits for its tuples.
-If your source stops in the middle of a product, the whole block freezes
-three edges later, and results of earlier products wait with it until the
-tuples resume. β, γ and dropped beats are still taken during a freeze. Every
-product must end with a tuple that carries ``ingress_tlast``.
+If your source stops in the middle of a product, the whole block freezes at
+the first pop slot that finds no tuple (one slot per tick, 10 cycles at four
+lanes), and results of earlier products wait with it until the tuples resume.
+β, γ and dropped beats are still taken during a freeze. Every product must end
+with a tuple that carries ``ingress_tlast``.
 
 
 Scan
@@ -348,8 +352,17 @@ flops in a new order, so scan patterns made for release 1.4 do not apply, and
 you must generate them again from release 1.5's netlist.
 
 Each ``scan_out`` is gated with ``scan_en``, so it stays at 0 in functional
-mode. In functional mode ``scan_en`` must be held at 0. Connect the chains to
-the chip's test controller directly, or in series with other blocks' chains.
+mode. In functional mode ``scan_en`` must be held at 0.
+
+When you change ``scan_en``, it must reach its new value at its pin at least
+2.5 ns before the next rising edge of ``clk`` and must not change within
+0.45 ns after a rising edge, so change it only while ``clk`` is stopped or in a
+10 ns shift cycle, never between two capture edges at 666 ps. On run
+closure-6 these figures are 2,123.5 ps and 431.9 ps at SS (``make
+scan_enable``).
+
+Connect the chains to the chip's test controller directly, or in series with
+other blocks' chains.
 
 
 Spare cells

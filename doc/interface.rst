@@ -99,11 +99,12 @@ TREADY are high. The usual AXI4-Stream rules hold at both ports:
 * TREADY can rise or fall in any cycle, with or without TVALID.
 
 ``ingress_tready`` is a register output and does not depend on any input in the
-same cycle. It is high when the input FIFO (two entries) has room and no reset
-is in progress. β, γ and dropped beats are taken at up to one per cycle, so a
-burst of them never lowers ``ingress_tready`` by itself. Tuples are taken at one
-per tick (40/``LANES`` cycles), so a source that sends tuples faster sees
-``ingress_tready`` low once two beats are queued.
+same cycle. It is high when the input FIFO (two entries) has room and the unit
+is not in reset. It falls at edge 1 of a reset and rises at edge 3 after the
+reset ends (see Reset). β, γ and dropped beats are taken at up to one per
+cycle, so a burst of them never lowers ``ingress_tready`` by itself. Tuples are
+taken at one per tick (40/``LANES`` cycles), so a source that sends tuples
+faster sees ``ingress_tready`` low once two beats are queued.
 
 ``egress_tvalid``, ``egress_tdata``, ``egress_tuser`` and ``egress_tlast`` are
 driven from the head of the output FIFO (three entries), and ``egress_tuser``
@@ -130,14 +131,27 @@ A product always starts at the beginning of a 64-tuple chunk. After a product
 whose length is not a multiple of 64, the rest of its last chunk is unused, and
 the next product's first tuple waits at the input FIFO head for up to 64 ticks.
 The same holds for a first tuple that arrives while no product is open. The
-first chunk after reset is always empty, because the input FIFO is still empty
-at its first pop slot, so the first product starts 64 ticks after reset at the
-earliest.
+first chunk after reset is always empty, so the first product starts at tick
+64 at the earliest (see Reset).
 
-Without stalls, a result leaves ``DRAIN_OFFSET_TICKS`` ticks after its tuple was
-taken, plus fewer than ten cycles of bus and FIFO stages. That is 880 ticks
-(8,800 cycles) at four lanes. The offsets at the other lane counts are given
-in the specification.
+Between two tuples of one product, the unit takes up to
+floor(40/``LANES``) − 2 β, γ or dropped beats without losing a cycle (8 at
+four lanes, 18 at two, 11 at three and 6 at five). Each further beat in that
+gap holds the whole block for one cycle and so delays the product. At three
+lanes a gap in a 14-cycle tick takes one beat more. Between two products,
+up to floor(40/``LANES``) − 1 such beats cost nothing (9 at four lanes, 19 at
+two, 12 at three and 7 at five). After the last tuple of a product leaves the
+input FIFO at its pop slot, the beats behind it leave one per cycle, so with
+more of them the next product's first tuple can reach the FIFO head after the
+next chunk's pop slot. That chunk is then empty, and the product starts 64
+ticks later.
+
+A tuple is taken from the input FIFO at the edge that ends the pop slot of its
+tick T. Without stalls, and with ``egress_tready`` high, its result is
+transferred ``LANES`` + 5 cycles (nine at four lanes) after the edge that ends
+the pop slot of tick T + ``DRAIN_OFFSET_TICKS``, whichever lane holds it. The
+offset is 880 ticks (8,800 cycles) at four lanes. The offsets at the other
+lane counts are given in the specification.
 
 The block runs on only while a product is open and tuples keep coming. If the
 source stops in the middle of a product, the whole block freezes, and results
@@ -195,8 +209,8 @@ dropped beat (TUSER 3)                         taken and discarded, data and TLA
 a tuple whose d is zero                        contributes the factor 0. Its own result is exact, and every later
                                                result of the product and the total are 0.
 a word of p or more in a tuple or parameter    reduced modulo p. The tag is never looked at.
-β or γ beat at the FIFO head at a chunk        with no product open the chunk is empty and the tuple behind it
-boundary                                       starts its product one chunk later. Results are not affected.
+β, γ or dropped beat at the FIFO head at a     with no product open the chunk is empty and the tuple behind it
+chunk boundary                                 starts its product one chunk later. Results are not affected.
 =============================================  ================================================================
 
 Egress and stalls
@@ -227,38 +241,47 @@ Reset
 ~~~~~
 
 The unit registers ``rst_n`` and takes it to every region on the third edge.
-In the table, edge 1 is the first edge that samples ``rst_n`` low, or high for
-the end of reset.
+In the table, edge 1 is the first edge that
+samples ``rst_n`` low, or high for the end of reset.
 
 =============================================  ================================================================
 Case                                           Outcome
 =============================================  ================================================================
-reset asserted during a transfer at either     beats can still be transferred at edges 1 to 3. Ingress beats so
-port                                           taken are discarded. Egress beats so sent are results of the
-                                               stream before reset. From edge 3 on, ``ingress_tready`` and
-                                               ``egress_tvalid`` are low.
+reset asserted during a transfer at either     a beat can still be transferred at edge 1, because
+port                                           ``ingress_tready`` and ``egress_tvalid`` are registered. An
+                                               ingress beat so taken is discarded. An egress beat so sent is
+                                               a result of the stream before reset. After edge 1,
+                                               ``ingress_tready`` is low until edge 3 after the reset, and
+                                               ``egress_tvalid``, ``egress_tuser`` and ``egress_tlast`` are
+                                               low until the first result after it.
 reset in the middle of a product (some of its  the product is discarded and no total is sent for it. The first
 results sent, no total)                        result after the reset has ``egress_tuser`` 1, although the last
                                                beat before the reset was a result. ``egress_tuser`` is low
-                                               with ``egress_tvalid`` from edge 3 until then.
+                                               with ``egress_tvalid`` from edge 1 until then.
 reset asserted during a freeze                 the reset wins. The enable registers are set, every clock gate
                                                opens, and the freeze ends with the reset.
 reset shorter than 8 edges                     not allowed. The state after it is not specified.
 ingress beat held valid through the end of     taken at edge 4 at the earliest, when ``ingress_tready`` has been
 reset, or presented in the first cycle after   high for one cycle. The source holds it until then.
 reset
+first tuple after reset                        the cycle after edge 3 is frame cycle 0 of tick 0, so tick 0's
+                                               pop slot is at edge 4 and chunk 0 is empty. The first tuple is
+                                               taken from the input FIFO at the pop slot of tick 64 at the
+                                               earliest, edge 4 + floor(2560/``LANES``) (644 at four lanes).
 β and γ after reset                            both 0 until written
 =============================================  ================================================================
 
 Everything the unit held before a reset is lost: queued beats, results and
 totals not yet transferred, open products and the next-product registers. The
-egress sends nothing more from the stream before reset once edge 3 has
-passed. The source must resend any product that was not complete at the egress
-before reset.
+egress sends nothing more from the stream before reset after edge 1. The
+source must resend any product that was not complete at the egress before
+reset.
 
-Note that the unit's ports leave reset three edges after ``rst_n`` rises, and
-its TVALID falls three edges after ``rst_n`` falls. A neighbour that shares
-``rst_n`` must allow for both.
+The ports close at edge 1, the edge at which a neighbour that shares
+``rst_n`` enters reset, so no beat is taken or offered while the logic behind
+a port is in reset. The AMBA AXI4-Stream Protocol Specification (Reset)
+requires this of TVALID. The ports open three edges after ``rst_n`` rises, and
+a neighbour that shares ``rst_n`` must allow for that delay.
 
 
 Scan ports
@@ -268,4 +291,5 @@ In func mode ``scan_en`` must be held at 0, and ``scan_in`` is ignored. In
 shift mode (``scan_en`` at 1, 10 ns clock) the eight chains shift from
 ``scan_in`` to ``scan_out``. The scan flops have only a QN output, so a chain
 can return a pattern inverted. The functional ports must not be used in shift
-mode.
+mode. After shift mode the state is not specified. Hold ``rst_n`` low for at
+least 8 edges with ``scan_en`` at 0 before you use the functional ports.

@@ -586,20 +586,25 @@ are:
 ==============  =================================================================
 Condition       Definition
 ==============  =================================================================
-ingress stall   a product is open and no tuple is at the input FIFO head, whatever
-                ``ingress_tvalid`` shows
+ingress stall   a product is open, the frame is at a pop slot or one of the two
+                cycles before it, no tuple is at the input FIFO head, and no tuple
+                (TUSER 0) is being transferred at the ingress
 egress stall    ``egress_tvalid`` is high and ``egress_tready`` is low
 ==============  =================================================================
 
-The ingress stall ignores ``ingress_tvalid``, because β, γ and dropped beats can
-keep it high while no tuple comes. With no product open there is no ingress
-stall, and the schedule runs on with null chunks.
+A β, γ or dropped beat at the ingress does not lift the ingress stall. With no
+product open there is no ingress stall, and the schedule runs on with null
+chunks.
 
-If the FIFO head holds no tuple at a pop slot of an open product, it has held
-none since the cycle after the previous slot, because a tuple leaves the head
-only at a slot. The condition has then lasted at least 7 cycles, since a tick
-is at least 8 cycles, so the freeze is already in place and the slot does not
-run.
+The freeze lands on the third edge after the condition (below), so the cycle
+two before a pop slot is the latest in which the condition can be raised and
+still hold the slot. A tuple that is at the FIFO head in that cycle, or is
+taken at the port in it, is at the head by the slot. Only a pop slot takes a
+tuple out of the FIFO, and every β, γ or dropped beat leaves the head in the
+cycle in which it reaches it. Because ``ingress_tready`` is low while the FIFO
+holds two beats, a tuple taken at the port has at most one beat ahead of it.
+A slot that finds no tuple is therefore always frozen, and the three-edge rule
+below holds for both conditions.
 
 A stall condition in cycle t takes effect as follows:
 
@@ -674,8 +679,9 @@ on the same edge.
 While a region is in reset, every clock gate in it is open, because a gated
 register would otherwise miss a synchronous reset. A reset does the following:
 
-* The input and output FIFOs are emptied. ``egress_tvalid`` and
-  ``ingress_tready`` fall at the edge at which the regions enter reset.
+* The input and output FIFOs are emptied. ``ingress_tready`` and
+  ``egress_tvalid`` are low from edge 1 of the reset (below) until the regions
+  leave it.
 * The next and active β and γ are set to 0, and no product is open.
 * The frame and tick counters, the chunk count and the lane sequencers return
   to tick 0 of chunk 0.
@@ -700,10 +706,32 @@ the control state is held, so that a reset from any start state leaves no
 stale value in flight. Every control register of a lane (schedule counters,
 slot pointers, chunk bookkeeping, SRAM access strobes and bus outputs) has its
 own reset.
+
 Counting the edge that first samples ``rst_n`` low as edge 1,
-``ingress_tready`` falls and the output FIFO is emptied at edge 3. Counting
-the edge that first samples it high as edge 1, the regions leave reset and
-``ingress_tready`` rises at edge 3, so the first beat can be taken at edge 4.
+``ingress_tready`` falls and the output FIFO is emptied at edge 1, ahead of
+the regions, so neither port takes or offers a beat while the logic behind it
+is in reset. ``ingress_tready`` is registered from ``rst_n`` as sampled at each
+edge, and from the middle stage (``reset_ahead``) and the FIFO. The output
+FIFO is cleared from the ``rst_n`` pin itself, then from ``reset_ahead`` and
+the region's reset copy. Counting the edge that first samples ``rst_n`` high
+as edge 1, the regions leave reset and ``ingress_tready`` rises at edge 3, so
+the first beat can be taken at edge 4.
+
+The cycle after edge 3 is frame cycle 0 of tick 0, so tick 0's pop slot is at
+edge 4. A beat taken at edge 4 reaches the FIFO head after that slot, and
+chunk 0 is always null. The first product's first tuple is therefore taken
+from the FIFO at the pop slot of tick 64 at the earliest, which is edge
+4 + floor(2560/``LANES``):
+
+========  ==========================================
+LANES     First tuple from the FIFO, earliest (edge)
+========  ==========================================
+2         1,284
+3         857
+4         644
+5         516
+========  ==========================================
+
 The reset behaviour at the ports is given in the interface specification.
 
 
@@ -1326,6 +1354,11 @@ of insertion take about 45 ps more of each input's share. The same inputs must
 hold at FF against an input delay of 0, which sets a floor on their delay.
 Between the two, ``egress_tready`` into the output FIFO is the tightest path of
 the block at 666 ps.
+
+The constraints give ``rst_n`` the 285 ps of the ingress inputs. Besides its
+register at the west edge, it drives the clear of the output FIFO at the east
+end (see `Reset`_), so that path crosses the whole strip in the remaining
+381 ps.
 
 Census at 666 ps
 ~~~~~~~~~~~~~~~~
