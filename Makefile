@@ -442,7 +442,7 @@ SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff own_checks
 
-# The unit's routed DEF must be release 1.5's byte for byte. The derivative's power and IR drop are the project's
+# The unit's routed DEF must be run closure-6's byte for byte. The derivative's power and IR drop are the project's
 # own, since sign-off's power and ir checks cannot run on it (signoff/pending).
 SIGNOFF_BASE_CHECK := $(if $(filter pgu,$(DESIGN)),base_check)
 SIGNOFF_OWN_POWER := $(if $(filter pgu_deep,$(DESIGN)),ir_drop test_ir_drop)

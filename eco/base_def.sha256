@@ -1,1 +1,1 @@
-a4b085eafa667808357d1c8b15cce4237d9b505dd9ace856b49441e3efd96081  release 1.5 (run closure-5)
+eb2dc77c071f08eb5d7632ecf59591f7e46d66769255bf1658eb6a75fdf64a90  run closure-6

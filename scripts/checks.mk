@@ -10,9 +10,10 @@ export CHECK_THREADS
 # Read the SPEF of the checked stage where the flow writes one
 check_spef = $$(f=$(FLOW_DIR)/$(CHECK_STAGE).spef; [ -f $$f ] && echo $$f)
 
-.PHONY: checks equiv vt_share path_group_report sram_paths clock_report scan_flush hold_kinds test_checks drc_full test_drc_full
+.PHONY: checks equiv vt_share path_group_report sram_paths clock_report scan_enable scan_flush hold_kinds test_checks drc_full \
+  test_drc_full
 
-checks: equiv vt_share path_group_report sram_paths clock_report scan_flush hold_kinds
+checks: equiv vt_share path_group_report sram_paths clock_report scan_enable scan_flush hold_kinds
 
 # Equivalence of the last netlist to the RTL, scan_en held at 0
 equiv: $(CHECK_STAGE)
@@ -51,6 +52,21 @@ clock_report: path_group_report
 	spef=$(check_spef); CHECK_SPEF=$${spef:-$(CHECK_DIR)/path_group_report.spef} CHECK_LOG_DIR=$(CHECK_DIR)/clock_report \
 	  scripts/clock_report.sh $(CHECK_DEF)
 
+# Time from scan_en to every scan flop, clock gate and scan output at SS, TT and FF, each corner in a session of
+# its own
+# The corners read the wires that the path-group report extracted, where the flow wrote no SPEF.
+scan_enable: path_group_report
+	@spef=$(check_spef); spef=$${spef:-$(CHECK_DIR)/path_group_report.spef}; status=0; \
+	  for corner in SS TT FF; do \
+	    echo "scan_enable: openroad scripts/scan_enable.tcl at $$corner on $(CHECK_DEF)"; \
+	    SIGNOFF_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef $(CHECK_TIMEOUT) \
+	      openroad -exit -no_init -threads $(CHECK_THREADS) scripts/scan_enable.tcl > $(CHECK_DIR)/scan_enable_$$corner.log 2>&1 \
+	      || status=1; \
+	    grep "^scan_enable: $$corner " $(CHECK_DIR)/scan_enable_$$corner.log | grep -v " timing the \| on $(CHECK_DEF) with "; \
+	    grep -q "^scan_enable: $$corner PASS" $(CHECK_DIR)/scan_enable_$$corner.log || status=1; \
+	  done; \
+	  [ $$status -eq 0 ] || { echo "scan_enable: FAIL, see $(CHECK_DIR)/scan_enable_*.log"; exit 1; }
+
 # Scan shift through every chain
 scan_flush: $(CHECK_STAGE)
 	SCAN_SIM="$(SCAN_SIM)" SCAN_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $(CHECK_DEF)
@@ -65,6 +81,7 @@ test_checks: $(CHECK_STAGE)
 	tests/faults/vt_share.sh $(CHECK_DEF)
 	tests/faults/path_group.sh $(CHECK_DEF)
 	CHECK_SPEF=$(CHECK_DIR)/path_group_report.spef tests/faults/sram_paths.sh $(CHECK_DEF)
+	CHECK_SPEF=$(CHECK_DIR)/path_group_report.spef tests/faults/scan_enable.sh $(CHECK_DEF)
 	tests/faults/clock_report.sh $(CHECK_DEF)
 	SCAN_SIM="$(SCAN_SIM)" tests/faults/scan_flush.sh $(CHECK_DEF)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tests/faults/equiv_gate.sh $(CHECK_DEF)

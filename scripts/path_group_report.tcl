@@ -105,20 +105,99 @@ foreach corner {slow fast} {
   }
 }
 
-# Count the group's endpoints
-set endpoints [llength [find_timing_paths -path_group $group -path_delay max -scenes slow \
-  -group_path_count 1000000 -endpoint_path_count 1]]
-puts "path_group_report: $endpoints endpoints in $group"
+# Collect the group's endpoints
+set members {}
+foreach path [find_timing_paths -path_group $group -path_delay max -scenes slow -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+  dict set members [get_full_name [get_property $path endpoint]] 1
+}
+puts "path_group_report: [dict size $members] endpoints in $group"
 
-# Report the worst slack
+# Collect every clock gate's enable
+# A spare gate whose enable still sits on its group's tie net serves no function and is left out.
+set gate_enables {}
+set spare_gates 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -of_objects $cell -filter "name == ENA"]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[string match spare_* [get_full_name $cell]] && $net ne "" && [string match spare_*_low* [get_full_name $net]]} {
+    incr spare_gates
+    continue
+  }
+  lappend gate_enables [get_full_name $pin]
+}
+puts "path_group_report: [llength $gate_enables] clock-gate enables, $spare_gates unused spare gates left out"
+
+# Collect the other global-enable endpoints
+set run_registers [get_cells -quiet {u_control.run* u_ingress.run* u_egress.run*}]
+set run_inputs [lmap pin [get_pins -quiet -of_objects $run_registers -filter "name == D"] {get_full_name $pin}]
+set sram_cells [get_cells -hierarchical -filter "ref_name == $sram_macro"]
+set sram_enables [lmap pin [get_pins -quiet -of_objects $sram_cells -filter "name == ce_in"] {get_full_name $pin}]
+
+# Find the global-enable endpoints outside the group
+set missed {}
+foreach {kind pins} [list "clock-gate enable" $gate_enables "run register" $run_inputs "SRAM chip enable" $sram_enables] {
+  if {[llength $pins] == 0} {
+    finish 0 "no $kind found in $layout, so the group's completeness cannot be checked"
+  }
+  set outside {}
+  foreach pin $pins {
+    if {![dict exists $members $pin]} {
+      lappend outside $pin
+    }
+  }
+  puts "path_group_report: [llength $pins] ${kind}s, [llength $outside] outside $group"
+  if {[llength $outside]} {
+    lappend missed $kind $outside
+  }
+}
+
+# Time the scan unit's clock gate
+# Its enable lies outside the gate wrappers of the lanes and units, where a narrower pattern misses it.
+set centre_enable [get_pins -quiet u_centre_clock_gate.u_cell/ENA]
+if {[llength $centre_enable] != 1} {
+  finish 0 "no pin u_centre_clock_gate.u_cell/ENA in $layout"
+}
+set centre_name [get_full_name $centre_enable]
+set centre_lines {}
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -to $centre_enable -path_delay $delay -scenes $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+      finish 0 "$centre_name has no $check path at $corner"
+    }
+    set path [lindex $paths 0]
+    lappend centre_lines [list $corner $check [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      $centre_name]
+  }
+}
+
+# Report the worst slack and the scan unit's gate
 # Negative slack is shown, and the flow's timing gates judge it.
-puts [format "path_group_report: %-6s %-6s %9s  %s" corner check "slack ps" "worst path"]
+puts [format "path_group_report: %-6s %-6s %-14s %9s  %s" corner check endpoints "slack ps" "path"]
 set negative 0
 foreach line $lines {
   lassign $line corner check slack start end
-  puts [format "path_group_report: %-6s %-6s %9.1f  %s -> %s" $corner $check $slack $start $end]
+  puts [format "path_group_report: %-6s %-6s %-14s %9.1f  %s -> %s" $corner $check "group worst" $slack $start $end]
   if {$slack < 0} {
     incr negative
   }
 }
-finish 1 "$group reported at slow and fast, parasitics $parasitics[expr {$negative ? ", $negative negative" : ""}]"
+set centre_member [expr {[dict exists $members $centre_name] ? "in $group" : "outside $group"}]
+foreach line $centre_lines {
+  lassign $line corner check slack start end
+  puts [format "path_group_report: %-6s %-6s %-14s %9.1f  %s -> %s" $corner $check "scan unit gate" $slack $start $end]
+}
+puts "path_group_report: $centre_name is $centre_member"
+
+# Fail on a global-enable endpoint that the group misses
+if {[llength $missed]} {
+  set text {}
+  foreach {kind pins} $missed {
+    set shown [join [lrange $pins 0 4] {, }][expr {[llength $pins] > 5 ? ", ..." : ""}]
+    lappend text "${kind}s outside $group: [llength $pins] ($shown)"
+  }
+  finish 0 [join $text "; "]
+}
+finish 1 "$group reported at slow and fast, every global-enable endpoint in it, parasitics\
+  $parasitics[expr {$negative ? ", $negative negative" : ""}]"
