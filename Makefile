@@ -406,6 +406,7 @@ test_lanes:
 # Resets aimed at the word groups on the tuple bus, on the RTL
 test_word_groups:
 	tests/reset/word_groups.sh
+	LANES=5 tests/reset/word_groups.sh
 
 # SRAM models against the kit's views, and the same check on planted faults
 .PHONY: test_sram_model test_sram_model_bad

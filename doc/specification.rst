@@ -980,8 +980,9 @@ these steps:
    name of its RTL register and reroutes only the nets that it touched.
 
 The base is the flow's own folder unless ``ECO_BASE_DIR`` names another, and
-its routed DEF must equal the release's byte for byte (``eco/base_def.sha256``,
-which names closure-5 for release 1.5; ``ECO_BASE_HASH`` names another file).
+its routed DEF must equal the base layout's byte for byte
+(``eco/base_def.sha256``, which names run closure-6; ``ECO_BASE_HASH`` names
+another file).
 ``scripts/eco_patch.py`` refuses a new register that no spare flop can stand
 for, such as one on the falling edge, and a register whose next state changes
 keeps its cell and has its pin moved. ``make signoff_eco`` checks the ECO

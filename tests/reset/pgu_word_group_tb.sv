@@ -116,9 +116,10 @@ module pgu_word_group_tb;
   longint release_cycle = RESET_CYCLES;
   int     resets_done = 0;
 
-  // Word groups on the bus, by cycle, with index 0 at the ingress register
+  // Word groups on the bus, by cycle, with index 0 at the ingress register, and the run copies
   localparam logic [2*BUS-1:0] GROUP_ONE = 1;
   logic [2*BUS-1:0] bus_history [HISTORY];
+  logic [LANES+2:0] run_history [HISTORY];
   longint           first_group = -1;
   longint           group_delay = -1;
 
@@ -173,10 +174,6 @@ module pgu_word_group_tb;
     text = "";
     for (int k = 0; k < BUS; k++) text = {text, $sformatf("%0d", group_at(at, k))};
     return text;
-  endfunction
-
-  function automatic bit any_group(longint at);
-    return bus_history[at % HISTORY] != '0;
   endfunction
 
   // Stimulus helpers
@@ -238,6 +235,7 @@ module pgu_word_group_tb;
     // The regions take the reset at edge 4 and leave it at edge 4 after the release. No word group may be on the
     // bus from then until group 1 of chunk 0, so that no lane can take one from before the reset.
     bus_history[cycle % HISTORY] = dut.word_group_probe.groups;
+    run_history[cycle % HISTORY] = dut.word_group_probe.runs;
     if (cycle >= reset_fall + 4 && first_group < 0 && dut.word_group_probe.groups !== '0 &&
         !(cycle >= release_cycle + 4 && dut.word_group_probe.groups === GROUP_ONE))
       fail($sformatf("word group on the bus (%s) after edge %0d from the %s of rst_n", show_bus(cycle),
@@ -402,19 +400,33 @@ module pgu_word_group_tb;
     int target;
     bit starving;
     longint group_target;
+    longint starved_slot;
     longint expected_valid;
     longint held_edge;
     longint fall;
+    longint first_held;
+    longint frozen_end;
+    int     held_edges;
+    bit     shown;
+    string  state;
 
-    // Pick the egress hold: the victim's result that drains in the tick before the target's position 0 or in
-    // that tick, or the total behind it, whichever freezes the bus with a word group on it. The held beat shows
-    // result_phase cycles after its pop slot, one more for a total, and the freeze holds from edge 3 after that.
+    // Starve the ingress at position 1 of the target chunk
+    // The target chunk opens a product with one tuple and no TLAST. The stall condition rises two cycles before the
+    // next pop slot, so the freeze holds the registers as they were in that slot.
     target = TARGET_BASE + ((next.lane - TARGET_BASE % LANES) + LANES) % LANES;
     group_target = group_cycle(target);
+    starved_slot = slot_cycle(longint'(CHUNK) * target + 1);
+    starving = next.kind == INGRESS_FREEZE || next.kind == DOUBLE_FREEZE;
     hold_product = -1;
     held_valid = -1;
     held_edge = -1;
-    starving = next.kind == INGRESS_FREEZE || next.kind == DOUBLE_FREEZE;
+    if (next.kind == INGRESS_FREEZE) held_edge = starved_slot + 1;
+
+    // Pick the egress hold: the victim's result that drains in the tick before the target's position 0 or in
+    // that tick, or the total behind it. The held beat shows result_phase cycles after its pop slot, one more for
+    // a total, and the freeze holds the registers as they were two cycles later. An egress freeze must hold a
+    // word group on the bus. In a double freeze the beat must show no earlier than four cycles before the
+    // starved slot, so that both stall conditions are raised in the held state, and no later than that slot.
     if (next.kind == EGRESS_FREEZE || next.kind == DOUBLE_FREEZE) begin
       int options [$];
       if (result_phase < 0) begin
@@ -423,14 +435,22 @@ module pgu_word_group_tb;
       end
       for (int tick = -1; tick <= 0; tick++)
         for (int total = 0; total <= 1; total++) begin
-          longint held;
-          held = slot_cycle(longint'(CHUNK) * target + tick) + result_phase + total + 2;
-          if (held >= group_target && held <= group_target + LANES + 2 && HOLD_LENGTH + tick - 1 + total >= 0)
-            options.push_back(2 * tick + total);
+          longint arrival;
+          bit fits;
+          arrival = slot_cycle(longint'(CHUNK) * target + tick) + result_phase + total;
+          if (next.kind == EGRESS_FREEZE)
+            fits = arrival + 2 >= group_target && arrival + 2 <= group_target + LANES + 2;
+          else
+            fits = arrival >= starved_slot - 4 && arrival <= starved_slot;
+          if (fits && HOLD_LENGTH + tick - 1 + total >= 0) options.push_back(2 * tick + total);
         end
       if (options.size() == 0) begin
-        $display("[%0d] %s, lane %0d, offset %0d: skipped, no egress hold freezes the bus on a word group",
-                 cycle, next.kind.name(), next.lane, next.offset);
+        if (next.kind == EGRESS_FREEZE)
+          $display("[%0d] %s, lane %0d, offset %0d: skipped, no egress hold freezes the bus on a word group", cycle,
+                   next.kind.name(), next.lane, next.offset);
+        else
+          $display("[%0d] %s, lane %0d, offset %0d: skipped, no egress hold meets the ingress freeze", cycle,
+                   next.kind.name(), next.lane, next.offset);
         skipped++;
         return;
       end
@@ -449,6 +469,7 @@ module pgu_word_group_tb;
         hold_after = index - 1 + total;
         expected_valid = slot_cycle(longint'(CHUNK) * target + tick) + result_phase + total;
         held_edge = expected_valid + 3;
+        if (next.kind == DOUBLE_FREEZE && held_edge > starved_slot + 1) held_edge = starved_slot + 1;
         if (total)
           $display("[%0d] %s: egress held on the total after result %0d, drained in tick %0d of chunk %0d", cycle,
                    next.kind.name(), index, tick, target);
@@ -461,11 +482,9 @@ module pgu_word_group_tb;
     push_product(stimulus, starving ? 1 : CHUNK, !starving, group_cycle(target - 1));
 
     // Aim the reset so that the regions take it at the edge after cycle fall + 3
-    // An ingress freeze holds from edge 4 after the pop slot, which is two cycles before group 1.
     // A double freeze releases the egress after two held edges and stays frozen by the starved ingress.
     if (next.kind == RUNNING) fall = group_target + next.offset;
-    if (next.kind == INGRESS_FREEZE) held_edge = group_target + 2;
-    if (held_edge >= 0) fall = held_edge + next.offset - 4;
+    else fall = held_edge + next.offset - 4;
     if (fall < cycle + 2) begin
       fail($sformatf("%s reset at offset %0d comes too late to aim", next.kind.name(), next.offset));
       return;
@@ -482,29 +501,50 @@ module pgu_word_group_tb;
     checked_beats = 0;
     wait_cycle(fall + 4);
 
-    // Check that the reset met the bus as aimed
-    if (next.kind == RUNNING) begin
-      for (longint at = group_target - 1; at <= fall + 3; at++)
-        if (bus_history[at % HISTORY] !== running_bus(at - group_target))
-          fail($sformatf("bus %s in cycle %0d after group 1 of chunk %0d, not %s", show_bus(at), at - group_target,
-                         target, show_running(at - group_target)));
-    end else begin
-      if (next.offset >= 0 && !any_group(fall + 3))
-        fail($sformatf("no word group on the bus as the regions took the %s reset", next.kind.name()));
-      for (longint at = held_edge; at <= fall + 3; at++)
-        if (bus_history[at % HISTORY] !== bus_history[(held_edge - 1) % HISTORY])
-          fail($sformatf("bus %s in cycle %0d of the freeze, held as %s", show_bus(at), at - held_edge + 1,
-                         show_bus(held_edge - 1)));
-      if (next.kind != INGRESS_FREEZE && held_valid != expected_valid)
-        fail($sformatf("held egress beat showed %0d cycles after group 1, not %0d", held_valid - group_target,
-                       expected_valid - group_target));
+    // Find where the freeze lands with this reset
+    // The egress port closes at the first edge of the reset, so an egress condition needs its beat at the port
+    // by cycle fall and ends in cycle fall + 1, and the run copies are set again in cycle fall + 3. The starved
+    // ingress keeps its condition until the regions take the reset at edge fall + 4.
+    shown = hold_product >= 0 && expected_valid <= fall;
+    first_held = fall + 100;
+    if (shown) first_held = expected_valid + 3;
+    if (starving && starved_slot + 1 < first_held) first_held = starved_slot + 1;
+    frozen_end = (starving && first_held - 1 >= starved_slot - 2) ? fall + 3 : fall + 2;
+    held_edges = 0;
+    for (longint edge_number = first_held; edge_number <= fall + 3 && edge_number <= frozen_end + 1; edge_number++)
+      held_edges++;
+
+    // Check that the reset met the bus and the run copies as aimed
+    // Cycle fall + 3 is the last one before the regions take the reset.
+    for (longint at = group_target - 1; at <= fall + 3; at++) begin
+      longint moved;
+      bit frozen;
+      moved = at < first_held - 1 ? at : first_held - 1;
+      frozen = at >= first_held - 1 && at <= frozen_end;
+      if (bus_history[at % HISTORY] !== running_bus(moved - group_target))
+        fail($sformatf("%s, offset %0d: bus %s in cycle %0d after group 1 of chunk %0d, not %s", next.kind.name(),
+                       next.offset, show_bus(at), at - group_target, target, show_running(moved - group_target)));
+      if (run_history[at % HISTORY] !== (frozen ? '0 : '1))
+        fail($sformatf("%s, offset %0d: run copies %b in cycle %0d after group 1 of chunk %0d, expected all %s",
+                       next.kind.name(), next.offset, run_history[at % HISTORY], at - group_target, target,
+                       frozen ? "clear" : "set"));
     end
+    if (hold_product >= 0 && shown && held_valid != expected_valid)
+      fail($sformatf("held egress beat showed %0d cycles after group 1, not %0d", held_valid - group_target,
+                     expected_valid - group_target));
+    if (hold_product >= 0 && !shown && held_valid >= 0)
+      fail($sformatf("held egress beat showed %0d cycles after group 1, after the port closed in cycle %0d",
+                     held_valid - group_target, fall + 1 - group_target));
 
     // Report the bus around the reset
+    if (frozen_end >= fall + 3 && first_held <= fall + 4) state = "frozen";
+    else state = "running";
+    if (hold_product >= 0 && shown) state = {state, ", held egress beat shown"};
+    if (hold_product >= 0 && !shown) state = {state, ", held egress beat cleared"};
     wait_cycle(release_cycle + 4);
-    $display("[%0d] reset %0d, %s, lane %0d, offset %0d: rst_n low from cycle %0d after group 1, bus %s there and %s as the regions took it",
+    $display("[%0d] reset %0d, %s, lane %0d, offset %0d: rst_n low from cycle %0d after group 1, bus %s there and %s as the regions took it after %0d held edges, %s",
              cycle, resets_done + 1, next.kind.name(), next.lane, next.offset, fall - group_target, show_bus(fall),
-             show_bus(fall + 3));
+             show_bus(fall + 3), held_edges, state);
     resets_done++;
   endtask
 

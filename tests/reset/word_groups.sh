@@ -22,7 +22,7 @@ if [ -z "$netlist" ]; then
   mapfile -t rtl < <(design_rtl "$rtl_dir")
   echo "word groups: $design RTL from $rtl_dir, $lanes lanes"
 
-  # Bind the probe to the tuple bus registers, index 0 at the ingress
+  # Bind the probe to the tuple bus registers, index 0 at the ingress, and to the run copies
   {
     echo "// Word group probe on the RTL"
     echo ""
@@ -30,7 +30,7 @@ if [ -z "$netlist" ]; then
     for ((k = lanes; k >= 0; k--)); do
       printf '%stuple_control[%d].group' "$([ $k -lt $lanes ] && echo ', ')" $k
     done
-    printf '})\n);\n'
+    printf '}),\n  .runs({run_lane, run_centre, run_egress, run_ingress})\n);\n'
   } > rtl_bind.sv
 
   # Build the bench on the RTL as sign-off does
@@ -64,14 +64,15 @@ else
     done
   done
 
-  # Bind the probe to the group flops of the ingress register and of each lane region's register
+  # Bind the probe to the group flops of the ingress register and of each lane region's register, and to the
+  # run copies
   # The group is bits 1:0 of a region's tuple control register. Flops are read through Q, or through QN
   # inverted where the cell has only QN, as the scan flops do.
   awk '
-    # Collect the group flops
+    # Collect the group and run flops
     $3 ~ /^\(/ {
       current = ""
-      if (match($2, /^\\(u_ingress\.tuple_group|region\[[0-9]+\]\.tuple_control_q)\[[01]\]\$/)) {
+      if (match($2, /^\\((u_ingress\.tuple_group|region\[[0-9]+\]\.tuple_control_q)\[[01]\]|u_(ingress|egress)\.run|u_control\.run_centre|u_control\.run_lane\[[0-9]+\])\$/)) {
         name = substr($2, 2, RLENGTH - 2)
         found[name]++
         instance[name] = $2
@@ -104,7 +105,11 @@ else
       printf "  .groups({"
       for (k = lanes - 1; k >= 0; k--)
         printf "%s, %s, ", pin("region[" k "].tuple_control_q[1]"), pin("region[" k "].tuple_control_q[0]")
-      print pin("u_ingress.tuple_group[1]") ", " pin("u_ingress.tuple_group[0]") "})"
+      print pin("u_ingress.tuple_group[1]") ", " pin("u_ingress.tuple_group[0]") "}),"
+      printf "  .runs({"
+      for (k = lanes - 1; k >= 0; k--)
+        printf "%s, ", pin("u_control.run_lane[" k "]")
+      print pin("u_control.run_centre") ", " pin("u_egress.run") ", " pin("u_ingress.run") "})"
       print ");"
       print "// lanes " lanes
     }' "$netlist" > netlist_bind.sv || {
@@ -116,7 +121,7 @@ else
     echo "word groups: FAIL (the netlist has $found lane regions, the bench runs $lanes)"
     exit 1
   fi
-  echo "word groups: probing $((2 * lanes + 2)) group flops of $lanes lane regions and the ingress"
+  echo "word groups: probing $((2 * lanes + 2)) group flops and $((lanes + 3)) run copies of $lanes lane regions, the centre and the ports"
 
   { echo "$netlist"; printf '%s\n' "${models[@]}" "${bench[@]}" "$work/netlist_bind.sv" "$top"; } >> design.f
 
@@ -142,15 +147,16 @@ if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -qE "%Error|ERR
   failed=1
 fi
 
-# Count the resets by kind and the bus that each kind of freeze held
+# Count the resets by kind, those that met the block frozen, and the bus as the regions took them
 for kind in RUNNING INGRESS_FREEZE EGRESS_FREEZE DOUBLE_FREEZE; do
-  held=$(sed -nE "s/^\[[0-9]+\] reset [0-9]+, $kind, .* and ([0-9]+) as the regions took it$/\1/p" "$log" | sort -u | tr '\n' ' ')
-  echo "word groups: $(grep -c "^\[[0-9]*\] reset [0-9]*, $kind," "$log" || true) resets $kind${held:+, bus as taken: $held}"
+  resets=$(grep "^\[[0-9]*\] reset [0-9]*, $kind," "$log" || true)
+  held=$(sed -nE "s/.* and ([0-9]+) as the regions took it .*/\1/p" <<< "$resets" | sort -u | tr '\n' ' ')
+  echo "word groups: $(grep -c . <<< "$resets") resets $kind, $(grep -c ", frozen" <<< "$resets") frozen at the reset edge${held:+, bus as taken: $held}"
 done
 grep -E "results show|resets, .* beats" "$log" | sed 's/^/word groups:   /' || true
 
 # Every planned reset must run at the design's lane count
-# At two and three lanes no egress hold freezes the bus on a word group, and the bench skips those resets.
+# At other lane counts some egress holds fit no freeze, and the bench skips those resets.
 skipped=$(sed -nE 's/.* resets, ([0-9]+) skipped,.*/\1/p' "$log")
 if [ $failed -eq 0 ] && { [ -z "$skipped" ] || { [ -z "${LANES:-}" ] && [ "$skipped" -ne 0 ]; }; }; then
   echo "word groups:   ${skipped:-an unknown number of} planned resets skipped"
