@@ -1,1 +1,1 @@
-eb2dc77c071f08eb5d7632ecf59591f7e46d66769255bf1658eb6a75fdf64a90  run closure-6
+e8f9cbbf4d136d0bf995c8b69115aaf1fde92d60d89ea6cb452d02d4824d42ff  run closure-6

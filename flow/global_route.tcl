@@ -19,7 +19,16 @@ global_route -congestion_report_file $report_dir/global_route_congestion.rpt -al
 estimate_parasitics -global_routing
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $routed_setup_margin
+
+# Give the SRAM inputs more hold margin
+# With both corners loaded, the fast corner times the SRAM write data up to 6 ps better than a session that loads
+# the fast corner alone, as sign-off and the SRAM path check do. The SRAM clock pins therefore take 8 ps of hold
+# uncertainty over the SDC's 8 ps while hold is repaired.
+set sram_hold_margin 8
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
