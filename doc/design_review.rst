@@ -730,3 +730,40 @@ against about 1,490 tracks) and the outline's arithmetic.
      - The derivative's netlist and sign-off's mutants on it.
      - done: no cell of it in the derivative's netlist (22,972 registers
        against 22,980), and no mutant was drawn there
+   * - R53
+     - A source that stops sending tuples in the middle of a product, right
+       after a pop slot, with the input FIFO empty. With the ingress stall
+       raised only in a pop slot and the two cycles before it, the block
+       freezes at the next pop slot, 8 to 20 edges after the source stopped
+       at five to two lanes, where the condition "open product, no tuple at
+       the FIFO head" froze it at the third edge. Read as a condition at the
+       pins, the stall then takes longer than the three edges of the
+       requirements.
+     - medium
+     - The ingress stall is the absence, two cycles before a pop slot, of the
+       tuple that the slot needs: none at the FIFO head and none taken at the
+       port. The three-edge bound holds from that condition, so a pop slot
+       that finds no tuple is always frozen, and nothing is lost in the cycles
+       before it, because the FIFO and the handshake run through a freeze. The
+       specification (Global enable and stalls) states this reading. The
+       earlier condition froze the block for a cycle on every β, γ or dropped
+       beat inside a product.
+     - ``tests/stall/run.sh`` on the RTL and the routed netlist (the probe
+       rebuilds the condition from the frame and FIFO flops and the ingress
+       pins), the assertions ``freeze_by_third_edge`` and ``tuple_at_slot``,
+       ``tests/throughput/run.sh``.
+     - passes on the RTL and on run closure-6's netlist; the reading of
+       the requirement is the project's and is listed as open to the
+       customer
+   * - R54
+     - The egress must drop ``egress_tvalid`` at the first edge that samples
+       ``rst_n`` low, but its region takes the reset two edges later, and
+       ``rst_n`` enters 661 µm away on the west edge. A reset copy registered
+       at the west edge reaches the egress one edge too late.
+     - medium
+     - The output FIFO is cleared straight from the ``rst_n`` pin, a path
+       that crosses the strip in one cycle after the pin's 285 ps input
+       delay, and from the region's copies after that. The path is timed at
+       every corner with the port paths.
+     - sign-off's timing of closure-6, ``tests/port_reset/run.sh``.
+     - passes

@@ -604,7 +604,10 @@ tuple out of the FIFO, and every β, γ or dropped beat leaves the head in the
 cycle in which it reaches it. Because ``ingress_tready`` is low while the FIFO
 holds two beats, a tuple taken at the port has at most one beat ahead of it.
 A slot that finds no tuple is therefore always frozen, and the three-edge rule
-below holds for both conditions.
+below holds for both conditions. At the pins, the ingress stall is the absence
+of the tuple that the next pop slot needs, so a source that stops in the
+middle of a product freezes the block at the next pop slot, at most one tick
+later, while the FIFO and the handshake keep running.
 
 A stall condition in cycle t takes effect as follows:
 
