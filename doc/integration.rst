@@ -8,13 +8,18 @@ fakeram7_256x256 with the same ports (Derivative pgu_deep, below). You place six
 strip between the NTT array to the north and the hash array to the south, with
 tuples coming in on the west edge and results leaving on the east edge.
 
-Release 1.5 is a new full layout of the block, run closure-5, built from the
-sources for a clock period of 666 ps (1.502 GHz). It keeps release 1.4's
-function, the ports' cycle behaviour, the outline and the pin plan, and its
-RTL is unchanged. The flow, the constraints and sign-off run at 666 ps, and
-the scan chains are stitched anew, gate by gate. The pin positions come from
-the block's pin plan. Every other figure on this page names its run and where
-it was read (sign-off, the views or their readback, the clock report).
+This page describes run closure-6, a new full layout of the block built from
+the sources at commit 4bad56c for a clock period of 666 ps (1.502 GHz). It is
+not cut as a release, and release 1.5 (run closure-5) stays the last release.
+Closure-6 keeps release 1.5's function, outline and pin plan, except for two
+changes at the ports, which Reset and Stalls at the ports give in full: both
+ports close at the first edge of a reset, and the ingress stall is raised
+only near a pop slot. The netlist, the placement, the clock tree, the
+routing and the scan chains are new.
+
+Closure-6 was signed off by ``make signoff`` on a clean checkout of commit
+4bad56c, which gave SIGNOFF PASS. Every figure names its run and where it was
+read (sign-off, the views or their readback, the placed layout's checks).
 
 
 Placement and abutment
@@ -82,11 +87,11 @@ The supply pins are the block's M9 straps, 30 of VDD and 31 of VSS. Each is
 1.6 µm wide and runs over the full height of the block, and they alternate
 every 10.8 µm. You must connect the chip grid to every M9 strap of both nets.
 
-On the workload run of the testbench at 666 ps the block draws 101.5 mW at TT,
-of which the SRAMs take 36.3 mW (run closure-5, sign-off power). At the TT
-nominal of 0.7 V that is 145 mA, which the chip grid must deliver through the
+On the workload run of the testbench at 666 ps the block draws 102.0 mW at TT,
+of which the SRAMs take 36.3 mW (run closure-6, sign-off power). At the TT
+nominal of 0.7 V that is 146 mA, which the chip grid must deliver through the
 M9 straps. No power figure was computed at SS (0.63 V). The static drop inside
-the block is 0.77% (5.41 mV) on VDD and 0.56% (3.94 mV) on VSS (closure-5,
+the block is 0.65% (4.57 mV) on VDD and 0.74% (5.21 mV) on VSS (closure-6,
 sign-off IR drop). Because the drops of the levels add, this share must be
 counted against the chip's IR budget.
 
@@ -96,9 +101,9 @@ Clock
 
 ``clk`` is the only clock. It runs at 666 ps (1.502 GHz) in functional mode
 and at 10 ns in scan shift. The tree is balanced over gated and ungated
-registers and the SRAM clock pins together, and its skew is 27.4 ps
-(closure-5, sign-off). The clock report (``make clock_report``) reads 28.0,
-22.2 and 23.8 ps at SS, TT and FF on closure-5.
+registers and the SRAM clock pins together, and its skew is 26.3 ps
+(closure-6, sign-off). The clock report (``make clock_report``) reads 29.7,
+25.1 and 23.4 ps at SS, TT and FF on closure-6.
 
 Your clock tree must reach the block's ``clk`` pin early enough that the
 block's port registers are clocked together with your registers that talk to
@@ -109,38 +114,41 @@ block's registers, measured from the ``clk`` pin:
 Corner  Mean arrival, views' SPEF (ps)   Mean arrival, sign-off's extraction
                                          (ps)
 ======  ===============================  ===================================
-SS      423.5                            431.1
-TT      334.1                            341.5
-FF      282.5                            289.8
+SS      415.8                            430.4
+TT      320.7                            335.0
+FF      266.0                            279.7
 ======  ===============================  ===================================
 
-Both columns are for run closure-5 and count the BUFx4_ASAP7_75t_L that
+Both columns are for run closure-6 and count the BUFx4_ASAP7_75t_L that
 drives ``clk`` in the block's constraints. The first column is measured on the
 hand-off SPEF, which the router extracted, and each corner's view SDC holds
 its own figure. The second is sign-off's own extraction of the same layout,
-which gives the wires more resistance and less capacitance and the clock 7 to
-8 ps more delay. The port registers lie within 13.1 ps of the mean at SS,
-12.9 ps at TT and 11.9 ps at FF (closure-5, sign-off), and within 12.6, 12.5
-and 11.7 ps by the clock report, against a limit of 5% of the period
+which gives the wires more resistance and less capacitance and the clock 13.7
+to 14.6 ps more delay. The 657 port registers lie within 11.7 ps of the mean
+at SS, 9.6 ps at TT and 8.5 ps at FF (closure-6, sign-off), and within 11.6,
+9.1 and 7.8 ps by the clock report, against a limit of 5% of the period
 (33.3 ps).
 
-The block leaves little hold margin at its ports. On closure-5 the worst hold
-slack that sign-off reads anywhere in the block, 6.0 ps at FF, is on an input
-port path, from ``ingress_tdata[99]`` into an entry of the input FIFO
-(``u_ingress.u_fifo.entry[276]``). Sign-off times the port paths with the
-outside register clocked together with the block's register nearest the mean.
-Every picosecond by which your register that drives an input is clocked ahead
-of the block at FF, or by which its path to the pin is faster than zero, comes
-directly off these 6.0 ps, so balance your tree to the FF column, not only to
-SS. The worst setup slack that sign-off reads, 15.6 ps at SS, is also on a
-port path, from ``egress_tready`` into an entry of the output FIFO, and a
-register of yours that is clocked late costs that margin in the same way.
+The block leaves little margin at its ports. On closure-6 the worst hold slack
+that sign-off reads from an input is 7.8 ps at FF, from ``egress_tready`` into
+an entry of the output FIFO (``u_egress.u_fifo.entry[129]``). Sign-off times
+the port paths with the outside register clocked together with the block's
+register nearest the mean. Every picosecond by which your register that
+drives an input is clocked ahead of the block at FF, or by which its path to
+the pin is faster than zero, comes directly off these 7.8 ps, so balance your
+tree to the FF column, not only to SS. The worst setup slack that sign-off
+reads anywhere in the block, 6.3 ps at SS, is also on a port path, from
+``ingress_tdata[5]`` into an entry of the input FIFO
+(``u_ingress.u_fifo.entry[131]``), and a register of yours that is clocked
+late costs that margin in the same way. The block's worst hold slack, 7.5 ps
+at FF, is inside it, on a scan link between two flops of a multiplier in
+lane 1.
 
 =================================  =========  =========  =========
-Slack, func (closure-5, sign-off)  SS (ps)    TT (ps)    FF (ps)
+Slack, func (closure-6, sign-off)  SS (ps)    TT (ps)    FF (ps)
 =================================  =========  =========  =========
-setup                              15.6       85.5       123.0
-hold                               21.7       13.2       6.0
+setup                              6.3        92.9       132.4
+hold                               18.1       10.5       7.5
 =================================  =========  =========  =========
 
 
@@ -153,10 +161,8 @@ the signal's arrival at the pin, and an output budget is the time left outside
 the block before the next edge. Every input is driven by a BUFx4_ASAP7_75t_L
 and every output sees 4 fF.
 
-The budgets outside the block are the same in picoseconds at 666 ps as they
-were at 709 ps, so the block's own share of each port path is 43 ps shorter
-than on release 1.4. At 666 ps the block keeps the rest of the cycle, before
-the 21 ps of setup uncertainty:
+At 666 ps the block keeps the rest of the cycle, before the 21 ps of setup
+uncertainty:
 
 =======================  =====  ============  ===========
 Port                     Dir    Outside (ps)  Inside (ps)
@@ -172,106 +178,96 @@ at the ``clk`` pin, which is what your timer reads. There is one file for each
 mode and corner, from ``pgu_func_SS.sdc`` to ``pgu_shift_FF.sdc``, and each
 holds its own corner's mean arrival in both its -max and its -min delays. An
 input's delay is its budget plus the arrival, and an output's is its budget
-less it. Each file now states the period as a number (``set period 666``), so
+less it. Each file states the period as a number (``set period 666``), so
 a ``PERIOD_PS`` in your environment does not change it. Read each file only
 with the Liberty and SPEF of its own corner, because the arrival moves by
-141.0 ps from SS to FF. The functional files of run closure-5 hold these
+149.8 ps from SS to FF. The functional files of run closure-6 hold these
 delays:
 
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 Port                                                                         Dir    Budget max  Budget min  SS max / min     TT max / min     FF max / min
                                                                                     (ps)        (ps)        (ps)             (ps)             (ps)
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
-``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           708.5 / 423.5    619.1 / 334.1    567.5 / 282.5
-``egress_tready``                                                            in     355         0           778.5 / 423.5    689.1 / 334.1    637.5 / 282.5
-``ingress_tready``                                                           out    320         0           -103.5 / -423.5  -14.1 / -334.1   37.5 / -282.5
-``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -103.5 / -423.5  -14.1 / -334.1   37.5 / -282.5
-``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           708.5 / 423.5    619.1 / 334.1    567.5 / 282.5
-``scan_out``                                                                 out    320         0           -103.5 / -423.5  -14.1 / -334.1   37.5 / -282.5
+``ingress_tdata``, ``ingress_tuser``, ``ingress_tlast``, ``ingress_tvalid``  in     285         0           700.8 / 415.8    605.7 / 320.7    551.0 / 266.0
+``egress_tready``                                                            in     355         0           770.8 / 415.8    675.7 / 320.7    621.0 / 266.0
+``ingress_tready``                                                           out    320         0           -95.8 / -415.8   -0.7 / -320.7    54.0 / -266.0
+``egress_tdata``, ``egress_tuser``, ``egress_tlast``, ``egress_tvalid``      out    320         0           -95.8 / -415.8   -0.7 / -320.7    54.0 / -266.0
+``rst_n``, ``scan_en``, ``scan_in``                                          in     285         0           700.8 / 415.8    605.7 / 320.7    551.0 / 266.0
+``scan_out``                                                                 out    320         0           -95.8 / -415.8   -0.7 / -320.7    54.0 / -266.0
 ===========================================================================  =====  ==========  ==========  ===============  ===============  ===============
 
 In scan shift every input has 3 ns and every output 3 ns against the 10 ns
 period, counted the same way. The arrival is the same as in functional mode,
-so the shift files of closure-5 hold these delays:
+so the shift files of closure-6 hold these delays:
 
 ==============  ==========  ==========  =================  =================  =================
 Ports           Budget max  Budget min  SS max / min       TT max / min       FF max / min
                 (ps)        (ps)        (ps)               (ps)               (ps)
 ==============  ==========  ==========  =================  =================  =================
-every input     3000        0           3423.5 / 423.5     3334.1 / 334.1     3282.5 / 282.5
-every output    3000        0           2576.5 / -423.5    2665.9 / -334.1    2717.5 / -282.5
+every input     3000        0           3415.8 / 415.8     3320.7 / 320.7     3266.0 / 266.0
+every output    3000        0           2584.2 / -415.8    2679.3 / -320.7    2734.0 / -266.0
 ==============  ==========  ==========  =================  =================  =================
 
-Each file rounds the sum of the budget and the unrounded arrival (334.11 ps
+Each file rounds the sum of the budget and the unrounded arrival (320.74 ps
 at TT), so a delay can differ by 0.1 ps from the sum of the rounded figures.
-On closure-5 none does.
+On closure-6 none does.
 
 The kit's clock gates carry a condition on their clock arc that OpenSTA does
 not pass while ``scan_en`` holds the test enable high. With the kit's Liberty
-it therefore clocks only the ungated registers in shift mode, which numbered
-917 on the views' netlist of closure-2. That count was not repeated on
-later runs. The view checks read the sequential Liberty from a copy without
-that condition, and with it the readback of closure-5 clocks all 23,081
-register and SRAM clock pins in both modes (22,980 registers, 85 spare flops
-and 16 SRAMs).
+it therefore clocks only the ungated registers in shift mode. The view checks
+read the sequential Liberty from a copy without that condition, and with it
+the readback of closure-6 clocks all 23,082 register and SRAM clock pins in
+both modes (22,981 registers, 85 spare flops and 16 SRAMs).
 
 ``make views`` reads each file back at its own corner on the views. On
-closure-5 no path from or to a port is below zero, and the worst port slack
+closure-6 no path from or to a port is below zero, and the worst port slack
 of the readback on the views' SPEF is:
 
 =====  ======  ===============  ================  ==============  ===============
 Mode   Corner  Setup, in (ps)   Setup, out (ps)   Hold, in (ps)   Hold, out (ps)
 =====  ======  ===============  ================  ==============  ===============
-func   SS      43.4             101.0             63.1            68.5
-func   TT      111.5            172.7             43.8            41.9
-func   FF      145.5            213.3             31.2            26.0
-shift  SS      6662.4           6662.9            63.1            68.5
-shift  TT      6757.0           6759.6            43.8            41.9
-shift  FF      6804.7           6815.7            31.2            26.0
+func   SS      36.9             68.1              52.6            85.0
+func   TT      116.7            132.6             37.2            52.7
+func   FF      149.6            169.5             28.3            34.3
+shift  SS      6655.9           6717.0            52.6            85.0
+shift  TT      6748.9           6786.6            37.2            52.7
+shift  FF      6797.7           6823.5            28.3            34.3
 =====  ======  ===============  ================  ==============  ===============
 
-In functional mode the worst input setup is ``ingress_tdata[58]`` into the
-input FIFO at SS and ``egress_tready`` into the output FIFO at TT and FF. The
-worst output setup is ``egress_tuser`` at every corner, now from the
-first-result flag (``u_egress.product_start``), where on closure-4 it came
-from the output FIFO's valid flop. The worst input hold is ``egress_tready``
-into the output FIFO at SS and TT, and at FF ``ingress_tdata[99]`` into
-``u_ingress.u_fifo.entry[276]``, the endpoint of sign-off's worst hold. The
-worst output hold is ``egress_tdata[50]`` at every corner. Against the
-readback of closure-4 the setup slack is 19.7, 27.9 and 29.2 ps lower at the
-inputs and 16.8, 26.8 and 32.2 ps lower at the outputs, at SS, TT and FF, and
-the hold slack is 2.3, 2.0 and 4.4 ps lower at the inputs and 25.2, 16.9 and
-11.9 ps lower at the outputs.
+In functional mode the worst input setup is ``ingress_tdata[17]`` into the
+input FIFO (``u_ingress.u_fifo.entry[131]``, the endpoint of sign-off's worst
+setup) at SS and ``egress_tready`` into the output FIFO at TT and FF. The
+worst output setup is ``egress_tuser`` at every corner, from the output
+FIFO's valid flop (``u_egress.u_fifo.valid[0]``). The worst input hold is
+``egress_tready`` into the output FIFO, and the worst output hold is
+``egress_tdata[3]``, both at every corner.
 
 These differ from sign-off's port slack, because sign-off clocks the outside
 register with the register nearest the mean, at its late arrival for setup
 and its early arrival for hold, where the files count from the midpoint. On
-the views' SPEF at SS that register is clocked 33.2 ps after the mean on the
-late side and 30.7 ps before it on the early side (closure-5, ``make views``,
+the views' SPEF at SS that register is clocked 28.1 ps after the mean on the
+late side and 33.5 ps before it on the early side (closure-6, ``make views``,
 which times ``ingress_tvalid`` and ``egress_tvalid`` against both clocks). The
 two extractions also time the port paths a little differently. At SS, on the
 four endpoints where the readback finds its worst port slack, sign-off's input
-slack is 25.0 ps lower for setup and 31.0 ps lower for hold, and its output
-slack 36.0 ps higher for setup and 27.0 ps higher for hold (closure-5,
+slack is 30.6 ps lower for setup and 34.5 ps lower for hold, and its output
+slack 29.5 ps higher for setup and 29.9 ps higher for hold (closure-6,
 sign-off against the readback). At FF sign-off's worst hold from an input is
-6.0 ps, at ``ingress_tdata[99]``, and to an output 44.3 ps, at
-``egress_tdata[50]`` (closure-5, sign-off). Over all paths the readback's
-worst hold is 22.0, 13.5 and 7.5 ps at SS, TT and FF, against sign-off's
-21.7, 13.2 and 6.0 ps (closure-5).
+7.8 ps, at ``egress_tready``, and to an output 52.1 ps, at
+``egress_tdata[3]`` (closure-6, sign-off). Over all paths the readback's
+worst hold is 21.1, 12.5 and 7.5 ps at SS, TT and FF, against sign-off's
+18.1, 10.5 and 7.5 ps (closure-6).
 
 
 Egress beats
 ------------
 
 The egress sends one result beat per tuple, in tuple order, and one total
-beat after the last result of each product. From release 1.3,
-``egress_tuser`` is 1 on the first result beat of each product, the single
-result of a product of one tuple included, and 0 on every other result and on
-the total. ``egress_tlast`` alone marks the total, as before. Release 1.2 set
-``egress_tuser`` on the total together with ``egress_tlast``, so a consumer
-that took TUSER as the end of a product must take TLAST instead. The data, the
-order, the handshake, the stalls, the throughput and the latency are as in
-release 1.2, and TUSER is held with TDATA and TLAST while a beat waits for
+beat after the last result of each product. ``egress_tuser`` is 1 on the
+first result beat of each product, the single result of a product of one
+tuple included, and 0 on every other result and on the total.
+``egress_tlast`` alone marks the total, so take TLAST, not TUSER, as the end
+of a product. TUSER is held with TDATA and TLAST while a beat waits for
 ``egress_tready``. The interface specification (Beat formats) gives the rule
 in full.
 
@@ -327,29 +323,30 @@ register shifts. The scan flops have an inverted output only, so a chain
 inverts once per flop, and a chain of odd length returns the complement of
 what was shifted in.
 
-=====  ===================  ===================
-Chain  Flops, release 1.5   Flops, release 1.4
-       (closure-5)          (closure-4)
-=====  ===================  ===================
-0      2,872                2,872
-1      2,873                2,873
-2      2,872                2,872
-3      2,873                2,873
-4      2,872                2,872
-5      2,873                2,873
-6      2,872                2,872
-7      2,873                2,873
-total  22,980               22,980
-=====  ===================  ===================
+=====  =====================
+Chain  Flops (closure-6)
+=====  =====================
+0      2,872
+1      2,873
+2      2,872
+3      2,873
+4      2,873
+5      2,872
+6      2,873
+7      2,873
+total  22,981
+=====  =====================
 
-The chain lengths are those of release 1.4. On closure-5 the scan flush
-shifts a pattern through every chain, and chains 1, 3, 5 and 7 have odd length
-and return the complement of what was shifted in, as on release 1.4. The
-chains of release 1.5 were stitched anew, gate by gate. Each chain takes a
-band of the strip, the flops of one clock gate form a run of their own, and
-the runs follow each other from west to east. Every chain therefore holds its
-flops in a new order, so scan patterns made for release 1.4 do not apply, and
-you must generate them again from release 1.5's netlist.
+The lengths are traced from ``scan_in`` to ``scan_out`` on the placed layout
+(closure-6, ``make check_floorplan``). Chains 1, 3, 4, 6 and 7 have odd length
+and return the complement of what was shifted in. On closure-6 the scan flush
+(``make scan_flush``) shifts a pattern through every chain and finds each
+chain's length and inversion as above. The chains are stitched gate by gate.
+Each chain takes a band of the strip, the flops of one clock gate form a run
+of their own, and the runs follow each other from west to east. The netlist
+of closure-6 has one register more than release 1.5's and its chains were
+stitched anew, so scan patterns made for an earlier layout do not apply, and
+you must generate them again from closure-6's netlist.
 
 Each ``scan_out`` is gated with ``scan_en``, so it stays at 0 in functional
 mode. In functional mode ``scan_en`` must be held at 0.
@@ -358,7 +355,7 @@ When you change ``scan_en``, it must reach its new value at its pin at least
 2.5 ns before the next rising edge of ``clk`` and must not change within
 0.45 ns after a rising edge, so change it only while ``clk`` is stopped or in a
 10 ns shift cycle, never between two capture edges at 666 ps. On run
-closure-6 these figures are 2,123.5 ps and 431.9 ps at SS (``make
+closure-6 these figures are 2,113.8 ps and 432.3 ps at SS (``make
 scan_enable``).
 
 Connect the chains to the chip's test controller directly, or in series with
@@ -388,17 +385,15 @@ egress     5       80
 total      85      1,360
 =========  ======  =====
 
-Release 1.3 made its change to ``egress_tuser`` on eight spare cells of the
-egress. Since release 1.4 that logic is built from the sources, so every spare
-of run closure-5 is free, as its spare check finds. Counted without the tie
-cells, that is 1,190 logic spares (14 in each group).
+Every spare of run closure-6 is free, as its spare check finds (``make
+check_spares``). Counted without the tie cells, that is 1,190 logic spares
+(14 in each group).
 
-``doc/spare_map.csv`` lists every spare cell of release 1.5 (run closure-5)
-with its master, unit, group and lower-left corner in µm. The spares stand
-where they stood on release 1.4, and the map written from closure-5 equals
-release 1.4's. After a metal-only change, ``make spare_map`` writes the map
-again from the ECO layout and its patch, with a column ``use`` that is
-``used`` or ``free``. For a used cell the column ``became`` gives the register
+``doc/spare_map.csv`` lists every spare cell with its master, unit, group and
+lower-left corner in µm. The spares stand where they stood on release 1.5,
+and the map written from closure-6's routed layout equals it. After a
+metal-only change, ``make spare_map`` writes the map again from the ECO
+layout and its patch, with a column ``use`` that is ``used`` or ``free``. For a used cell the column ``became`` gives the register
 that it became, or its master and the net that it drives.
 
 Every input of a spare is tied low by one of the two tie cells of its group,
@@ -408,9 +403,9 @@ tree. To use a spare, you choose a group near the logic to be changed, cut
 the inputs that the fix needs from the tie net and connect them, and connect
 the output to its loads. The inputs that the fix does not use stay tied. A
 free spare flop is on no scan chain, and its SI and SE are tied low. A fix
-that needs the flop in a chain must connect SI, SE and QN as well, as
-release 1.3 did for its flop. Once a metal-only change has been made, take
-only spares whose map row says ``free``.
+that needs the flop in a chain must connect SI, SE and QN as well. Once a
+metal-only change has been made, take only spares whose map row says
+``free``.
 
 
 Reference model
@@ -434,11 +429,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed layout into ``build/views``,
-on release 1.5 from run closure-5. It fails unless ``pgu.lef`` has release
-1.3's size and pins and equals it in every statement outside the
-obstructions, so the block's place and its pin connections in your floorplan
-stay as they are. The obstructions are drawn from the routed shapes and
-differ, so you must replace release 1.4's LEF with release 1.5's. The router
+here from run closure-6. It fails unless ``pgu.lef`` has release 1.3's size
+and pins and equals it in every statement outside the obstructions, so the
+block's place and its pin connections in your floorplan stay as they are.
+The obstructions are drawn from the routed shapes and differ, so you must
+replace the LEF of an earlier layout with closure-6's. The router
 writes the abstract, the netlist, the parasitics and one timing view per
 corner, each corner in a session of its own, because with several corners
 loaded the fast view gets the slow clock-to-output. The timing views are
@@ -460,7 +455,7 @@ which it prints as a note. Sign-off passes a layout only with every path at
 zero or above, so such a path is one that sign-off of the same layout does not
 show. In functional mode the readback also times one input and one output
 against a clock that arrives at the mean, which must agree with the written
-delays within 1 ps (within 0.03 ps on closure-5). Finally the target checks
+delays within 1 ps (within 0.04 ps on closure-6). Finally the target checks
 the LEF against the routed layout (size, pin edges and supply straps) and its
 signal pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
 ``tests/views/bad_corner.sh``, ``tests/views/bad_derate.sh`` and
@@ -469,14 +464,14 @@ signal pins against the pin plan, runs ``tests/views/bad_sdc.sh``,
 case), and prints what each view holds.
 
 ===================  ====================================  =================================
-View                 File                                  Contents (closure-5)
+View                 File                                  Contents (closure-6)
 ===================  ====================================  =================================
-Layout               ``pgu.gds``                           186 MB, cells merged, SRAMs as their abstract
+Layout               ``pgu.gds``                           183 MB, cells merged, SRAMs as their abstract
 Abstract             ``pgu.lef``                           660.96 × 110.16 µm, 284 signal pins, VDD and VSS on M9
 Timing               ``pgu_SS.lib``, ``pgu_TT.lib``,       544 timing arcs at each corner
                      ``pgu_FF.lib``
-Netlist              ``pgu.v``                             279,465 instances, 150,447 of them fillers, decaps and taps
-Parasitics           ``pgu_SS.spef`` and the others        136,880 nets at each corner
+Netlist              ``pgu.v``                             275,039 instances, 147,687 of them fillers, decaps and taps
+Parasitics           ``pgu_SS.spef`` and the others        136,348 nets at each corner
 Constraints          ``pgu_func_SS.sdc`` and the others    one file per mode and corner, budgets resolved
 Model                ``model/pgu_model.py``                bit-exact at the ports
 ===================  ====================================  =================================
@@ -511,23 +506,29 @@ Derivative pgu_deep
 less area. It is meant as release 1.6 and is not released yet (see the
 release notes), so its figures here are those of its candidate layout. It holds each lane's four chunk slots in one
 fakeram7_256x256 in place of four fakeram7_64x256. Its ports, their protocol,
-the cycle of every beat, the clock, the modes, the reset and the scan
-interface are those of ``pgu``, and everything above applies to it except the
-figures given here. Every figure is from run deep-closure-1.
+the clock, the modes, the reset and the scan interface are those of ``pgu``,
+and everything above applies to it except the figures given here and the two
+changes at the ports. Every figure is from run deep-closure-1.
+
+Run deep-closure-1 was built from release 1.5's sources (commit ef57048),
+before those changes. On its layout ``ingress_tready`` and ``egress_tvalid``
+still fall at edge 3 of a reset, and every β, γ or dropped beat inside a
+product freezes the block for one edge. The derivative's sources have the new
+behaviour, but its layout has not been rebuilt from them.
 
 =========================  ==============================  ==============================
-Item                       ``pgu`` (closure-5)             ``pgu_deep`` (deep-closure-1)
+Item                       ``pgu`` (closure-6)             ``pgu_deep`` (deep-closure-1)
 =========================  ==============================  ==============================
 outline                    660.96 × 110.16 µm, 72,811 µm²  434.484 × 110.16 µm, 47,863 µm²
 SRAMs                      16 fakeram7_64x256              4 fakeram7_256x256
 supply straps on M9        30 VDD, 31 VSS                  20 VDD, 20 VSS
-power at TT, workload      101.5 mW                        97.5 mW (99.0 mW with the SRAM
+power at TT, workload      102.0 mW                        97.5 mW (99.0 mW with the SRAM
                                                            leakage counted as ``pgu``'s)
-static drop                0.77% VDD, 0.56% VSS            0.76% VDD, 0.65% VSS (own
+static drop                0.65% VDD, 0.74% VSS            0.76% VDD, 0.65% VSS (own
                                                            analysis)
-mean clock arrival, views  423.5, 334.1, 282.5 ps          317.3, 247.2, 207.7 ps
+mean clock arrival, views  415.8, 320.7, 266.0 ps          317.3, 247.2, 207.7 ps
 (SS, TT, FF)
-scan chains                4 × 2,872 and 4 × 2,873         4 × 2,871 and 4 × 2,872
+scan chains                3 × 2,872 and 5 × 2,873         4 × 2,871 and 4 × 2,872
 spare cells                85 groups, 1,360 cells          73 groups, 1,168 cells
 =========================  ==============================  ==============================
 
@@ -537,7 +538,7 @@ the requirements' 6:1. A 6:1 outline at the utilization that sizes it would be
 and its halo need, and 110.16 µm is the height that the chip's strip gives.
 Every signal pin keeps its name, edge, layer, size and y position. The west
 pins are where ``pgu`` has them, and the east pins stand on the east edge at
-x = 434.484 µm. The abstract is held to release 1.3's (and so 1.5's) height
+x = 434.484 µm. The abstract is held to release 1.3's (and so ``pgu``'s) height
 and signal pins with the east pins moved by −226.476 µm
 (``scripts/lef_compare.py --width``). The supply straps follow the grid's
 pitch, so there are fewer of them.

@@ -1362,7 +1362,10 @@ the block at 666 ps.
 The constraints give ``rst_n`` the 285 ps of the ingress inputs. Besides its
 register at the west edge, it drives the clear of the output FIFO at the east
 end (see `Reset`_), so that path crosses the whole strip in the remaining
-381 ps.
+381 ps. On run closure-6 it keeps more than 100 ps of setup slack at SS, and
+the tightest path from ``rst_n`` is the west one into its own register
+(+82.3 ps), by the timing census on sign-off's wires (``make
+timing_census``).
 
 Census at 666 ps
 ~~~~~~~~~~~~~~~~

@@ -481,6 +481,26 @@ something is linked in the last column.
      - 0, 0 after ECO route
      - 29,959, 65%
      - :doc:`deep-closure-1`
+   * - ports-1
+     - ports closed at edge 1 of a reset, stall raised only near a pop slot, every clock gate in the path group (commit add631f)
+     - GDS, full sign-off (all but the record passed), project's checks up to the SRAM path check
+     - +5.9
+     - 0
+     - +5.4
+     - 0 at SRAM columns, 12 elsewhere
+     - 0, 0 after ECO route
+     - 44,626, 64%
+     - :doc:`closure-6`
+   * - closure-6
+     - as ports-1, 8 ps more hold margin at the SRAM clock pins in the repair (commit 4bad56c)
+     - GDS, full sign-off, whole-die DRC
+     - +6.5
+     - 0
+     - +7.5
+     - 0 at SRAM columns, 19 elsewhere
+     - 0, 0 after ECO route
+     - 44,709, 64%
+     - :doc:`closure-6`
 
 Placement figures of freeze-1: WNS −101.8 ps and TNS −2,260 ps at detailed
 placement with ideal clocks, all inside the multipliers, repaired after the
@@ -537,3 +557,9 @@ flow at 666 ps. They placed at +9.2 and +13.6 ps with ideal clocks, read
 +14.8 ps after routing. Sign-off read +12.0 and +15.6 ps at SS on them. Cells
 of speed-2: 108,458 synthesized, 117,393 placed; of speed-3, 108,458 and
 118,055, the 1,360 spares included in each.
+
+Ports-1 and closure-6 come from one netlist (104,420 synthesized cells,
+114,139 placed, the 1,360 spares included) and the same stages up to the
+clock tree. They placed at −12.2 ps with ideal clocks, read −46.1 ps after
+the tree and −8.5 ps at global route (TNS −13.8 ps). Sign-off read +10.7 and
++6.3 ps at SS on them.

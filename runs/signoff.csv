@@ -1,17 +1,17 @@
 name,figure,value
 pgu,bench_cycles_per_tuple,10
-pgu,cell_area_um2,19686.9
+pgu,cell_area_um2,19593.5
 pgu,core_area_um2,69727.4
 pgu,die_area_um2,72811.4
 pgu,excepted_endpoints,0
 pgu,exceptions,2
-pgu,hold_slack_ns,0.00601
+pgu,hold_slack_ns,0.007483
 pgu,period_ns,0.666
-pgu,power_mw,101.505
-pgu,setup_slack_ns,0.01561
-pgu,synth_cells,108442
-pgu,timed_endpoints,100712
-pgu,wire_length_um,1.27495e+06
+pgu,power_mw,101.977
+pgu,setup_slack_ns,0.006295
+pgu,synth_cells,104404
+pgu,timed_endpoints,100716
+pgu,wire_length_um,1.28198e+06
 pgu_deep,bench_cycles_per_tuple,10
 pgu_deep,cell_area_um2,18580
 pgu_deep,core_area_um2,45757.2
