@@ -19,77 +19,66 @@ its layout is in [runs/layout_units_deep.png](runs/layout_units_deep.png)).
 
 ![Layout coloured by unit](runs/layout_units.png)
 
-The picture is the routed layout of run `closure-5`, release 1.5, with the
-cells coloured by unit: the ingress in orange, lanes 0 to 3 in blue, green,
-purple and red (their SRAMs in light tints of the same colours), the scan unit
-in black in the centre, the egress in cyan, the enable and reset control in
-pink and the spare cell groups in yellow. Fill, decap and tap cells are left
-blank. `make picture` draws it.
+The picture is the routed layout of run `closure-6` with the cells coloured by
+unit: the ingress in orange, lanes 0 to 3 in blue, green, purple and red
+(their SRAMs in light tints of the same colours), the scan unit in black in
+the centre, the egress in cyan, the enable and reset control in pink and the
+spare cell groups in yellow. Fill, decap and tap cells are left blank. `make
+picture` draws it.
 
 ## Status
 
-Release 1.5 stays the released design. The derivative `pgu_deep`, meant as
-release 1.6, is laid out and checked but not released, for the two reasons
-below, and the unit is as release 1.5 made it. The unit is still run
-`closure-5` of
-[runs/runs.rst](runs/runs.rst): `make signoff` on a clean checkout of commit
-6aa59ea, with an empty build folder, rebuilt closure-5's routed DEF byte for
-byte (`make base_check` against `eco/base_def.sha256`), passed the project's
-own checks, each with its failing case, and ended with SIGNOFF PASS (28
-checks in both modes at SS, TT and FF, with the period, power, outline and
-throughput goals). Its release run (`signoff run signoff/pgu.toml --release`)
-passed again (29 checks), as [doc/release.rst](doc/release.rst) gives with
-the whole-die DRC.
+The unit is run `closure-6` of [runs/runs.rst](runs/runs.rst)
+([runs/closure-6.rst](runs/closure-6.rst)), a new full layout from the
+sources. `make signoff` on a clean checkout of commit 4bad56c, with an empty
+build folder, built it (routed DEF e8f9cbbf..., which `make base_check` holds
+to `eco/base_def.sha256`), passed the project's own checks, each with its
+failing case, and ended with SIGNOFF PASS (27 checks in both modes at
+SS, TT and FF, with the period, power, outline and throughput goals), followed
+by the whole-die DRC. `make views` on a working build with the same routed
+DEF passed its readbacks, and the abstract keeps release 1.3's size and pins.
 
-The derivative's layout is run `deep-closure-1`
-([runs/deep-closure-1.rst](runs/deep-closure-1.rst)), whose routed DEF is run
-deep-5's byte for byte ([runs/deep-1.rst](runs/deep-1.rst)). It meets every
-timing limit at 666 ps in both modes at every corner, and its power, outline,
-pins, drop and the project's other own checks meet their targets. It is not
-signed off, and release 1.6 is not cut:
-
-- The project's whole-die DRC (`make drc_full DESIGN=pgu_deep`) finds 55
-  markers of GATE.S.1, a rule that sign-off judges, at five cells of the
-  first row above the SRAMs' halos (row 319, flipped), which sign-off's own
-  drc check did not draw. It is listed in `signoff/pending` as `deep_drc_full`
-  with its cause. A first attempt that takes that row out over the SRAMs
-  (run deep-6, not committed) left no judged marker in the 84 windows along
-  that row, and waits for a full DRC and sign-off.
-- Sign-off's power and ir checks stop on the derivative, because its
-  configuration must include the unit's locked limits, whose SRAM power
-  estimate names only the shallow SRAM, and included files cannot override
-  one another. Those two checks and the power goal stay open in
-  `signoff/pending` as faults of sign-off, and the project's own power
-  breakdown and drop analysis stand in for them (review R47).
-
-The unit, release 1.5's figures, which the rebuild from today's sources
-repeats:
+Against release 1.5 (run closure-5), both ports close at the first edge that
+samples `rst_n` low, the ingress freezes the block only when the tuple of the
+next pop slot is not there two cycles before it, so β, γ and dropped beats
+inside a product cost no cycle, every clock-gate enable is in the enable and
+broadcast path group, and the settling time of `scan_en` is timed on the
+layout (interface, Handshake and Reset; specification, Global enable and
+stalls; integration guide, Scan). `tests/trace/port_traces.txt` holds the
+port traces of the current RTL. No
+release run (`signoff run --release`) was made of closure-6, so release 1.5
+stays the last release cut, and the derivative `pgu_deep`, meant as release
+1.6, is not released either (below).
 
 | Target | Limit | Measured | Run and source |
 |---|---|---|---|
-| Clock period | 666 ps (709 ps in the requirements) | 666 ps, every check at that period | sign-off goals, closure-5 |
-| Power at TT, workload, 666 ps | 105.0 mW | 101.5 mW, SRAMs 36.3 mW (estimate); 676.0 pJ per tuple (694.5 on release 1.4) | sign-off power, closure-5 |
-| Port traces | equal to release 1.3 | equal in every cycle of all 12 testbench runs | `make test_trace`, commit 175e3dc on |
+| Clock period | 666 ps (709 ps in the requirements) | 666 ps, every check at that period | sign-off goals, closure-6 |
+| Power at TT, workload, 666 ps | 105.0 mW | 102.0 mW, SRAMs 36.3 mW (estimate); 679.2 pJ per tuple (676.0 on release 1.5) | sign-off power, closure-6 |
+| Port traces | equal to the record | equal in every cycle of all 12 testbench runs to the record of the new RTL | `make test_trace` |
 | Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | bench `+test=workload`, `make test_lanes` |
-| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-5 |
-| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans; abstract size and pins equal to releases 1.3 and 1.4 | floorplan check, views check and `lef_compare`, closure-5 |
-| Setup slack, both modes, all corners | ≥ 0 | +15.6 ps (func, SS) | sign-off, closure-5 |
-| Hold slack, both modes, all corners | ≥ 0 | +6.0 ps (FF) | sign-off, closure-5 |
-| TNS | 0 | 0 | sign-off, closure-5 |
-| Static IR drop per rail | ≤ 2% | 0.77% VDD, 0.56% VSS (estimate) | sign-off ir, closure-5 |
-| Router violations and DRC markers | 0 | 0 and 0 judged in sign-off's 161 windows; 0 outside the 13 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, closure-5 |
-| Clock skew | 60 ps | 27.4 ps (sign-off); 28.0, 22.2 and 23.8 ps at SS, TT and FF (clock report) | sign-off clocks and clock report, closure-5 |
-| Port registers from the mean | 5% of the period, 33.3 ps | within 13.1, 12.9 and 11.9 ps at SS, TT and FF | sign-off clocks, closure-5 |
-| SLVT share of cells | ≤ 32% | 22.6% | `vt_share`, closure-5 |
-| Utilization at placement | 62% sizing | 62.4% | floorplan check, closure-5 |
-| Spare cells | about 1% | 1,360 in 85 groups (1.1% of placed cells), all free | `check_spares`, closure-5 |
-| Scan chains | eight, balanced | 4 of 2,872 and 4 of 2,873 flops, every chain flushed | scan flush, closure-5 |
-| Overflow at the SRAM columns | none (design review R7) | 0, and 3 elsewhere | flow global route, closure-5 |
-| Stall test, RTL and netlist | passes | passes, 3 profiles each, 265 clock gates probed | `tests/stall/run.sh`, closure-5 |
-| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, closure-5 |
-| Enable and broadcast group | reported | +47.2 ps setup SS, +14.9 ps hold FF | `path_group_report`, closure-5 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, closure-5 |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95% | sign-off mutants, closure-5 |
+| Throughput with β, γ or dropped beats between the tuples of a product | no cycle lost | 10.000 with up to 8 beats between tuples at four lanes (18, 11 and 6 at 2, 3 and 5) | `tests/throughput/run.sh` |
+| Ports in reset | closed from the first edge that samples `rst_n` low | closed from edge 1 to edge 3 after the release, in 4 aimed and 32 random-start resets | `tests/port_reset/run.sh`, ports unit test |
+| Outline | 6:1, sized from 62% | 660.96 × 110.16 µm (6.000:1), 72,811 µm² | sign-off placement, closure-6 |
+| Pins | west and east edges, fixed | 284 pins as `flow/pin_plan.csv` plans; abstract size and pins equal to release 1.3's | floorplan check, views check and `lef_compare`, closure-6 |
+| Setup slack, both modes, all corners | ≥ 0 | +6.3 ps (func, SS); +92.9 and +132.4 ps at TT and FF | sign-off, closure-6 |
+| Hold slack, both modes, all corners | ≥ 0 | +7.5 ps (FF); +18.1 and +10.5 ps at SS and TT | sign-off, closure-6 |
+| TNS | 0 | 0 | sign-off, closure-6 |
+| Static IR drop per rail | ≤ 2% | 0.65% VDD, 0.74% VSS (estimate) | sign-off ir, closure-6 |
+| Router violations and DRC markers | 0 | 0 and 0 judged in sign-off's 161 windows; 0 outside the 12 unjudged stock rules in all 804 windows | sign-off drc and `make drc_full`, closure-6 |
+| Clock skew | 60 ps | 26.3 ps (sign-off); 29.7, 25.1 and 23.4 ps at SS, TT and FF (clock report) | sign-off clocks and clock report, closure-6 |
+| Port registers from the mean | 5% of the period, 33.3 ps | within 11.7, 9.6 and 8.5 ps at SS, TT and FF | sign-off clocks, closure-6 |
+| SLVT share of cells | ≤ 32% | 30.2% | `vt_share`, closure-6 |
+| Utilization at placement | 62% sizing | 61.9% | floorplan check, closure-6 |
+| Spare cells | about 1% | 1,360 in 85 groups, all free | `check_spares`, closure-6 |
+| Scan chains | eight, balanced | 5 of 2,873 and 3 of 2,872 flops, every chain flushed | floorplan check and scan flush, closure-6 |
+| Overflow at the SRAM columns | none (design review R7) | 0, and 19 elsewhere | flow global route, closure-6 |
+| Stall test, RTL and netlist | passes | passes, 3 profiles each, 265 clock gates (the scan unit's among them) and 16 SRAM enables probed | `tests/stall/run.sh`, closure-6 |
+| Resets at the word groups, RTL and netlist | passes | passes, 65 resets each | `tests/reset/word_groups.sh`, closure-6 |
+| Enable and broadcast group, every clock-gate enable in it | reported | +52.0 ps setup SS, +8.9 ps hold FF; the scan unit's gate +186.6 and +135.4 ps | `path_group_report`, closure-6 |
+| Settling time of `scan_en` | given in the integration guide (2.5 ns) | stable 2,113.8 ps before and 432.3 ps after a rising edge of `clk` at SS | `make scan_enable`, closure-6 |
+| SRAM paths (estimate) | ≥ 0 | setup +23.4 ps at SS, hold +5.2 ps at FF | `sram_paths`, closure-6 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, closure-6 |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95% | sign-off mutants, closure-6 |
 
 Every figure that involves the SRAMs is an estimate, because the SRAM's timing
 view is typical only (scaled to each corner from the kit's own cells) and its
@@ -97,25 +86,30 @@ power is the 2 mW per active SRAM of the requirements.
 
 The port budgets stay in picoseconds, so at 666 ps the block keeps 311 ps of
 each cycle for `egress_tready` and 381 ps for the ingress inputs, less the
-uncertainty. The ports are now the limit of the grade: the census at 666 ps
-has no failing class, the port paths at +15.8 ps and every other class at
-+29.7 ps or more (specification, Timing). Release 1.5 draws 3.6 mW more than
-release 1.4, at a 6.5% higher clock, so the energy per tuple falls by 2.7%.
+uncertainty, and `rst_n` now crosses the whole strip in its 381 ps to clear
+the output FIFO, with more than 100 ps of setup slack at SS on closure-6
+(timing census). The ports are the limit of the grade: the worst setup path
+at SS runs from `ingress_tdata` into the input FIFO.
 
 The block is larger than the requirements' estimate of about 90,000 placed
-cells: its synthesized netlist has 108,458 cells with 22,980 registers, and
-closure-5 holds 129,002 standard cells after routing, 1,360 of them spares.
-The specification gives the size of each unit under Size by unit, and nothing
-was cut or added to reach the estimate.
+cells: its synthesized netlist has 104,420 cells with 22,981 registers, and
+closure-6 holds 127,336 standard cells after routing, 1,360 of them spares.
+The specification gives the size of each unit under Size by unit (counted on
+release 1.5's netlist), and nothing was cut or added to reach the estimate.
 
-The derivative, run deep-closure-1 (sign-off's own figures where it gives
-them, else the project's scripts named):
+The derivative's layout, run deep-closure-1, was built from release 1.5's
+sources (commit ef57048) and has not been laid out again with closure-6's
+changes. Its figures below are that run's (sign-off's own where it gives them,
+else the project's scripts named). On today's sources its function tests pass
+in `make test`: the port reset and throughput tests, the testbench at 2, 3 and
+5 lanes, the port traces against the new record, sign-off's function checks
+and its flow through routing with the floorplan and early checks.
 
 | Target | Limit | Measured | Run and source |
 |---|---|---|---|
 | Clock period | 666 ps | 666 ps, every timing check at that period | sign-off, deep-closure-1 |
 | Power at TT, workload, 666 ps | 101.5 mW (release 1.5's) | 97.5 mW with 8 mW per deep SRAM (estimate); 99.0 mW with each deep SRAM's leakage counted four times, the figure held to the goal; 649.1 pJ per tuple (659.4 held; 676.0 on release 1.5) | `make power_breakdown DESIGN=pgu_deep` on sign-off's power table (sign-off's own check cannot run) |
-| Port traces | equal to release 1.3 | equal in every cycle of all 12 testbench runs | `make test_trace DESIGN=pgu_deep` |
+| Port traces | equal to the record | equal in every cycle of all 12 testbench runs, against release 1.3's record on deep-closure-1's sources and against the new record on today's | `make test_trace DESIGN=pgu_deep` |
 | Throughput | 10.0 cycles per tuple | 10.000 (20, 13.33 and 8 at 2, 3 and 5 lanes) | sign-off bench, `make test_lanes DESIGN=pgu_deep` |
 | Outline | 110.16 µm high, length from 62% | 434.484 × 110.16 µm (3.94:1), 47,863 µm², 34.3% less than 72,811 µm² | sign-off goals (at most 47,900 µm²), floorplan check |
 | Pins | release 1.5's plan, east pins at the new length | 284 pins as planned; abstract height and signal pins equal release 1.3's, east pins moved by −226.476 µm | floorplan and views checks, `lef_compare --width` |
@@ -137,18 +131,29 @@ them, else the project's scripts named):
 
 What stays open is listed in `signoff/pending`: two mutants that survive
 because they cannot change a port (each argued there, the same two ingress
-mutants as in releases 1.3 and 1.4, drawn again in the derivative), the rows
+mutants as in releases 1.3 to 1.5, drawn again in the derivative), the rows
 `pgu_deep:power`, `pgu_deep:ir` and `pgu_deep:goals:power_mw`, whose reasons
-start with 'tool:' as above, and the row `drc_coverage`, whose reason
+start with 'tool:' as above (tried again with sign-off 1.6d on the
+derivative's layout from today's sources, with the same message), the row
+`deep_drc_full` of the derivative, and the row `drc_coverage`, whose reason
 starts with 'tool:' because sign-off's drc check draws 161 of the die's 804
-windows and cannot reach the rest (tried again on closure-5). The project's
-own whole-die run of the same deck (`make drc_full`, part of `make signoff`)
-stands in for it. The rtl check rests 2,271 of 73,328 compare points in the
-multipliers on random cycles rather than a proof, which its note says; the
-project's own equivalence run on the routed netlist passes. The held-back
-fixes of the plan (an output FIFO with a read pointer, a retimed
-partial-product stage, SRAM clocks scheduled early) were not needed and not
-tried.
+windows and cannot reach the rest (tried again on closure-6). The project's own whole-die
+run of the same deck (`make drc_full`, part of `make signoff`) stands in for
+it. The rtl check rests 2,271 of 73,331 compare points in the multipliers on
+random cycles rather than a proof, which its note says; the project's own
+equivalence run on the routed netlist passes.
+
+Two weaknesses are known and not mended. The ingress stall is the absence of
+the next pop slot's tuple two cycles before the slot, so a source that stops
+in the middle of a product freezes the block up to one tick later rather than
+three edges after the pins go quiet (design review R53); this reading of the
+requirements' three-edge rule is the project's, and the customer has not
+confirmed it. An ingress freeze holds a word group on the tuple bus only at
+five lanes, so the word-group reset test catches a lane region's clock gate
+that does not open for a reset only in its five-lane run, which `make
+test_word_groups` includes (tests/reset/README.rst). The held-back fixes of the
+plan (an output FIFO with a read pointer, a retimed partial-product stage, SRAM
+clocks scheduled early) were not needed and not tried.
 
 ## Using it
 
@@ -158,16 +163,20 @@ The test command, which CI runs, is:
 
 It checks the SRAM's corner scales in both SDCs against the kit's libraries,
 holds both SRAM bench models to the kit's views of the macros, and runs the
-model test, the unit tests, the top testbench at 2, 3 and 5 lanes, the resets
-aimed at the word groups on the tuple bus, the port-trace check against
-release 1.3, the metal-only ECO stage up to the spare mapping on a test patch,
+model test, the unit tests, the tests of the ports at reset and of the rate
+with beats between tuples, the top testbench at 2, 3 and 5 lanes, the resets
+aimed at the word groups on the tuple bus at four and five lanes, the
+port-trace check against the record, the metal-only ECO stage up to the spare mapping on a test patch,
 and sign-off's function checks (lock, design, testbench, coverage and
 mutants). It then runs the layout flow at full size through detailed and ECO
 routing, the floorplan and scan checks on the placed design, the early
 sign-off run, the equivalence check of the routed netlist against the RTL,
 the SLVT share and the path-group report. It then does the same for the
-derivative (`make test_deep`): its testbench at 2, 3 and 5 lanes, its port
-traces, its function checks and its flow with the same checks.
+derivative (`make test_deep`): its port reset and rate tests, its testbench at
+2, 3 and 5 lanes, its port traces, its function checks and its flow with the
+same checks. `make test_port_faults_old` runs the port, port reset and rate
+tests on release 1.5's RTL, read from the history, where each of them must
+fail; it is outside CI and passed at commit 1b08cd2.
 
 Every make target takes `DESIGN=pgu_deep` for the derivative, which builds
 from `design_deep.json` into `build/deep` and is judged by
@@ -181,7 +190,8 @@ at another period (sign-off takes it as `-D period=709`), where the period
 goal of release 1.5 then fails by design.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the
-project's own checks on the routed layout and the whole sign-off, records its
+project's own checks on the routed layout (among them `make scan_enable`, the
+settling time of `scan_en` at each corner) and the whole sign-off, records its
 figures in `runs/signoff.csv`, breaks sign-off's power down by class and unit,
 and then runs the kit's DRC deck over every window of the die against
 sign-off's report of the same layout. `make views` builds the hand-off views
@@ -193,8 +203,8 @@ kept;
 After a release the sources and flow stay frozen, and a later change can be
 made in the metal layers alone on the spare cells. You write the change as a
 patch in `eco/` and run `make eco ECO_PATCH=eco/NAME.patch`. The flow rebuilds
-the released routed layout in `build/flow` and holds its DEF to
-`eco/base_def.sha256` (closure-5). The patch is applied to a copy of the
+the base routed layout in `build/flow` and holds its DEF to
+`eco/base_def.sha256` (closure-6). The patch is applied to a copy of the
 sources, the copy is synthesized, and the changed cones are found against the
 released netlist, mapped onto the spare masters, bound to free spares and
 wired into the routed layout, with only the nets that they touch rerouted.
@@ -203,8 +213,10 @@ file. `make check_eco_spares` and `make test_eco_spares` hold the result to
 the patch, and `make signoff_eco` signs it off with `signoff/pgu_eco.toml`,
 whose `[frozen]` table keeps the base layers, pins, outline, clock tree and M8
 and M9 wires; each change lists there the cells that it renames. Release 1.3's
-change is kept as `eco/egress_tuser.patch`; it is now part of the sources and
-no longer applies.
+change is kept as `eco/egress_tuser.patch`; it is now part of the sources, no
+longer applies, and runs on a checkout of commit 4256167 (run eco-1). An ECO
+on release 1.5's layout runs on a checkout of commit 6aa59ea, whose base hash
+names closure-5.
 
 The project needs these tools on the path:
 
@@ -227,7 +239,8 @@ The project needs these tools on the path:
 - [doc/release.rst](doc/release.rst): releases 1.5 back to 1.0, their
   figures, views and open items, and the derivative meant as release 1.6.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
-  [runs/closure-5.rst](runs/closure-5.rst) for the unit's layout handed off,
+  [runs/closure-6.rst](runs/closure-6.rst) for the unit's current layout,
+  [runs/closure-5.rst](runs/closure-5.rst) for release 1.5's,
   [runs/deep-closure-1.rst](runs/deep-closure-1.rst) and
   [runs/deep-1.rst](runs/deep-1.rst) for the derivative's,
   [runs/speed-1.rst](runs/speed-1.rst) for the census at 666 ps behind it and
