@@ -1,5 +1,5 @@
 Closure 6: ports closed at reset, freeze only at a pop slot
-==========================================================
+===========================================================
 
 Closure-6 is a new full layout of the unit from the sources, at 666 ps, with
 the outline, the pin plan and the flow of closure-5. Its RTL closes both ports
